@@ -1,0 +1,167 @@
+..
+   =============================================================================
+   design_review.rst
+   Leery-CATA design review results
+   =============================================================================
+
+===========================
+Leery-CATA design review
+===========================
+
+The plan was reviewed twice before design work, each time by working concrete
+cases through it. The table below keeps the result. Each row gives the failing
+case, its severity, the fix taken or the reason for none, and the test or run
+that is to cover it. Rows R11 to R14 come from the second review. Rules (a) to
+(d) are those of the block specification (Leery-CATA block specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - The 128-bit bank word is full, so a marker written at instant 1,000 of
+       carrier 1 has no way to reach ``out_marker`` when it is read 250
+       instants later, and a delay change at a symbol start cannot find the
+       start.
+     - serious
+     - One marker pointer per carrier in ``bank_sched``, compared with each
+       read grant and carried with the carrier number down the read pipeline.
+       Markers at least 512 instants apart; a closer one that finds the
+       pointer in use sets ``MARKER_CLOSE``.
+     - ``delays`` (``out_marker`` on every carrier at several delays and
+       across a step)
+   * - R2
+     - ``rx_clk2`` stops with the write pointer at 37 and ``rst_core_n`` is
+       pulsed. The core clears its read pointer and drains 37 stale words, and
+       when the lane clock returns and the lane clears, the core sees 91 words
+       in a 64-word buffer.
+     - serious
+     - Clear handshake: each side returns a synchronized cleared level and
+       reopens only out of reset, after seeing the other side cleared at a zero
+       Gray pointer. Marker toggles and index clear with the pointers.
+     - ``stopped_clock``, with a testbench assertion that no buffer holds more
+       than 64 words
+   * - R3
+     - ``rst_rx1_n`` is released while the PHY sends word 1 of an instant.
+       ``lane_drain`` pairs word 1 of instant n with word 0 of instant n+1, and
+       mixed instants reach the FFT until the next marker, up to 4,384
+       instants later.
+     - serious
+     - After any clear the lane writes nothing until a marked word, so an even
+       index always holds word 0. A full buffer drops whole instants.
+     - ``word_phase``
+   * - R4
+     - At ``DEROT_LANES`` = 2, grants to carriers A and B in consecutive cycles
+       collide in the select register, and a third grant reaches the pins 10
+       cycles after it.
+     - serious
+     - At 2 lanes the scheduler grants at most one read every two cycles
+       (0.5 instants per cycle, 8 cycles from grant to pin).
+     - RTL assertion in ``out_stage``; simulation of the ``DEROT_LANES``
+       value not chosen
+   * - R5
+     - With RVT named first, the core tree from the north edge is estimated at
+       about 395 ps of insertion against 350 ps.
+     - serious
+     - LVT first for flip-flops and clock buffers, SLVT last. Clock wires
+       estimated with M5 resistance.
+     - clock tree report script on the first clock tree, before RTL freeze
+   * - R6
+     - Carrier 2 steps its delay down by one and two of its instants are
+       granted in consecutive cycles. A one-instant sine and cosine lookahead
+       cannot serve the second.
+     - moderate
+     - The NCO phase steps at each read grant, and the sine and cosine
+       pipeline (at most three stages) runs beside the bank read.
+     - ``delays`` (back-to-back grants of one carrier, scored against the
+       model)
+   * - R7
+     - A FIFO deeper than the grant-to-credit round trip settles at two or
+       more entries after an ``out_ready`` dip, so every later instant
+       reaches the pins 10 cycles after its grant.
+     - moderate
+     - Grants are withheld while FIFO entries plus reads in flight exceed 9.
+       The 10-entry FIFO takes every read in flight when ready falls.
+     - RTL assertion in ``out_stage``, during the drains of ``stalls``
+   * - R8
+     - A pointer of bits 8 to 0 reads occupancy 512 as 0, so a long
+       ``out_ready`` stall overwrites unread instants silently. At the top of
+       the delay range the headroom is near zero.
+     - moderate
+     - Wrap bit, drop instead of overwrite, sticky ``DL_OVERFLOW`` per
+       carrier, read delays capped at 400 instants, and a stated longest
+       ``out_ready`` low time.
+     - ``stalls`` (within and past the limit, recovery after the W1C clear)
+   * - R9
+     - A throughput floor of 4,368 leaves 0.024% of margin. Lanes at -200 ppm
+       give 4,368.2, and a core half-period rounded to 444 ps gives 4,364.7
+       from a faultless design. That floor is also one count below 4,369.07.
+     - moderate
+     - Floor raised to 4,369. Workload at core 0.8889 ns and lanes 4.068 ns in
+       a fine timescale (offered load 4,370.2), measured from the first to the
+       last output instant. Slow lanes tested in their own run.
+     - ``workload`` (FIGURE line); ``slow_lanes``
+   * - R10
+     - With one derotator lane at about 3,800 cells, a first synthesis of
+       54,000 cells would pick 3 lanes, which give no throughput over 2.
+     - moderate
+     - ``DEROT_LANES`` takes 2 or 4 only.
+     - first synthesis record in ``runs/``, cell count at both values
+   * - R11
+     - The core can read a marked word before its marker request arrives,
+       when the write pointer that covers the word crosses ahead of the
+       request. The symbol start is then lost.
+     - serious
+     - Rule (a): the request toggles, with its index stable, at least one
+       lane cycle before the pointer sent to the core passes the marked word.
+     - RTL assertion in ``lane_rx``; random lane clock phases in every
+       testbench run
+   * - R12
+     - Resets assert asynchronously into synchronous logic beside units of the
+       same domain that keep running, so logic near the reset edge can capture
+       a mix of cleared and running state.
+     - serious
+     - Rule (b): two plain flip-flops after every reset synchronizer; their
+       cycles count in the minimum reset lengths.
+     - ``resets_min``; ``resets_alone``
+   * - R13
+     - At ``DEROT_LANES`` = 2 an FFT that keeps every ``out_ready`` low period
+       within the single limit can still cause loss, because the scheduler
+       drains 0.5 instants per cycle against a load of 0.437, and the backlog
+       of each low period takes about 6.9 times its length to clear.
+     - serious
+     - Rule (d): after each low period, ``out_ready`` stays high for a stated
+       multiple of its length (a low-share limit).
+     - ``repeated_stalls``
+   * - R14
+     - A lane reset can leave two unread markers in a delay line that tracks
+       one: the marked instant written before the reset and the first one
+       after it.
+     - serious
+     - Rule (c): when a lane reset reaches the core, that carrier's delay line
+       is emptied and its marker pointer invalidated.
+     - ``lane_reset_marker``
+   * - N1
+     - The cell ceiling of 100,000 in the sign-off limits lets synthesis reach
+       far past the planned count, so it should be 50,000.
+     - not taken
+     - The ceiling guards against a netlist gone wrong. It is set at twice the
+       estimate because synthesis settings alone move the count by half.
+       Nearness to 50,000 is held by the choice of ``DEROT_LANES``.
+     - first synthesis record in ``runs/``
+   * - N2
+     - Skew, insertion, the 150 ps bus spread and the 9-cycle latency should
+       be sign-off goals.
+     - not taken
+     - Sign-off's skew and latency figures count one level's registers only,
+       not the macro clock pins, so the project's own scripts measure skew,
+       insertion and spread over every sink. The grant is not visible at the
+       ports, so the latency is held by an RTL assertion. Each stays in the
+       pending list with its figure until met.
+     - clock tree report script; bus delay and spread report script; RTL
+       assertion in ``out_stage``
