@@ -1,0 +1,27 @@
+//==============================================================================
+// fakeram_256x128.v
+// Simulation model of the single-port bank RAM
+//==============================================================================
+
+// Written from the macro's pins and Liberty view. A write replaces the word
+// and leaves rd_out at its previous value.
+
+module fakeram_256x128 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [7:0]   addr_in,
+  input      [127:0] wd_in,
+  output reg [127:0] rd_out
+);
+
+  reg [127:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= mem[addr_in];
+  end
+
+endmodule

@@ -1,0 +1,21 @@
+//==============================================================================
+// sync_bus.sv
+// Two-stage synchronizer for a Gray-coded bus
+//==============================================================================
+
+module sync_bus #(
+  parameter int WIDTH = 7
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q      <= stage1;
+  end
+
+endmodule
