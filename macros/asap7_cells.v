@@ -45,11 +45,11 @@ module ICGx1_ASAP7_75t_R (
   input  CLK
 );
 
-  reg enable_latch;
+  logic enable_latch;
 
-  always @(CLK or ENA or SE) begin
+  always_latch begin
     if (!CLK)
-      enable_latch <= ENA | SE;
+      enable_latch = ENA | SE;
   end
 
   assign GCLK = CLK & enable_latch;

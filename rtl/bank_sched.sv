@@ -44,6 +44,7 @@ module bank_sched #(
   //============================================================================
   // Write decisions
   //============================================================================
+  logic [3:0] carrier_idle;
   logic [3:0] write_attempt;
   logic [3:0] write_go;
   logic [3:0] write_drop;
@@ -52,9 +53,10 @@ module bank_sched #(
   // The head being taken is still shown for one cycle after write_take.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
+      carrier_idle[c] = carrier_flush[c] | ~carrier_enable[c];
       write_attempt[c] = write_request[c] & ~write_take[c] & ~carrier_flush[c];
-      write_go[c] = write_attempt[c] & ~occupancy[c][9];
-      write_drop[c] = write_attempt[c] & occupancy[c][9];
+      write_go[c] = write_attempt[c] & carrier_enable[c] & ~occupancy[c][9];
+      write_drop[c] = write_attempt[c] & carrier_enable[c] & occupancy[c][9];
       marker_write[c] = write_go[c] & write_marked[c];
     end
   end
@@ -118,7 +120,7 @@ module bank_sched #(
   //============================================================================
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      if (core_reset || carrier_flush[c]) begin
+      if (core_reset || carrier_idle[c]) begin
         write_pointer[c] <= '0;
         read_pointer[c] <= '0;
         occupancy[c] <= '0;
@@ -144,7 +146,7 @@ module bank_sched #(
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      if (core_reset) begin
+      if (core_reset || carrier_idle[c]) begin
         delay_applied[c] <= '0;
       end else if (at_marker[c]) begin
         delay_applied[c] <= delay_target[c];
@@ -155,13 +157,24 @@ module bank_sched #(
   //============================================================================
   // Sticky status
   //============================================================================
+  // A W1C pulse from the register block spans two core cycles. Only its first
+  // edge clears, so that a set in that cycle is not cleared again one cycle later.
+  logic [7:0] clear_seen;
+  logic [7:0] clear_now;
+
+  always_ff @(posedge clk) begin
+    clear_seen <= status_clear;
+  end
+
+  assign clear_now = status_clear & ~clear_seen;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       dl_overflow_sticky <= '0;
       marker_close_sticky <= '0;
     end else begin
-      dl_overflow_sticky <= write_drop | (dl_overflow_sticky & ~status_clear[3:0]);
-      marker_close_sticky <= (marker_write & marker_valid & ~marker_read) | (marker_close_sticky & ~status_clear[7:4]);
+      dl_overflow_sticky <= write_drop | (dl_overflow_sticky & ~clear_now[3:0]);
+      marker_close_sticky <= (marker_write & marker_valid & ~marker_read) | (marker_close_sticky & ~clear_now[7:4]);
     end
   end
 

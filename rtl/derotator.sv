@@ -203,8 +203,13 @@ module derotator #(
     end
   end
 
+  logic [PASSES-1:0][32*LANES-1:0] pass_data;
+
+  assign rotated_data = pass_data;
+
   for (genvar p = 0; p < PASSES; p++) begin : g_output
-    logic output_clock;
+    logic                  output_clock;
+    logic [32*LANES-1:0]   held;
 
     clk_gate u_output_gate (
       .clk       (clk),
@@ -214,8 +219,10 @@ module derotator #(
     );
 
     always_ff @(posedge output_clock) begin
-      rotated_data[32 * LANES * p +: 32 * LANES] <= saturated;
+      held <= saturated;
     end
+
+    assign pass_data[p] = held;
   end
 
   always_ff @(posedge clk) begin

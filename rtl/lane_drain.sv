@@ -76,6 +76,7 @@ module lane_drain (
   logic        first_marked;
 
   logic        overflow_seen;
+  logic        status_clear_seen;
 
   assign clear         = core_reset | lane_reset_core;
   assign carrier_flush = clear;
@@ -277,11 +278,16 @@ module lane_drain (
     overflow_seen <= eb_overflow_sync;
   end
 
+  // A W1C pulse spans two core cycles: clear on its first edge only.
+  always_ff @(posedge clk) begin
+    status_clear_seen <= status_clear;
+  end
+
   always_ff @(posedge clk) begin
     if (clear)
       eb_overflow_sticky <= 1'b0;
     else
-      eb_overflow_sticky <= (open & (eb_overflow_sync ^ overflow_seen)) | (eb_overflow_sticky & ~status_clear);
+      eb_overflow_sticky <= (open & (eb_overflow_sync ^ overflow_seen)) | (eb_overflow_sticky & ~(status_clear & ~status_clear_seen));
   end
 
   // ---------------------------------------------------------------------------
