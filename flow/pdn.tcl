@@ -1,0 +1,51 @@
+#==============================================================================
+# pdn.tcl
+# Power grid from M1 rails to M7 pins
+#==============================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+#------------------------------------------------------------------------------
+# Core grid
+#------------------------------------------------------------------------------
+# The M7 straps are the block's supply pins, which the top joins from M8.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.80 -offset 2.000
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Stock V6 arrays stand 34 nm apart, under the 45 nm that the rules ask for.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+#------------------------------------------------------------------------------
+# Macro grid
+#------------------------------------------------------------------------------
+# Every macro has VDD and VSS rails on M4 across its width. M5 straps over
+# each macro pick them up and meet the core's M6.
+set macro_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macro_cells [[$inst getMaster] getName]
+  }
+}
+set macro_cells [lsort -unique $macro_cells]
+set halo $::env(MACRO_ROWS_HALO_X)
+
+# The grid's halo is half the rows' halo above and below, so the rails next
+# to a macro still cross a core strap.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_cells \
+  -halo [list $halo [expr {$halo / 2.0}] $halo [expr {$halo / 2.0}]]
+add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 1.000
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

@@ -1,0 +1,7 @@
+#==============================================================================
+# write_def.tcl
+# Placed database to DEF for open tools
+#==============================================================================
+
+read_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
