@@ -11,8 +11,10 @@ Leery-CATA design review
 The plan was reviewed twice before design work, each time by working concrete
 cases through it. The table below keeps the result. Each row gives the failing
 case, its severity, the fix taken or the reason for none, and the test or run
-that is to cover it. Rows R11 to R14 come from the second review. Rules (a) to
-(d) are those of the block specification (Leery-CATA block specification).
+that is to cover it. Rows R11 to R14 come from the second review. Rows R15 to
+R19 were found later, when the specification was checked against the RTL
+section by section. Rules (a) to (d) are those of the block specification
+(Leery-CATA block specification).
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +148,55 @@ that is to cover it. Rows R11 to R14 come from the second review. Rules (a) to
      - Rule (c): when a lane reset reaches the core, that carrier's delay line
        is emptied and its marker pointer invalidated.
      - ``lane_reset_marker``
+   * - R15
+     - ``rst_rx2_n`` is released while ``core_clk`` is stopped. When the clock
+       returns the core side clears for about two core cycles, and its
+       ``cleared`` level (1.8 ns) can fall between two lane edges. The lane
+       never arms, and buffer 2 stays closed.
+     - serious
+     - The core keeps its ``cleared`` level at 1 after opening until it sees
+       the lane's level fall, that is until the lane has opened. This also
+       recovers a lane clock that stops while the lane waits to reopen.
+     - ``stopped_clock``
+   * - R16
+     - ``core_clk`` stops within about 25 ns after ``rst_core_n`` falls,
+       before the core has seen a lane's ``cleared`` level, and the port
+       rises before the clock returns. The lane reopens against the core's
+       frozen level, and the returning core waits for a level that has
+       passed. The buffer stays closed until the next reset.
+     - moderate
+     - None in the RTL, because a hold on the lane side as well would make
+       each side wait for the other. Integration rule: a reset port that is
+       low while ``core_clk`` stops is held low until the clock has run again
+       for the minimum length.
+     - not covered by a testbench run, and unit test not kept
+   * - R17
+     - A W1C write reaches the core as a pulse two core cycles long. A core
+       that clears at both edges loses a hardware set that meets the clear at
+       the first edge, because the second edge clears it again.
+     - moderate
+     - The core clears at the first core edge of the pulse only, and a set at
+       that edge wins. A ``FREQ_c`` load pulse is taken once in the same way.
+     - ``axi`` (W1C against a hardware set); ``loops`` (``FREQ`` write
+       against a report)
+   * - R18
+     - A core reset seen at one or two core edges leaves granted instants in
+       the read pipeline, which has no reset. They reach ``out_stage`` after
+       its credit count was cleared, the count falls below zero and wraps,
+       and reads are then blocked or throttled until the next reset.
+     - moderate
+     - The minimum core reset covers 7 core edges (8 at two lanes). The
+       specified 70 ns gives 78.
+     - ``resets_min``
+   * - R19
+     - ``CARRIER_EN[3]`` is set again in mid-symbol. Carrier 3 is written from
+       the next instant and read at once with an applied delay of 0, so up to
+       one symbol of unmarked, misaligned instants reaches the FFT before its
+       next marked instant.
+     - moderate
+     - After a flush or a re-enable ``bank_sched`` drops the carrier's
+       instants without ``DL_OVERFLOW`` until a marked instant is written.
+     - ``delays`` (carrier 3 disabled and restarted at its next marker)
    * - N1
      - The cell ceiling of 100,000 in the sign-off limits lets synthesis reach
        far past the planned count, so it should be 50,000.

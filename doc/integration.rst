@@ -41,10 +41,10 @@ these rules.
 
 * At power-up, assert every reset and hold it for its minimum length after all
   clocks run. The order of release is free.
-* After a lane clock has stopped, hold that lane's reset low until the clock
-  has run again for at least the minimum length. Otherwise a further reset
-  during the outage can leave that lane's elastic buffer closed until the next
-  lane reset.
+* If ``core_clk`` stops while ``rst_core_n`` or a lane reset is low, hold that
+  port low until ``core_clk`` has run again for at least the minimum length.
+  Otherwise a lane's elastic buffer can stay closed until the next reset of
+  the core or of that lane. A stopped lane clock needs no such rule.
 * A reset of one domain alone is allowed at any time. A lane reset stops only
   that carrier; the core reset clears all carriers and the loops; the ctl
   reset returns the registers to their reset values.

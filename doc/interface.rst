@@ -452,7 +452,8 @@ The control register holds the fields below. Its reset value is 0x0000_00F7.
      - RW
      - 0xF
      - carrier c is written, read and used as a reference only while bit c is
-       1; at 0 its delay line is held empty
+       1; at 0 its delay line is held empty, its instants are dropped without
+       ``DL_OVERFLOW`` and ``DELAY_APP_c`` reads 0
    * - 31:8
      - reserved
      - RO
@@ -463,7 +464,8 @@ The control register holds the fields below. Its reset value is 0x0000_00F7.
 ------------------
 
 The status register holds sticky bits, set by the core and cleared by writing
-1. ``rst_core_n`` clears them, and a lane reset does not.
+1. ``rst_core_n`` clears them all. A lane reset ``rst_rxN_n`` clears
+``EB_OVERFLOW[N]`` and leaves the other bits.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +492,7 @@ The status register holds sticky bits, set by the core and cleared by writing
      - W1C
      - 0
      - lane c dropped an instant at a full elastic buffer while the core side
-       was open
+       was open; set again by each later dropped instant
    * - 31:12
      - reserved
      - RO
@@ -621,10 +623,14 @@ The four registers of carrier c (0 to 3) are listed below.
      - read: frequency word :math:`fw_c` sign-extended to 32 bits; write:
        loads :math:`acc_c` with {value[23:0], 8'b0}
 
-Bits 31:9 of ``DELAY_c`` and ``DELAY_APP_c`` are reserved. For a ``FREQ_c``
-write with some strobes at 0, the load value takes the unstrobed bytes from
-the current read value. ``DELAY_APP_c``, ``ARRIVAL_c`` and ``FREQ_c`` of carrier
-c also return to 0 when carrier c is flushed by ``rst_rxN_n``.
+Bits 31:9 of ``DELAY_c`` and ``DELAY_APP_c`` are reserved. Bits 7:0 of
+``DELAY_c`` take byte 0 and bit 8 takes byte 1. A ``FREQ_c`` write loads
+:math:`acc_c` only when at least one of strobes 2 to 0 is 1, and the load
+value takes its unstrobed bytes from the read value at the ctl edge of the
+write. A write with only strobe 3 set loads nothing. ``DELAY_APP_c``,
+``ARRIVAL_c`` and ``FREQ_c`` of carrier c also return to 0 when carrier c is
+flushed by ``rst_rxN_n``. ``DELAY_APP_c`` also reads 0 while
+``CARRIER_EN[c]`` is 0, and ``ARRIVAL_c`` while ``TL_ENABLE`` is 0.
 
 
 4 Transfers and ordering
@@ -640,14 +646,19 @@ The slave takes one write and one read at a time.
   data. AW and W may come in either order or together. The order is free, and
   the write is performed when both have been taken.
 * The register takes the new value at the ctl edge at which ``bvalid`` rises,
-  no later than one ctl cycle after the second of AW and W is taken.
+  exactly one ctl cycle after the edge that takes the second of AW and W.
   ``bvalid`` holds until ``bready``.
-* ``arready`` is 1 when ``rvalid`` is 0 and the block is out of reset.
-  ``rvalid`` rises no later than one ctl cycle after AR is taken, and
-  ``rdata`` is the register value just before the ctl edge at which
-  ``rvalid`` rises. ``rdata`` and ``rvalid`` hold until ``rready``.
+* The read address goes into a holding register. ``arready`` is 1 when no
+  read address is held, ``rvalid`` is 0 and the block is out of reset, so it
+  is also 0 in the cycle after AR is taken. ``rvalid`` rises exactly one ctl
+  cycle after the edge that takes AR, and ``rdata`` is the register value
+  just before the ctl edge at which ``rvalid`` rises. ``rdata`` and
+  ``rvalid`` hold until ``rready``.
+* Address bits 1 and 0 are ignored.
 * A register written at a ctl edge is seen by core logic from the next core
-  edge, which is called the write's core edge below.
+  edge, which is called the write's core edge below. ``STATUS`` clears and
+  ``FREQ_c`` loads reach the core as pulses one ctl cycle (two core cycles)
+  long, and the core acts on the first core edge of each pulse only.
 
 While ``rst_ctl_n`` is low and until the register block runs again, the
 ready and valid outputs are 0. A transaction in progress at the reset is
@@ -676,16 +687,24 @@ listed below.
        a set at that same edge wins and the bit stays 1, and a set at any
        later edge sets it again
    * - write to ``TL_KP`` or ``TL_KI`` during a timing loop update
-     - the update uses the gains sampled at the core edge at which it started,
-       so a write whose core edge is that edge or earlier is used, and a later
-       one takes effect at the next update
+     - the update uses the gains sampled at the second core edge after its
+       ``marker_arrival`` pulse rises (Leery-CATA block specification, section
+       4.4), so a write whose core edge is that edge or earlier is used, and a
+       later one takes effect at the next update
    * - error report for a carrier in reset or flushed
      - ignored; :math:`acc_c` stays 0
    * - ``FREQ_c`` write and an error report for carrier c in one cycle (the
        report sampled at the write's core edge)
-     - the write wins: :math:`acc_c` takes the loaded value and the report is
-       discarded; reports sampled at earlier edges are overwritten, and
-       reports sampled at later edges add to the loaded value
+     - :math:`acc_c` is loaded at the fourth core edge after the ctl write
+       edge, three core edges after the write's core edge. The write wins:
+       :math:`acc_c` takes the loaded value and the report is discarded;
+       reports sampled at earlier edges are overwritten, and reports sampled
+       at later edges add to the loaded value
+   * - ``FREQ_c`` write and a read of ``FREQ_c`` soon after it
+     - a read whose ``rvalid`` rises at most two ctl edges after the write
+       edge (AR taken no later than the cycle after ``bvalid`` rises) returns
+       the old word; a later read returns the loaded word and the reports
+       added since
    * - ``FREQ_c`` write while the core or carrier c is in reset
      - answered OKAY, no effect
    * - bank read and write in one cycle
@@ -693,23 +712,33 @@ listed below.
        scheduler grants another eligible carrier or none, and the refused read
        stays eligible
    * - delay change at a symbol start
-     - the target present at the core edge at which the marked instant is next
-       to be read is loaded into ``DELAY_APP_c``, and that instant and the ones
-       after it are read with the new delay; a ``DELAY_c`` or ``CTRL`` write
-       whose core edge is at least 8 core cycles earlier is used, and a later
-       one is used at this symbol start or the next
+     - while the marked instant is next to be read, its eligibility uses the
+       current target and ``DELAY_APP_c`` follows the target; the marked
+       instant and the ones after it are read with the target of the cycle in
+       which the marked instant is granted. The target follows a ``DELAY_c``
+       or ``AUTO_DELAY`` write from the write's core edge and a
+       ``CARRIER_EN`` write two core edges later (Leery-CATA block
+       specification, section 4.5)
    * - marked instant closer than 512 instants to the previous one
-     - if the previous marked instant is still in the delay line, the new
-       marker is not recorded (no ``out_marker``, no delay change) and
-       ``MARKER_CLOSE[c]`` is set; otherwise it is tracked as usual
+     - if the previous marked instant is still in the delay line and is not
+       granted in the cycle of the write, the new marker is not recorded (no
+       ``out_marker``, no delay change) and ``MARKER_CLOSE[c]`` is set;
+       otherwise it is tracked as usual
    * - instant arriving at a full delay line (occupancy 512)
      - the instant is dropped, unread instants are kept, and
        ``DL_OVERFLOW[c]`` is set; a marker on the dropped instant is lost
    * - word arriving at a full elastic buffer (64 words)
      - the word and the rest of its instant are dropped, so pairing stays
        intact, and ``EB_OVERFLOW[c]`` is set if the core side is open
+   * - instant of a disabled carrier (``CARRIER_EN[c]`` = 0)
+     - dropped without ``DL_OVERFLOW``
    * - marker arrival and ``ref_sym`` in one core cycle
-     - the measurement uses the new ``ref_sym`` time
+     - the measurement uses the new ``ref_sym`` time; a ``ref_sym`` one
+       cycle after the ``marker_arrival`` pulse is not used
+   * - marker arrival while a timing loop is busy
+     - ignored by that loop: up to 20 core cycles after a marker that starts
+       an update, 2 after a first marker (Leery-CATA block specification,
+       section 4.4)
    * - marker arrival before any ``ref_sym`` since the core reset
      - ignored by the timing loop
 
