@@ -45,6 +45,7 @@ module bank_sched #(
   // Write decisions
   //============================================================================
   logic [3:0] carrier_idle;
+  logic [3:0] waiting_marker;
   logic [3:0] write_attempt;
   logic [3:0] write_go;
   logic [3:0] write_drop;
@@ -55,9 +56,21 @@ module bank_sched #(
     for (int c = 0; c < 4; c++) begin
       carrier_idle[c] = carrier_flush[c] | ~carrier_enable[c];
       write_attempt[c] = write_request[c] & ~write_take[c] & ~carrier_flush[c];
-      write_go[c] = write_attempt[c] & carrier_enable[c] & ~occupancy[c][9];
+      write_go[c] = write_attempt[c] & carrier_enable[c] & ~occupancy[c][9] & (~waiting_marker[c] | write_marked[c]);
       write_drop[c] = write_attempt[c] & carrier_enable[c] & occupancy[c][9];
       marker_write[c] = write_go[c] & write_marked[c];
+    end
+  end
+
+  // After a flush or a disable the delay line restarts at a marked instant,
+  // so that a carrier enabled in mid-symbol does not leave unaligned.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (core_reset || carrier_idle[c]) begin
+        waiting_marker[c] <= 1'b1;
+      end else if (marker_write[c]) begin
+        waiting_marker[c] <= 1'b0;
+      end
     end
   end
 
