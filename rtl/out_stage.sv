@@ -64,23 +64,58 @@ module out_stage #(
   //============================================================================
   // Head register and pop
   //============================================================================
-  // stored_any is kept as its own register because it selects 131 bits and
-  // enables the head clock gate.
+  // out_ready arrives late in the cycle from the far edge, so every register
+  // that it steers has its next value worked out for both values of
+  // out_ready, and out_ready only picks one at the last mux. Signals named
+  // *_if are indexed by the value of out_ready.
   logic         stored_any;
-  logic         head_free;
+  logic [1:0]   head_free_if;
+  logic [1:0]   head_from_store_if;
+  logic [1:0]   head_load_if;
+  logic [1:0]   keep_incoming_if;
+  logic [1:0]   head_enable_if;
+  logic [1:0]   out_valid_if;
+  logic [1:0][3:0] write_index_if;
+  logic [1:0][3:0] read_index_if;
+  logic [1:0][3:0] stored_if;
+  logic [1:0]   stored_any_if;
   logic         head_from_store;
-  logic         head_load;
   logic         keep_incoming;
-  logic         pop;
+  logic [3:0]   write_index_step;
+  logic [3:0]   read_index_step;
   logic [130:0] head_next;
   logic [130:0] stored_head;
   logic         head_clock;
 
-  assign head_free = ~out_valid | out_ready;
-  assign head_from_store = head_free & stored_any;
-  assign head_load = head_free & (stored_any | rotated_valid);
-  assign keep_incoming = rotated_valid & ~(head_free & ~stored_any);
-  assign pop = out_valid & out_ready;
+  assign write_index_step = (write_index == 4'(DEPTH - 1)) ? 4'd0 : write_index + 4'd1;
+  assign read_index_step = (read_index == 4'(DEPTH - 1)) ? 4'd0 : read_index + 4'd1;
+
+  assign head_free_if = {1'b1, ~out_valid};
+
+  for (genvar r = 0; r < 2; r++) begin : g_ready
+    assign head_from_store_if[r] = head_free_if[r] & stored_any;
+    assign head_load_if[r] = head_free_if[r] & (stored_any | rotated_valid);
+    assign keep_incoming_if[r] = rotated_valid & ~(head_free_if[r] & ~stored_any);
+    assign head_enable_if[r] = head_load_if[r] | core_reset;
+    assign out_valid_if[r] = stored_any | rotated_valid | (out_valid & ~1'(r));
+    assign write_index_if[r] = keep_incoming_if[r] ? write_index_step : write_index;
+    assign read_index_if[r] = head_from_store_if[r] ? read_index_step : read_index;
+
+    always_comb begin
+      stored_if[r] = stored;
+      stored_any_if[r] = stored_any;
+      if (keep_incoming_if[r] && !head_from_store_if[r]) begin
+        stored_if[r] = stored + 4'd1;
+        stored_any_if[r] = 1'b1;
+      end else if (head_from_store_if[r] && !keep_incoming_if[r]) begin
+        stored_if[r] = stored - 4'd1;
+        stored_any_if[r] = stored != 4'd1;
+      end
+    end
+  end
+
+  assign head_from_store = head_from_store_if[out_ready];
+  assign keep_incoming = keep_incoming_if[out_ready];
   assign head_next = stored_any ? stored_head : incoming;
 
   always_comb begin
@@ -94,7 +129,7 @@ module out_stage #(
 
   clk_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_load | core_reset),
+    .enable    (head_enable_if[out_ready]),
     .scan_en   (scan_en),
     .gated_clk (head_clock)
   );
@@ -121,50 +156,48 @@ module out_stage #(
       stored <= '0;
       stored_any <= 1'b0;
     end else begin
-      out_valid <= stored_any | rotated_valid | (out_valid & ~out_ready);
-      if (keep_incoming) begin
-        write_index <= (write_index == 4'(DEPTH - 1)) ? 4'd0 : write_index + 4'd1;
-      end
-      if (head_from_store) begin
-        read_index <= (read_index == 4'(DEPTH - 1)) ? 4'd0 : read_index + 4'd1;
-      end
-      if (keep_incoming && !head_from_store) begin
-        stored <= stored + 4'd1;
-        stored_any <= 1'b1;
-      end else if (head_from_store && !keep_incoming) begin
-        stored <= stored - 4'd1;
-        stored_any <= stored != 4'd1;
-      end
+      out_valid <= out_valid_if[out_ready];
+      write_index <= write_index_if[out_ready];
+      read_index <= read_index_if[out_ready];
+      stored <= stored_if[out_ready];
+      stored_any <= stored_any_if[out_ready];
     end
   end
 
   //============================================================================
   // Read credits
   //============================================================================
-  // outstanding counts FIFO entries and reads in flight. Both credit flags are
-  // computed for pop and no pop ahead of out_ready, which only selects one.
+  // outstanding counts FIFO entries and reads in flight. A pop needs
+  // out_ready, so it is the last select here too.
   logic [3:0] outstanding;
   logic [3:0] outstanding_hold;
   logic [3:0] outstanding_pop;
+  logic [1:0][3:0] outstanding_if;
+  logic [1:0] credit_one_if;
+  logic [1:0] credit_two_if;
   logic       credit_one;
   logic       credit_two;
 
   assign outstanding_hold = outstanding + 4'(tag_valid);
   assign outstanding_pop = outstanding_hold - 4'd1;
 
+  assign outstanding_if[0] = outstanding_hold;
+  assign outstanding_if[1] = out_valid ? outstanding_pop : outstanding_hold;
+
+  for (genvar r = 0; r < 2; r++) begin : g_credit
+    assign credit_one_if[r] = outstanding_if[r] <= 4'(LIMIT);
+    assign credit_two_if[r] = outstanding_if[r] <= 4'(LIMIT - 1);
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       outstanding <= '0;
       credit_one <= 1'b1;
       credit_two <= 1'b1;
-    end else if (pop) begin
-      outstanding <= outstanding_pop;
-      credit_one <= outstanding_pop <= 4'(LIMIT);
-      credit_two <= outstanding_pop <= 4'(LIMIT - 1);
     end else begin
-      outstanding <= outstanding_hold;
-      credit_one <= outstanding_hold <= 4'(LIMIT);
-      credit_two <= outstanding_hold <= 4'(LIMIT - 1);
+      outstanding <= outstanding_if[out_ready];
+      credit_one <= credit_one_if[out_ready];
+      credit_two <= credit_two_if[out_ready];
     end
   end
 
