@@ -69,6 +69,11 @@ export PLACE_DENSITY            = 0.62
 export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 1
 
+# Setup repair after the stage's repair_design, ahead of detailed placement
+export POST_RESIZE_TCL          = $(FLOW_DIR)/place_repair.tcl
+export PLACE_SDC                = $(SDC_FILE)
+export TNS_END_PERCENT          = 100
+
 #------------------------------------------------------------------------------
 # Placed-design checks
 #------------------------------------------------------------------------------

@@ -13,6 +13,8 @@ $(RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(PRE_FLOORPLAN_TCL) \
 
 $(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/config.mk
 
+$(RESULTS_DIR)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
+
 # One of the project's scripts in a session with the flow's settings.
 .PHONY: flow-script
 flow-script:
