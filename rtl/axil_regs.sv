@@ -252,19 +252,17 @@ module axil_regs (
   end
 
   // Bytes without a strobe keep the current frequency word, which is what a
-  // read of the register returns.
+  // read of the register returns. The value has no reset: the core loads it
+  // four core edges after the write pulse, and a ctl reset in between must
+  // not change what it loads.
   always_ff @(posedge settings_clk) begin
-    if (ctl_reset) begin
-      freq_write_value <= '0;
-    end else begin
-      for (int c = 0; c < 4; c++) begin
-        if (write_freq[c]) begin
-          for (int b = 0; b < 3; b++) begin
-            if (write_strobe[b])
-              freq_write_value[c][8*b +: 8] <= write_data[8*b +: 8];
-            else
-              freq_write_value[c][8*b +: 8] <= frequency_word[c][8*b +: 8];
-          end
+    for (int c = 0; c < 4; c++) begin
+      if (write_freq[c] && !ctl_reset) begin
+        for (int b = 0; b < 3; b++) begin
+          if (write_strobe[b])
+            freq_write_value[c][8*b +: 8] <= write_data[8*b +: 8];
+          else
+            freq_write_value[c][8*b +: 8] <= frequency_word[c][8*b +: 8];
         end
       end
     end

@@ -228,10 +228,10 @@ module bank_sched #(
   // Checks
   //============================================================================
   for (genvar c = 0; c < 4; c++) begin : g_check
-    occupancy_bound : assert property (@(posedge clk) disable iff (core_reset) occupancy[c] <= 10'd512);
-    occupancy_match : assert property (@(posedge clk) disable iff (core_reset) occupancy[c] == write_pointer[c] - read_pointer[c]);
+    occupancy_bound : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) occupancy[c] <= 10'd512);
+    occupancy_match : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) occupancy[c] == write_pointer[c] - read_pointer[c]);
   end
 
-  paced_grants : assert property (@(posedge clk) disable iff (core_reset) PACED && tag_valid |=> !tag_valid);
+  paced_grants : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) PACED && tag_valid |=> !tag_valid);
 
 endmodule

@@ -148,8 +148,8 @@ module dl_channel (
   //============================================================================
   // Checks
   //============================================================================
-  staging_room : assert property (@(posedge clk) disable iff (carrier_flush) push |-> !stage_valid[1] || write_take);
-  take_needs_head : assert property (@(posedge clk) disable iff (carrier_flush) write_take |-> stage_valid[0]);
-  one_access : assert property (@(posedge clk) disable iff (carrier_flush) !(write_grant && read_grant && write_address[0] == read_address[0]));
+  staging_room : assert property (@(posedge clk) disable iff (carrier_flush !== 1'b0) push |-> !stage_valid[1] || write_take);
+  take_needs_head : assert property (@(posedge clk) disable iff (carrier_flush !== 1'b0) write_take |-> stage_valid[0]);
+  one_access : assert property (@(posedge clk) disable iff (carrier_flush !== 1'b0) !(write_grant && read_grant && write_address[0] == read_address[0]));
 
 endmodule

@@ -294,17 +294,17 @@ module lane_drain (
   // Assertions
   // ---------------------------------------------------------------------------
   occupancy_within_buffer : assert property (
-    @(posedge clk) disable iff (clear)
+    @(posedge clk) disable iff (clear !== 1'b0)
     open |-> ((write_binary - read_binary) <= 7'd64)
   );
 
   marker_on_first_word : assert property (
-    @(posedge clk) disable iff (clear)
+    @(posedge clk) disable iff (clear !== 1'b0)
     marker_hit |-> !read_binary[0]
   );
 
   instants_apart : assert property (
-    @(posedge clk) disable iff (clear)
+    @(posedge clk) disable iff (clear !== 1'b0)
     instant_valid |=> !instant_valid
   );
 

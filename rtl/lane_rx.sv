@@ -235,18 +235,18 @@ module lane_rx (
   assign sent_binary = gray_to_binary(write_gray);
 
   marker_before_pointer : assert property (
-    @(posedge clk) disable iff (clear)
+    @(posedge clk) disable iff (clear !== 1'b0)
     (!clear && !$past(clear) && (marker_req != $past(marker_req))) |->
       ((sent_binary[5:0] == marker_index) && (sent_binary + 7'd1 == write_binary))
   );
 
   pointer_single_step : assert property (
-    @(posedge clk) disable iff (clear)
+    @(posedge clk) disable iff (clear !== 1'b0)
     (!clear && !$past(clear)) |-> ($countones(write_gray ^ $past(write_gray)) <= 1)
   );
 
   first_write_at_zero : assert property (
-    @(posedge clk) disable iff (clear)
+    @(posedge clk) disable iff (clear !== 1'b0)
     (write_word && hunting) |-> (write_binary == 7'd0)
   );
 

@@ -253,10 +253,10 @@ module out_stage #(
     end
   end
 
-  grant_to_pins : assert property (@(posedge clk) disable iff (core_reset) !check_late);
-  pipeline_depth : assert property (@(posedge clk) disable iff (core_reset) rotated_valid == check_tag_delay[ROTATED_EDGE-1]);
-  fifo_room : assert property (@(posedge clk) disable iff (core_reset) keep_incoming |-> stored < 4'(DEPTH) || head_from_store);
-  stored_flag : assert property (@(posedge clk) disable iff (core_reset) stored_any == (stored != 4'd0));
-  credit_bound : assert property (@(posedge clk) disable iff (core_reset) outstanding <= 4'(LIMIT + 1));
+  grant_to_pins : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !check_late);
+  pipeline_depth : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) rotated_valid == check_tag_delay[ROTATED_EDGE-1]);
+  fifo_room : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) keep_incoming |-> stored < 4'(DEPTH) || head_from_store);
+  stored_flag : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) stored_any == (stored != 4'd0));
+  credit_bound : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) outstanding <= 4'(LIMIT + 1));
 
 endmodule
