@@ -1,0 +1,123 @@
+#==============================================================================
+# sim.mk
+# Testbench runs in Verilator and Poppy
+#==============================================================================
+
+# Usage from the project root:
+#   make -f tools/sim.mk sim-bench        all runs in Verilator, as sign-off runs them
+#   make -f tools/sim.mk sim-bench-poppy  all runs in Poppy (four-state)
+#   make -f tools/sim.mk sim-lanes2       workload and stalls at DEROT_LANES = 2, both simulators
+#   make -f tools/sim.mk sim-vectors      regenerate tests/cases from the model
+# RUNS="axi loops" limits the runs, SEED=N sets the stimulus seed.
+
+SIM_DIR      ?= build/tb
+SIM_THREADS  ?= 4
+CORE_PERIOD  ?= 0.8889
+SEED         ?=
+PYTHON       ?= python3
+
+SIM_RTL_FILES    := $(shell cat rtl/files.f)
+MACRO_MODELS := macros/asap7_cells.v macros/fakeram_256x128.v macros/fakeregfile_64x64.v
+BENCH_FILES  := tb/leery_tb_pkg.sv tb/leery_cata_tb.sv
+BENCH_TOP    := leery_cata_tb
+VECTORS      := tests/cases/sincos.hex tests/cases/derot.hex tests/cases/loops.hex tests/cases/freq.hex
+
+RUNS         ?= workload slow_lanes stalls repeated_stalls delays loops \
+                resets_alone resets_min stopped_clock word_phase lane_reset_marker axi
+LANES2_RUNS  ?= workload stalls
+
+RUN_ARGS      = $(if $(SEED),+seed=$(SEED)) +period_ns=$(CORE_PERIOD)
+
+VERILATOR    ?= verilator
+VERILATOR_OPTS = --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+                 -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -j $(SIM_THREADS) --top-module $(BENCH_TOP)
+
+POPPY        ?= poppy
+POPPY_OPTS    = --threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy/cache $(if $(SEED),--seed $(SEED))
+
+# A run passes when its last line of its own is BENCH PASS and the simulator
+# exits 0; Verilator's closing report lines start with "- ".
+
+.PHONY: sim-bench sim-bench-poppy sim-lanes2 sim-lanes2-verilator sim-lanes2-poppy sim-vectors
+
+#------------------------------------------------------------------------------
+# Vectors
+#------------------------------------------------------------------------------
+
+sim-vectors:
+	$(PYTHON) model/gen_vectors.py --out tests/cases
+
+#------------------------------------------------------------------------------
+# Verilator, chosen lane count
+#------------------------------------------------------------------------------
+
+$(SIM_DIR)/verilator/V$(BENCH_TOP): $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
+	$(VERILATOR) $(VERILATOR_OPTS) -Mdir $(SIM_DIR)/verilator $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) \
+	  > $(SIM_DIR)/verilator.build.log 2>&1 || (tail -n 30 $(SIM_DIR)/verilator.build.log; exit 1)
+
+sim-bench: $(SIM_DIR)/verilator/V$(BENCH_TOP) $(VECTORS)
+	@mkdir -p $(SIM_DIR)/logs; rm -f $(SIM_DIR)/logs/failed
+	@for run in $(RUNS); do \
+	  log=$(SIM_DIR)/logs/$$run.log; \
+	  $(SIM_DIR)/verilator/V$(BENCH_TOP) +test=$$run $(RUN_ARGS) > $$log 2>&1; echo $$? > $$log.rc; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && [ "$$(cat $$log.rc)" = "0" ]; then echo "PASS  $$run"; \
+	  else echo "FAIL  $$run: $$(grep -m 1 ERROR $$log)"; touch $(SIM_DIR)/logs/failed; fi; \
+	done; test ! -e $(SIM_DIR)/logs/failed
+
+#------------------------------------------------------------------------------
+# Poppy, chosen lane count
+#------------------------------------------------------------------------------
+
+sim-bench-poppy: $(VECTORS)
+	@mkdir -p $(SIM_DIR)/poppy/logs; rm -f $(SIM_DIR)/poppy/logs/failed
+	@for run in $(RUNS); do \
+	  log=$(SIM_DIR)/poppy/logs/$$run.log; \
+	  $(POPPY) sim $(POPPY_OPTS) $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) \
+	    +test=$$run $(RUN_ARGS) > $$log 2>&1; echo $$? > $$log.rc; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && [ "$$(cat $$log.rc)" = "0" ]; then echo "PASS  $$run"; \
+	  else echo "FAIL  $$run: $$(grep -m 1 ERROR $$log)"; touch $(SIM_DIR)/poppy/logs/failed; fi; \
+	done; test ! -e $(SIM_DIR)/poppy/logs/failed
+
+#------------------------------------------------------------------------------
+# Lane count not chosen
+#------------------------------------------------------------------------------
+
+# The bench may not set parameters on its dut, so Poppy takes a configuration
+# that sets DEROT_LANES = 2 on the dut instance, and Verilator, which has no
+# configurations, builds from a copy of the top whose default is 2.
+LANES2_DIR := $(SIM_DIR)/lanes2
+
+$(LANES2_DIR)/leery_cata.sv: rtl/leery_cata.sv
+	@mkdir -p $(LANES2_DIR)
+	sed 's/\(parameter[[:space:]]\+int[[:space:]]\+DEROT_LANES[[:space:]]*=[[:space:]]*\)4/\12/' $< > $@
+	grep -q 'DEROT_LANES[[:space:]]*=[[:space:]]*2' $@
+
+$(LANES2_DIR)/verilator/V$(BENCH_TOP): $(LANES2_DIR)/leery_cata.sv $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
+	$(VERILATOR) $(VERILATOR_OPTS) -Mdir $(LANES2_DIR)/verilator \
+	  $(filter-out rtl/leery_cata.sv,$(SIM_RTL_FILES)) $(LANES2_DIR)/leery_cata.sv $(MACRO_MODELS) $(BENCH_FILES) \
+	  > $(LANES2_DIR)/verilator.build.log 2>&1 || (tail -n 30 $(LANES2_DIR)/verilator.build.log; exit 1)
+
+sim-lanes2-verilator: $(LANES2_DIR)/verilator/V$(BENCH_TOP) $(VECTORS)
+	@mkdir -p $(LANES2_DIR)/logs; rm -f $(LANES2_DIR)/logs/failed
+	@for run in $(LANES2_RUNS); do \
+	  log=$(LANES2_DIR)/logs/$$run.verilator.log; \
+	  $(LANES2_DIR)/verilator/V$(BENCH_TOP) +test=$$run +derot_lanes=2 $(RUN_ARGS) > $$log 2>&1; echo $$? > $$log.rc; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && [ "$$(cat $$log.rc)" = "0" ]; then echo "PASS  $$run (2 lanes, Verilator)"; \
+	  else echo "FAIL  $$run (2 lanes, Verilator): $$(grep -m 1 ERROR $$log)"; touch $(LANES2_DIR)/logs/failed; fi; \
+	done; test ! -e $(LANES2_DIR)/logs/failed
+
+sim-lanes2-poppy: $(VECTORS)
+	@mkdir -p $(LANES2_DIR)/logs; rm -f $(LANES2_DIR)/logs/failed.poppy
+	@for run in $(LANES2_RUNS); do \
+	  log=$(LANES2_DIR)/logs/$$run.poppy.log; \
+	  $(POPPY) sim $(POPPY_OPTS) $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) tb/leery_cata_lanes2.sv \
+	    --top leery_cata_lanes2 +test=$$run +derot_lanes=2 $(RUN_ARGS) > $$log 2>&1; echo $$? > $$log.rc; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && [ "$$(cat $$log.rc)" = "0" ]; then echo "PASS  $$run (2 lanes, Poppy)"; \
+	  else echo "FAIL  $$run (2 lanes, Poppy): $$(grep -m 1 ERROR $$log)"; touch $(LANES2_DIR)/logs/failed.poppy; fi; \
+	done; test ! -e $(LANES2_DIR)/logs/failed.poppy
+
+sim-lanes2: sim-lanes2-verilator sim-lanes2-poppy
