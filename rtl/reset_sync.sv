@@ -13,6 +13,7 @@ module reset_sync (
   logic stage1_qn;
   logic stage2_qn;
   logic bypass_reset;
+  (* keep *) logic test_assert;
   logic pipe1;
   logic pipe2;
 
@@ -38,7 +39,12 @@ module reset_sync (
     .QN     (stage2_qn)
   );
 
-  assign bypass_reset = test_mode ? ~arst_n : stage2_qn;
+  // Test-mode bypass
+  // The port reaches the domain only through an AND with test_mode that is
+  // kept as its own gate. A plain mux was mapped to one gate whose port input
+  // stays live with test_mode at 0, which the crossing check rejects.
+  assign test_assert = test_mode & ~arst_n;
+  assign bypass_reset = test_assert | (~test_mode & stage2_qn);
 
   // ---------------------------------------------------------------------------
   // Synchronous assert stages
@@ -48,6 +54,6 @@ module reset_sync (
     pipe2 <= pipe1;
   end
 
-  assign reset = test_mode ? ~arst_n : pipe2;
+  assign reset = test_assert | (~test_mode & pipe2);
 
 endmodule
