@@ -1,0 +1,101 @@
+#==============================================================================
+# Makefile
+# Build, check and sign-off targets of leery_cata
+#==============================================================================
+
+.DEFAULT_GOAL := all
+
+LANES      ?= 4
+SYNTH_DIR  := $(CURDIR)/build/synth
+NETLIST    := $(SYNTH_DIR)/leery_cata.v
+RTL_FILES  := $(shell grep -v '^[[:space:]]*$$' rtl/files.f)
+SIGNOFF    := signoff run signoff/leery_cata.toml
+PYTHON     ?= python3
+
+include tools/tools.mk
+include flow/flow.mk
+
+PLACED     := $(FLOW_RESULTS)/3_place
+FINAL      := $(FLOW_RESULTS)/6_final
+
+.PHONY: all ci bench mutants synth lanes eq eq-synth eq-placed placed-views \
+  early vt-share final-views signoff tool-versions
+
+#==============================================================================
+# Synthesis
+#==============================================================================
+synth: $(NETLIST)
+
+$(NETLIST): rtl/files.f $(RTL_FILES) tools/synth.tcl constraints/leery_cata.sdc
+	mkdir -p $(SYNTH_DIR)
+	$(call SYNTH_RUN,$(SYNTH_DIR),$(LANES)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp constraints/leery_cata.sdc $(SYNTH_DIR)/leery_cata.sdc
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+	sed -n '2,6p' $(SYNTH_DIR)/results.txt
+
+# First-synthesis cell counts at both derotator lane counts
+lanes: rtl/files.f $(RTL_FILES) tools/synth.tcl constraints/leery_cata.sdc
+	set -e; for lanes in 4 2; do \
+	  out=$(SYNTH_DIR)/lanes$$lanes; mkdir -p $$out; \
+	  $(call SYNTH_RUN,$$out,$$lanes) > $$out/synth.log 2>&1 \
+	    || { tail -20 $$out/synth.log; exit 1; }; \
+	  echo "DEROT_LANES $$lanes"; grep -h 'FLOW-040' $$out/synth.log; \
+	  $(PYTHON) scripts/vt_share.py $$out/leery_cata.v; \
+	done
+
+#==============================================================================
+# Function: bench and mutants
+#==============================================================================
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/ci/so_bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/ci/so_mutants
+
+#==============================================================================
+# Layout views for the checks
+#==============================================================================
+# The flow's databases are read by the router only, so DEF and netlist are
+# written from them in a flow session.
+placed-views: place
+	$(ORFS) flow-script FLOW_SCRIPT=$(CURDIR)/scripts/write_views.tcl VIEW_STAGE=3_place
+
+final-views: $(HANDOVER)
+	$(ORFS) finish
+	$(ORFS) flow-script FLOW_SCRIPT=$(CURDIR)/scripts/write_views.tcl VIEW_STAGE=6_final
+
+#==============================================================================
+# Equivalence
+#==============================================================================
+eq: eq-synth eq-placed
+
+eq-synth: $(NETLIST)
+	$(call EQUIV_RUN,$(NETLIST),build/eq/synth)
+
+eq-placed: placed-views $(NETLIST)
+	$(call EQUIV_RUN,$(PLACED).v,build/eq/placed,scan)
+
+#==============================================================================
+# Early sign-off and threshold share
+#==============================================================================
+early: placed-views
+	$(SIGNOFF) --early $(PLACED).def --out build/early
+
+vt-share: placed-views
+	$(PYTHON) scripts/vt_share.py $(PLACED).def
+
+#==============================================================================
+# Continuous integration and sign-off
+#==============================================================================
+ci: bench mutants ci-place check-floorplan early eq-placed vt-share
+
+signoff: eq-synth final-views
+	$(PYTHON) scripts/vt_share.py $(FINAL).def
+	$(call EQUIV_RUN,$(FINAL).v,build/eq/final,scan)
+	$(SIGNOFF) --out build/signoff
+
+all: lanes signoff
+
+tool-versions:
+	$(TOOL_VERSIONS)
