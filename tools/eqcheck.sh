@@ -1,0 +1,95 @@
+#!/usr/bin/env bash
+#==============================================================================
+# eqcheck.sh
+# Equivalence of a netlist against the RTL
+#==============================================================================
+
+# Usage: tools/eqcheck.sh NETLIST RUN_FOLDER [scan]
+#   scan: the netlist has stitched chains; scan_en is held at 0 and scan_out
+#   is taken off both designs.
+# Environment: LANES (DEROT_LANES, default 4), EQ_BUDGET_S (default 1800),
+# SYNTH and EQUIV (the two programs).
+# Exits with eqcheck's own code, so only 0 is a pass.
+
+set -euo pipefail
+
+netlist=$1
+run=$2
+scan=${3:-}
+top=leery_cata
+lanes=${LANES:-4}
+budget=${EQ_BUDGET_S:-1800}
+root=$(pwd)
+
+[[ -f $netlist ]] || { echo "eqcheck.sh: no netlist $netlist" >&2; exit 5; }
+[[ -d build/synth/stages ]] || { echo "eqcheck.sh: no synthesis stages in build/synth/stages" >&2; exit 5; }
+
+# eqcheck refuses a path through a link and inputs in its own folder
+mkdir -p "$run"
+run=$(readlink -f "$run")
+rm -rf "$run/in" "$run/report.json" "$run/eqcheck.log"
+mkdir -p "$run/in"
+
+# Libraries
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+libraries=()
+for vt in LVT RVT SLVT; do
+    libraries+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib"
+                "$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
+                "$lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
+                "$lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz"
+                "$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz")
+done
+libraries+=("$lib_dir/fakeregfile_64x64.lib" "$lib_dir/fakeram_256x128.lib")
+
+# Reference from the RTL
+mapfile -t sources < <(grep -v '^\s*\(#\|//\|$\)' rtl/files.f)
+ref_options=()
+if [[ $scan == scan ]]; then
+    ref_options+=(--remove-port scan_out)
+fi
+for library in "${libraries[@]}"; do
+    ref_options+=(--lib "$library")
+done
+"${SYNTH:-gatesyn}" ref --top $top -G DEROT_LANES=$lanes \
+    "${ref_options[@]}" -o "$run/in/ref.v" --findings "$run/in/findings.txt" \
+    "${sources[@]}" 2> "$run/ref.log" || { cat "$run/ref.log" >&2; exit 5; }
+
+# Netlist copy, without scan_out where chains are stitched
+if [[ $scan == scan ]]; then
+    python3 - "$netlist" "$run/in/net.v" <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+# The port becomes a wire, so that its drivers stay and drive nothing.
+text = re.sub(r"\boutput(\s+(\[[^\]]*\]\s*)?scan_out\s*;)", r"wire\1", text)
+text = re.sub(r"(module\s+leery_cata\s*\()([^;]*?)\)\s*;",
+              lambda m: m.group(1) + re.sub(r",?\s*\bscan_out\b", "", m.group(2)) + ");",
+              text, count=1, flags=re.S)
+open(sys.argv[2], "w").write(text)
+PYTHON
+else
+    cp "$netlist" "$run/in/net.v"
+fi
+cp -r build/synth/stages "$run/in/stages"
+
+# Job
+quoted=$(printf "'%s', " "${libraries[@]}")
+constants=""
+[[ $scan == scan ]] && constants="scan_en: 0"
+sed -e "s|@TOP@|$top|g" \
+    -e "s|@LIBERTY@|${quoted%, }|" \
+    -e "s|@CLOCKS@|'core_clk', 'ctl_clk', 'rx_clk0', 'rx_clk1', 'rx_clk2', 'rx_clk3'|" \
+    -e "s|@CONSTANTS@|$constants|" \
+    -e "s|@BUDGET@|$budget|" \
+    "$root/tools/eqcheck_job.yaml" > "$run/job.yaml"
+
+cd "$run"
+set +e
+"${EQUIV:-eqcheck}" --config job.yaml > run.log 2>&1
+status=$?
+set -e
+grep -E 'Verdict|difference|refused|error' run.log | tail -5
+echo "eqcheck exit $status"
+exit $status
