@@ -5,7 +5,7 @@
 
 # Usage from the project root:
 #   make -f tools/sim.mk sim-bench        all runs in Verilator, as sign-off runs them
-#   make -f tools/sim.mk sim-bench-poppy  all runs in Poppy (four-state)
+#   make -f tools/sim.mk sim-bench-fourstate  all runs in Poppy (four-state)
 #   make -f tools/sim.mk sim-lanes2       workload and stalls at DEROT_LANES = 2, both simulators
 #   make -f tools/sim.mk sim-vectors      regenerate tests/cases from the model
 # RUNS="axi loops" limits the runs, SEED=N sets the stimulus seed.
@@ -38,7 +38,7 @@ POPPY_OPTS    = --threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy/cache $(if $(S
 # A run passes when its last line of its own is BENCH PASS and the simulator
 # exits 0; Verilator's closing report lines start with "- ".
 
-.PHONY: sim-bench sim-bench-poppy sim-lanes2 sim-lanes2-verilator sim-lanes2-poppy sim-vectors
+.PHONY: sim-bench sim-bench-fourstate sim-lanes2 sim-lanes2-verilator sim-lanes2-poppy sim-vectors
 
 #------------------------------------------------------------------------------
 # Vectors
@@ -69,7 +69,7 @@ sim-bench: $(SIM_DIR)/verilator/V$(BENCH_TOP) $(VECTORS)
 # Poppy, chosen lane count
 #------------------------------------------------------------------------------
 
-sim-bench-poppy: $(VECTORS)
+sim-bench-fourstate: $(VECTORS)
 	@mkdir -p $(SIM_DIR)/poppy/logs; rm -f $(SIM_DIR)/poppy/logs/failed
 	@for run in $(RUNS); do \
 	  log=$(SIM_DIR)/poppy/logs/$$run.log; \
