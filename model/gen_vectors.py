@@ -28,13 +28,16 @@ DELAY_SKIP    = 1 << 3
 # Marker offsets are in sixteenths of an instant relative to the last
 # reference symbol. Rounds 0 to 5 keep every delay below DELAY_LIMIT so that
 # each carrier's marked instant is read before the next carrier's marker
-# arrives, which leaves only two possible targets per check.
+# arrives, which leaves only two possible targets per check. The last five
+# rounds saturate the measurement of every carrier at both ends, because each
+# loop has its own clamp.
 DELAY_LIMIT = 90
 
 TL_KP = 0x6000
 TL_KI = 0x0C00
 REF_SYM_FIRST  = 0xFFF800
 REF_SYM_SECOND = 0x123456
+REF_SYM_THIRD  = 0x800123
 
 TL_ROUNDS = [
     # control, ref_sym value, offsets of carriers 0 to 3
@@ -48,6 +51,9 @@ TL_ROUNDS = [
      [0x7FFFF0, -0x800000, 100, 50]),
     (DELAY_EXACT, 0, [0x7FFFF0, -0x800000, 100, 50]),
     (DELAY_EXACT, 0, [0x7FFFF0, -0x800000, 100, 50]),
+    (PULSE_REF_SYM | CLEAR_LOOPS | DELAY_SKIP, REF_SYM_THIRD,
+     [-0x400000, 0x400000, -0x7FFFFF, 0x7FFFF0]),
+    (0, 0, [0x400000, -0x400000, 0x7FFFF0, -0x800000]),
 ]
 
 
@@ -164,8 +170,10 @@ def frequency_loop_script(rng):
     # Reports ignored while the loop is disabled
     emit(OP_SET_ENABLE, 0, 0, 0)
     enable = False
+    report(0, -0x3000)
     report(1, 0x4000)
     report(2, -0x4000, 4)
+    report(3, 0x5000, 2)
     check_all()
     emit(OP_SET_ENABLE, 0, 0, 1)
     enable = True
@@ -174,9 +182,10 @@ def frequency_loop_script(rng):
     check_all()
 
     # A report for a carrier in reset is dropped, and its accumulator clears
-    emit(OP_RESET_REPORT, 1, lm.wrap(0x2345, 16), 0)
-    loops[1].clear()
-    report(2, 0x0011)
+    for carrier in range(lm.CARRIERS):
+        emit(OP_RESET_REPORT, carrier, lm.wrap(0x2345 + 0x1111 * carrier, 16), 0)
+        loops[carrier].clear()
+        report((carrier + 1) % lm.CARRIERS, 0x0011)
     check_all()
 
     emit(OP_END, 0, 0, 0)

@@ -1411,6 +1411,22 @@ module leery_cata_tb;
     wait_marker(3);
     wait_marker(3);
 
+    // Auto mode with the loops held cleared: no reference, every delay 0
+    set_ctrl(CTRL_RESET & ~(32'h1 << CTRL_TL_ENABLE));
+    for (int c = 0; c < 4; c++)
+      delay_expect[c] = 0;
+    fork
+      begin wait_marker(0); wait_instants(0, 20); end
+      begin wait_marker(1); wait_instants(1, 20); end
+      begin wait_marker(2); wait_instants(2, 20); end
+      begin wait_marker(3); wait_instants(3, 20); end
+    join
+    reg_expect(ADDR_STATE, 32'h0, "no reference while TL_ENABLE is 0", 32'h0000_0F70);
+    for (int c = 0; c < 4; c++) begin
+      reg_expect(ADDR_DELAY_APP + 12'(4 * c), 32'h0, $sformatf("DELAY_APP_%0d in auto mode without a reference", c));
+      reg_expect(ADDR_ARRIVAL + 12'(4 * c), 32'h0, $sformatf("ARRIVAL_%0d while TL_ENABLE is 0", c));
+    end
+
     // Auto mode with fast loop gains, then a change of reference carrier
     latency_check = 1'b0;
     axi_write(ADDR_TL_KP, 32'h0000_F000);
@@ -1593,6 +1609,12 @@ module leery_cata_tb;
           else if (value[8:0] != delays[8:0] && value[8:0] != delays[24:16])
             fail($sformatf("DELAY_APP_%0d is %0d after round %0d, expected %0d or %0d",
                            c, value[8:0], r, delays[8:0], delays[24:16]));
+          // A marked instant whose target is 0 before its loop update is
+          // granted within three cycles of its write, and the update reaches
+          // the target only six cycles after the marker arrival.
+          else if (derot_lanes == 4 && delays[24:16] == 0 && value[8:0] != 0)
+            fail($sformatf("DELAY_APP_%0d is %0d after round %0d, expected 0 from before the loop update",
+                           c, value[8:0], r));
         end
       end
     end
@@ -1798,7 +1820,16 @@ module leery_cata_tb;
     wait (!core_clk);
   endtask
 
+  task automatic expect_restarted(string what);
+    for (int c = 0; c < 4; c++)
+      if (sb_mode[c] == SB_FLUSH)
+        fail($sformatf("carrier %0d has not restarted %s", c, what));
+    reg_expect(ADDR_STATE, 32'h0000_000F, $sformatf("every buffer open %s", what), 32'h0000_000F);
+  endtask
+
   task automatic test_stopped_clock();
+    int     longest;
+    longint resume_fs;
     watchdog_ns = 100000.0;
     power_up();
     load_freq_words(24'h0F0000, 24'h00F000, 24'h000F00, 24'h0000F0);
@@ -1819,20 +1850,63 @@ module leery_cata_tb;
       restart_lane(c);
     wait_instants(2, RESTART_GAP + 60);
 
-    // Core reset with rx_clk2 stopped, the release before the clock returns
-    stop_lane_clock(2);
+    // Core reset with every lane clock stopped, the release before the clocks
+    // return. Each core side must wait for its lane to clear.
+    for (int c = 0; c < 4; c++)
+      stop_lane_clock(c);
     for (int c = 0; c < 4; c++)
       flush_carrier(c, CORE_FLUSH_TAIL);
     rst_core_n = 1'b0;
     wait_ns(RESET_MIN_NS + 30.0);
     rst_core_n = 1'b1;
-    for (int c = 0; c < 4; c++)
-      if (c != 2)
-        restart_lane(c);
     wait_ns(600.0);
-    lane_run[2] = 1'b1;
-    restart_lane(2);
+    for (int c = 0; c < 4; c++) begin
+      lane_run[c] = 1'b1;
+      restart_lane(c);
+    end
     wait_instants(2, RESTART_GAP + 60);
+    expect_restarted("after a core reset with the lane clocks stopped");
+
+    // Each lane reset while core_clk is stopped just after its buffer reopened,
+    // so that both pointers are 0, and released before the clock returns. The
+    // core side stays open and frozen, so the lane must stay closed and drop
+    // the marker sent before the clock returns.
+    for (int c = 0; c < 4; c++) begin
+      lane_reset(c, RESET_MIN_NS, 1'b0);
+      next_marker[c] = 32'hFFFF_FFFF;
+      wait_ns(300.0);
+      stop_core_clock();
+      flush_carrier(c, LANE_FLUSH_TAIL);
+      rst_rx_n[c] = 1'b0;
+      wait_ns(RESET_MIN_NS);
+      rst_rx_n[c] = 1'b1;
+      next_marker[c] = lane_n[c] + 6;
+      wait_ns(90.0);
+      core_run = 1'b1;
+      flush_tail_fs[c] = to_fs($realtime + LANE_FLUSH_TAIL * core_period);
+      wait_ns(100.0);
+      restart_lane(c);
+      wait_instants(c, RESTART_GAP + 20);
+    end
+    expect_restarted("after lane resets with core_clk stopped at pointer 0");
+
+    // core_clk stopped for less than a buffer's fill time, with no reset and
+    // no loss. Every lane sends a marker during the stop, so its held index
+    // must last until the core takes it, and the backlog then drains at one
+    // word per core cycle.
+    longest = 0;
+    for (int c = 0; c < 4; c++) begin
+      next_marker[c] = 32'hFFFF_FFFF;
+      if (int'(last_marker_n[c]) + 512 - int'(lane_n[c]) > longest)
+        longest = int'(last_marker_n[c]) + 512 - int'(lane_n[c]);
+    end
+    wait_instants(0, longest);
+    for (int c = 0; c < 4; c++)
+      next_marker[c] = lane_n[c] + 6;
+    stop_core_clock();
+    wait_ns(150.0);
+    core_run = 1'b1;
+    wait_ns(1000.0);
 
     // Lane 1 reset with core_clk stopped, the clock back before the release.
     // The other lanes fill their buffers meanwhile and drop whole instants.
@@ -1865,13 +1939,19 @@ module leery_cata_tb;
     restart_lane(1);
     wait_instants(1, RESTART_GAP + 40);
 
-    // core_clk stopped with no reset
+    // core_clk stopped past the fill time, with no reset
     for (int c = 0; c < 4; c++)
       set_lenient(c, 1'b1);
     stop_core_clock();
     wait_ns(600.0);
     core_run = 1'b1;
+    resume_fs = to_fs($realtime + 200.0);
     wait_ns(2000.0);
+
+    // Strict again once every instant sent before the buffers had room has
+    // left or been skipped
+    for (int c = 0; c < 4; c++)
+      wait (sent_q[c].size() == 0 || sent_q[c][0].sent_fs > resume_fs);
     for (int c = 0; c < 4; c++)
       set_lenient(c, 1'b0);
     axi_write(ADDR_STATUS, 32'h0000_0F00);
@@ -1963,6 +2043,7 @@ module leery_cata_tb;
 
   task automatic test_lane_reset_marker();
     int unsigned first;
+    int unsigned quiet_until [4];
     watchdog_ns = 100000.0;
     power_up();
     load_freq_words(24'h003000, 24'h000300, 24'h000030, 24'h300000);
@@ -1982,9 +2063,17 @@ module leery_cata_tb;
     wait_instants(1, 350);
     reg_expect(ADDR_DELAY_APP + 12'h4, 32'd300, "carrier 1 delay applied after the restart");
 
-    // Past a full turn of the pointers, so that a stale marker pointer would match
+    // Past a full turn of the pointers, so that a stale marker pointer would
+    // match. Every carrier goes 1,400 instants without a marker, so that its
+    // read pointer also meets the pointer of its own last marked instant.
     first = lane_n[1];
+    for (int c = 0; c < 4; c++) begin
+      quiet_until[c] = last_marker_n[c] + 1024 + delay_expect[c] + 8;
+      next_marker[c] = last_marker_n[c] + 1400;
+    end
     wait_lane_index(1, first + 1100);
+    for (int c = 0; c < 4; c++)
+      wait_lane_index(c, quiet_until[c]);
 
     // Carrier 2: a second marker while the first is still in the line
     wait_marker(2);
