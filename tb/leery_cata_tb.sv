@@ -665,15 +665,19 @@ module leery_cata_tb;
   logic [1:0]   held_carrier;
   logic         held_marker;
   int           core_reset_cycles = 0;
+  bit           reset_acted = 1'b0;
 
+  // Outputs are judged only once a core reset has acted, because the design
+  // may power up in any state.
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
 
-    if (held_pending && !(out_valid && out_data == held_data && out_carrier == held_carrier &&
-                          out_marker == held_marker))
+    if (reset_acted && held_pending &&
+        !(out_valid && out_data == held_data && out_carrier == held_carrier &&
+          out_marker == held_marker))
       fail("out_data, out_carrier or out_marker changed while out_valid waited for out_ready");
 
-    if (out_valid && out_ready) begin
+    if (reset_acted && out_valid && out_ready) begin
       score_output(int'(out_carrier), out_data, out_marker);
       if (measure_on) begin
         if (measure_count == 0)
@@ -689,6 +693,8 @@ module leery_cata_tb;
     held_marker  = out_marker;
 
     core_reset_cycles = rst_core_n ? 0 : core_reset_cycles + 1;
+    if (core_reset_cycles > CORE_FLUSH_TAIL)
+      reset_acted = 1'b1;
     if (core_reset_cycles > CORE_FLUSH_TAIL && out_valid)
       fail("out_valid is 1 while the core is in reset");
   end
