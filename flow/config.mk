@@ -55,6 +55,7 @@ export MACRO_ROWS_HALO_X        = 2
 export MACRO_ROWS_HALO_Y        = 2
 export MIN_ROW_LENGTH           = 14
 export BANK_CHANNEL             = 18
+export BANK_BACK_GAP            = 0.072
 export CHANNEL_MOUTH            = 5
 
 #------------------------------------------------------------------------------
@@ -73,6 +74,65 @@ export GPL_ROUTABILITY_DRIVEN   = 1
 export POST_RESIZE_TCL          = $(FLOW_DIR)/place_repair.tcl
 export PLACE_SDC                = $(SDC_FILE)
 export TNS_END_PERCENT          = 100
+
+#------------------------------------------------------------------------------
+# Scan chains
+#------------------------------------------------------------------------------
+# Stitched on the first full global placement. Chains are numbered in the
+# order of the domains, as the scan port constraints expect.
+export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS              = 16
+export SCAN_DOMAINS             = rx_clk0 rx_clk1 rx_clk2 rx_clk3 ctl_clk core_clk
+export SCAN_MAX_LENGTH          = 600
+export SCAN_BAND                = 2.16
+export SCAN_PORT_BUFFER         = BUFx2_ASAP7_75t_L
+
+#------------------------------------------------------------------------------
+# Clock trees
+#------------------------------------------------------------------------------
+export PRE_CTS_TCL              = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL             = $(FLOW_DIR)/cts_repair.tcl
+export TOOL_HOOKS              ?= $(PROJECT_ROOT)/tools/hooks
+
+# The constraints are read again once the trees stand, so that port
+# budgets follow the mean clock arrival; the repair runs after that.
+export PROJECT_SDC              = $(SDC_FILE)
+export SCAN_MODE_SDC            = $(PROJECT_ROOT)/constraints/scan.sdc
+export SKIP_CTS_REPAIR_TIMING   = 1
+
+export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets \
+                                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                                  -root_buf BUFx12_ASAP7_75t_L
+export CTS_WIRE_LAYER           = M5
+export CTS_SKEW_LIMIT           = 50
+export CTS_SLEW_LIMIT           = 35
+export CTS_GATE_CELL            = ICGx4_ASAP7_75t_L
+
+# ctl_clk is delayed at its root to core_clk's insertion
+export CTS_BALANCE              = ctl_clk core_clk
+export CTS_BALANCE_BUFFER       = BUFx4_ASAP7_75t_L
+export CTS_BALANCE_MAX_BUFFERS  = 12
+
+#------------------------------------------------------------------------------
+# Timing repair after the trees
+#------------------------------------------------------------------------------
+export SETUP_SLACK_MARGIN       = 0
+export HOLD_SLACK_MARGIN        = 20
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/route_prepare.tcl
+export GRT_M6_ADJUSTMENT        = 0.20
+export POST_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/route_report.tcl
+
+#------------------------------------------------------------------------------
+# Final views
+#------------------------------------------------------------------------------
+# The elastic buffers' macros have no layout and stay black boxes in the
+# GDS, as the banks do.
+export GDS_ALLOW_EMPTY          = fake.*
+export POST_FINAL_REPORT_TCL    = $(FLOW_DIR)/final_report.tcl
 
 #------------------------------------------------------------------------------
 # Placed-design checks

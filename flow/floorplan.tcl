@@ -267,17 +267,20 @@ puts [format "Bands: south %.0f um2 over %.2f um, north %.0f um2 over %.2f um" \
 # A channel keeps rows of MIN_ROW_LENGTH between the halos, and so do the
 # gaps at the core's west and east edges. Where the core is too narrow for
 # those gaps, the outer banks move flush to the core edge instead.
+# Banks that stand back to back keep the M4 spacing of wide metal between
+# their obstructions, since each blocks M4 over its whole outline.
+set back_gap    $::env(BANK_BACK_GAP)
 set channel_min [expr {$min_row + 2.0 * $halo}]
 set side_min    [expr {$min_row + $halo}]
 set channel     [expr {max($::env(BANK_CHANNEL), $channel_min)}]
-set side        [expr {($core_w - 8.0 * $bank_w - 4.0 * $channel) / 2.0}]
+set side        [expr {($core_w - 8.0 * $bank_w - 4.0 * $channel - 3.0 * $back_gap) / 2.0}]
 if { $side < $side_min } {
-  set channel [expr {($core_w - 8.0 * $bank_w - 2.0 * $side_min) / 4.0}]
+  set channel [expr {($core_w - 8.0 * $bank_w - 3.0 * $back_gap - 2.0 * $side_min) / 4.0}]
   set side $side_min
 }
 if { $channel < $channel_min } {
   set side 0.0
-  set channel [expr {($core_w - 8.0 * $bank_w) / 4.0}]
+  set channel [expr {($core_w - 8.0 * $bank_w - 3.0 * $back_gap) / 4.0}]
 }
 if { $channel < $channel_min } {
   utl::error FLW 923 [format "Core %.1f um wide leaves %.1f um channels" $core_w $channel]
@@ -297,7 +300,7 @@ foreach carrier {0 1 2 3} {
   place_macro -macro_name [$east getName] -location [list $east_x $bank_y0] \
     -orientation R0 -exact
   dict set channels $carrier [list [expr {$west_x + $bank_w}] $east_x]
-  set x [expr {$core_x0 + [snap_up [expr {$east_x + $bank_w - $core_x0}] $site_w]}]
+  set x [expr {$core_x0 + [snap_up [expr {$east_x + $bank_w + $back_gap - $core_x0}] $site_w]}]
 }
 puts [format "Banks: channel %.3f um, west gap %.3f um, east gap %.3f um" \
   $channel [expr {[lindex [dict get $channels 0] 0] - $bank_w - $core_x0}] \

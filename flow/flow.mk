@@ -10,7 +10,7 @@ include $(PROJECT_ROOT)/tools/flow_tools.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    ?= $(PROJECT_ROOT)/build/flow
-FLOW_CORES   ?= 4
+FLOW_CORES   ?= 8
 FLOW_NETLIST ?= $(PROJECT_ROOT)/build/synth/leery_cata.v
 FLOW_SDC     ?= $(PROJECT_ROOT)/constraints/leery_cata.sdc
 PYTHON       ?= python3
@@ -36,8 +36,8 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-.PHONY: floorplan place global-place ci-place ci-checks flow-script place-def check-floorplan \
-  picture place-timing place-congestion
+.PHONY: floorplan place global-place cts route finish ci-place ci-checks flow-script place-def \
+  check-floorplan picture place-timing place-congestion scan-check
 
 #------------------------------------------------------------------------------
 # Hand-over from synthesis
@@ -63,6 +63,16 @@ global-place: $(HANDOVER)
 
 place: $(HANDOVER)
 	$(ORFS) place
+
+cts: $(HANDOVER)
+	$(ORFS) cts
+
+route: $(HANDOVER)
+	$(ORFS) route
+
+# Fill, final report with the final DEF and netlist, and the merged GDS
+finish: $(HANDOVER)
+	$(ORFS) finish
 
 #------------------------------------------------------------------------------
 # Checks and views
@@ -97,6 +107,11 @@ picture: place-def
 	  openroad -exit -no_splash $(FLOW_DIR)/picture.tcl
 	convert $(FLOW_REPORTS)/placed_full.png -resize 900x -colors 64 \
 	  $(PROJECT_ROOT)/doc/placed.png
+
+# Scan chains traced in a stage's database against the chain list
+SCAN_CHECK_STAGE ?= 6_final
+scan-check:
+	$(ORFS) flow-script FLOW_SCRIPT=$(FLOW_DIR)/scan_check.tcl SCAN_CHECK_STAGE=$(SCAN_CHECK_STAGE)
 
 place-timing: place
 	mkdir -p $(FLOW_REPORTS)

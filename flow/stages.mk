@@ -11,9 +11,17 @@ $(RESULTS_DIR)/1_synth.odb: $(SYNTH_NETLIST_FILES) $(SDC_FILE)
 $(RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(PRE_FLOORPLAN_TCL) \
   $(POST_FLOORPLAN_TCL)
 
-$(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/config.mk
+$(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/config.mk $(POST_GLOBAL_PLACE_TCL)
 
 $(RESULTS_DIR)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
+
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SCAN_MODE_SDC) $(FLOW_DIR)/regions.tcl \
+  $(FLOW_DIR)/stage_report.tcl $(wildcard $(TOOL_HOOKS)/cts_*.tcl)
+
+$(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) \
+  $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/stage_report.tcl
+
+$(LOG_DIR)/6_report.log: $(POST_FINAL_REPORT_TCL) $(FLOW_DIR)/stage_report.tcl
 
 # One of the project's scripts in a session with the flow's settings.
 .PHONY: flow-script

@@ -6,3 +6,17 @@ P01,detailed placement,-143.3,-323.6,not timed,not measured,not run,19201,runs/p
 P02,detailed placement,21.5,0,not timed,not measured,not run,19216,runs/placement_01_repair.rst
 P03,detailed placement,52.4,0,not timed,4,not run,19250,runs/placement_02_out_ready.rst
 P04,detailed placement,39.7,0,not timed,5,not run,19306,runs/placement_03_slvt.rst
+B01,GDS,13.5,0,6.1,8,3,19710,runs/backend_01_first_pass.rst
+B02,GDS,27.9,0,8.0,3,0,19719,runs/backend_01_first_pass.rst
+B03,GDS,27.9,0,8.0,3,0,19719,runs/backend_02_ctl_tree.rst
+B04,GDS,26.1,0,8.5,24,0,19666,runs/backend_02_ctl_tree.rst
+B05,GDS,37.5,0,-1.4,26,0,19651,runs/backend_03_scan_pairs.rst
+B06,GDS,26.9,0,5.7,14,0,not kept,runs/backend_03_scan_pairs.rst
+B07,GDS,17.3,0,9.5,4,0,19973,runs/backend_05_signoff_feedback.rst
+B08,GDS,17.3,0,9.5,4,0,19973,runs/backend_05_signoff_feedback.rst
+B09,GDS,27.5,0,8.8,4,0,20023,runs/backend_05_signoff_feedback.rst
+B10,GDS,22.4,0,5.2,3,0,20274,runs/backend_05_signoff_feedback.rst
+B11,clock tree,28.0,0,15.9,not run,not run,19796,runs/backend_04_core_skew.rst
+B12,GDS,22.8,0,15.6,7,0,19902,runs/backend_04_core_skew.rst
+B13,GDS,22.8,0,15.6,7,0,19902,runs/backend_05_signoff_feedback.rst
+B14,GDS,20.7,0,12.5,7,0,19934,runs/backend_05_signoff_feedback.rst
