@@ -13,13 +13,15 @@ SIGNOFF    := signoff run signoff/leery_cata.toml
 PYTHON     ?= python3
 
 include tools/tools.mk
+include tools/checks.mk
+include tools/eb_crossing.mk
 include flow/flow.mk
 
 PLACED     := $(FLOW_RESULTS)/3_place
 FINAL      := $(FLOW_RESULTS)/6_final
 
 .PHONY: all ci bench mutants synth lanes eq eq-synth eq-placed placed-views \
-  early vt-share final-views signoff tool-versions
+  early vt-share final-views checks signoff tool-versions
 
 #==============================================================================
 # Synthesis
@@ -51,7 +53,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/ci/so_bench
 
 mutants:
-	$(SIGNOFF) --only mutants --out build/ci/so_mutants
+	$(SIGNOFF) --only coverage,mutants --out build/ci/so_mutants
 
 #==============================================================================
 # Layout views for the checks
@@ -61,9 +63,9 @@ mutants:
 placed-views: place
 	$(ORFS) flow-script FLOW_SCRIPT=$(CURDIR)/scripts/write_views.tcl VIEW_STAGE=3_place
 
+# The flow's final report writes the final DEF and netlist itself
 final-views: $(HANDOVER)
 	$(ORFS) finish
-	$(ORFS) flow-script FLOW_SCRIPT=$(CURDIR)/scripts/write_views.tcl VIEW_STAGE=6_final
 
 #==============================================================================
 # Equivalence
@@ -88,12 +90,19 @@ vt-share: placed-views
 #==============================================================================
 # Continuous integration and sign-off
 #==============================================================================
-ci: bench mutants ci-place check-floorplan early eq-placed vt-share
+ci: bench mutants eb-crossing ci-place check-floorplan early eq-placed vt-share
 
+# Own checks of the targets that the sign-off command does not measure
+checks: bus-report clock-report scan-shift xcheck eb-crossing
+
+# Every step runs, and the target fails if any of them failed
 signoff: eq-synth final-views
-	$(PYTHON) scripts/vt_share.py $(FINAL).def
-	$(call EQUIV_RUN,$(FINAL).v,build/eq/final,scan)
-	$(SIGNOFF) --out build/signoff
+	status=0; \
+	$(PYTHON) scripts/vt_share.py $(FINAL).def || status=1; \
+	$(call EQUIV_RUN,$(FINAL).v,build/eq/final,scan) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	$(SIGNOFF) --out build/signoff || status=1; \
+	exit $$status
 
 all: lanes signoff
 
