@@ -197,6 +197,27 @@ section by section. Rules (a) to (d) are those of the block specification
      - After a flush or a re-enable ``bank_sched`` drops the carrier's
        instants without ``DL_OVERFLOW`` until a marked instant is written.
      - ``delays`` (carrier 3 disabled and restarted at its next marker)
+   * - R20
+     - The plan asks for 16 chains, each inside one clock domain and none
+       much over 600 flip-flops. The layout has 8,674 scan flip-flops in six
+       domains: 188 in each lane domain, 289 in ctl and 7,645 in core. With
+       one chain for each lane and one for ctl, the 11 core chains hold 690
+       to 700 each; 600 would need 13 core chains, 18 in all.
+     - minor
+     - None yet. The 16 scan ports of the plan are kept and the core chains
+       run at 700. Two more scan port pairs would bring them to 600.
+     - chain list of the layout flow (``runs/backend_01_first_pass.rst``),
+       ``signoff/pending`` row ``scan_chain_length``
+   * - R21
+     - The reset synchronizers' first two stages are asynchronous-set and
+       clear flip-flops, and no ASAP7 scan flip-flop has an asynchronous
+       pin, so these 28 flip-flops are on no chain although every flip-flop
+       is to be scanned.
+     - minor
+     - None yet. In test mode the reset ports drive the domains directly,
+       so the stages are bypassed; their own stuck-at faults are not
+       observable through the chains.
+     - ``signoff/pending`` row ``reset_stages_unscanned``
    * - N1
      - The cell ceiling of 100,000 in the sign-off limits lets synthesis reach
        far past the planned count, so it should be 50,000.
