@@ -70,12 +70,6 @@ reason = "scan chains are stitched after placement; scan_out is tied low in the 
 #==============================================================================
 # Scan mode first: its own entry takes the reset ports there.
 [[crossing]]
-scheme = "other"
-modes  = ["scan"]
-from   = ["rst_core_n", "rst_ctl_n", "rst_rx*_n"]
-reason = "in test mode each reset port drives its domains directly through the bypass muxes of its synchronizers"
-
-[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n", "rst_ctl_n", "rst_rx*_n"]
@@ -104,4 +98,4 @@ reason = "buffer cleared levels of each side"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_lane_rx*.eb_overflow"]
-reason = "elastic buffer overflow level, made sticky again in the core"
+reason = "elastic buffer overflow toggle, one change for each dropped instant, made sticky in the core"
