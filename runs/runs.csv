@@ -20,3 +20,4 @@ B11,clock tree,28.0,0,15.9,not run,not run,19796,runs/backend_04_core_skew.rst
 B12,GDS,22.8,0,15.6,7,0,19902,runs/backend_04_core_skew.rst
 B13,GDS,22.8,0,15.6,7,0,19902,runs/backend_05_signoff_feedback.rst
 B14,GDS,20.7,0,12.5,7,0,19934,runs/backend_05_signoff_feedback.rst
+B15,GDS,36.4,0,13.1,22,0,19996,runs/signoff_02_routed.rst
