@@ -39,6 +39,10 @@ export IO_CONSTRAINTS           = $(FLOW_DIR)/pins.tcl
 export FLOORPLAN_UTIL           = 53
 export DIE_ASPECT               = 1.6
 export DIE_MARGIN               = 2.16
+
+# Outline fixed at RTL freeze: the die that 53% of the frozen netlist's cell
+# and macro area gave (x and y of the upper corner, in um)
+export FROZEN_DIE               = 237.600 148.500
 export SOUTH_UNITS              = read_select nco_sincos derotator out_stage
 export NORTH_UNITS              = axil_regs timing_loop freq_loop delay_calc bank_sched
 

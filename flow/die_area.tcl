@@ -37,6 +37,13 @@ set rows   [expr {int(ceil($height / $row_height))}]
 set height [expr {$rows * $row_height}]
 set width  [expr {$aspect * $height}]
 
+# Frozen outline
+if { [info exists ::env(FROZEN_DIE)] && $::env(FROZEN_DIE) ne "" } {
+  lassign $::env(FROZEN_DIE) width height
+  puts [format "Frozen die, the netlist alone would give %.3f x %.3f um" \
+    [expr {$aspect * $rows * $row_height}] [expr {$rows * $row_height}]]
+}
+
 set core_width  [expr {$width - 2.0 * $margin}]
 set core_height [expr {$height - 2.0 * $margin}]
 set core_util   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
