@@ -37,7 +37,7 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 .PHONY: floorplan place global-place cts route finish ci-place ci-checks flow-script place-def \
-  check-floorplan picture place-timing place-congestion scan-check
+  check-floorplan picture routed-picture place-timing place-congestion scan-check
 
 #------------------------------------------------------------------------------
 # Hand-over from synthesis
@@ -107,6 +107,13 @@ picture: place-def
 	  openroad -exit -no_splash $(FLOW_DIR)/picture.tcl
 	convert $(FLOW_REPORTS)/placed_full.png -resize 900x -colors 64 \
 	  $(PROJECT_ROOT)/doc/placed.png
+
+routed-picture:
+	DEF_FILE=$(FLOW_RESULTS)/6_final.def LEF_FILES="$(LAYOUT_LEFS)" SHOW_NETS=1 \
+	  IMAGE_FILE=$(FLOW_REPORTS)/routed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash $(FLOW_DIR)/picture.tcl
+	convert $(FLOW_REPORTS)/routed_full.png -resize 900x -colors 64 \
+	  $(PROJECT_ROOT)/doc/routed.png
 
 # Scan chains traced in a stage's database against the chain list
 SCAN_CHECK_STAGE ?= 6_final
