@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                      # ceiling: twice the planned 50,000 instances
+cells = 76000                       # ceiling: twice the 37,719 instances of first synthesis at four lanes
 
 [limits]
 ir_drop_pct = 3                     # static drop per rail
@@ -94,3 +94,7 @@ macro_mw.fakeregfile_64x64  = 1.2   # elastic buffer, for IR analysis
 [[goal]]
 figure = "bench_instants_per_10k_cycles"   # FIGURE instants_per_10k_cycles, sustained workload
 min    = 4369                              # 491.52 M instants/s at 1,125 MHz is 4,369.07
+
+[[goal]]
+figure = "die_area_um2"                     # outline fixed at RTL freeze: 237.6 x 148.5 um, 1.6:1, 53% start
+max    = 35284
