@@ -10,6 +10,8 @@ SYNTH_DIR  := $(CURDIR)/build/synth
 NETLIST    := $(SYNTH_DIR)/leery_cata.v
 RTL_FILES  := $(shell grep -v '^[[:space:]]*$$' rtl/files.f)
 SIGNOFF    := signoff run signoff/leery_cata.toml
+# --record on a whole run renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 PYTHON     ?= python3
 
 include tools/tools.mk
@@ -101,7 +103,7 @@ signoff: eq-synth final-views
 	$(PYTHON) scripts/vt_share.py $(FINAL).def || status=1; \
 	$(call EQUIV_RUN,$(FINAL).v,build/eq/final,scan) || status=1; \
 	$(MAKE) -k checks || status=1; \
-	$(SIGNOFF) --out build/signoff || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	exit $$status
 
 all: lanes signoff
