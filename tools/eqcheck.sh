@@ -8,6 +8,7 @@
 #   scan: the netlist has stitched chains; scan_en is held at 0 and scan_out
 #   is taken off both designs.
 # Environment: LANES (DEROT_LANES, default 4), EQ_BUDGET_S (default 1800),
+# SYNTH_OUT (the synthesis folder with the stages, default build/synth),
 # SYNTH and EQUIV (the two programs).
 # Exits with eqcheck's own code, so only 0 is a pass.
 
@@ -19,10 +20,15 @@ scan=${3:-}
 top=leery_cata
 lanes=${LANES:-4}
 budget=${EQ_BUDGET_S:-1800}
+synth_out=${SYNTH_OUT:-build/synth}
 root=$(pwd)
 
 [[ -f $netlist ]] || { echo "eqcheck.sh: no netlist $netlist" >&2; exit 5; }
-[[ -d build/synth/stages ]] || { echo "eqcheck.sh: no synthesis stages in build/synth/stages" >&2; exit 5; }
+[[ -d $synth_out/stages ]] || { echo "eqcheck.sh: no synthesis stages in $synth_out/stages" >&2; exit 5; }
+
+# A run with inferred clock gates leaves hints, which hold its stages too
+hints=$synth_out/stages
+[[ -d $synth_out/hints ]] && hints=$synth_out/hints
 
 # eqcheck refuses a path through a link and inputs in its own folder
 mkdir -p "$run"
@@ -72,7 +78,7 @@ PYTHON
 else
     cp "$netlist" "$run/in/net.v"
 fi
-cp -r build/synth/stages "$run/in/stages"
+cp -r "$hints" "$run/in/hints"
 
 # Job
 quoted=$(printf "'%s', " "${libraries[@]}")

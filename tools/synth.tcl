@@ -26,6 +26,7 @@ foreach key [dict keys $settings] {
     set $key [dict get $settings $key]
 }
 file mkdir $out
+file delete -force $out/hints
 
 #==============================================================================
 # Libraries
@@ -101,8 +102,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Every enabled group of eight bits or more gets a gate, whatever the cost
+# rule of -auto would say. Registers behind a clk_gate of the RTL get no
+# second gate in series, which would deepen their branch of the tree. An
+# inferred gate has its test enable tied low, and the scan insertion of the
+# layout joins it to scan_en.
 if {$gating} {
-    set_clock_gating -cells ICGx1_ASAP7_75t_R -auto
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -not_behind_gates
 }
 
 #==============================================================================
@@ -110,7 +116,35 @@ if {$gating} {
 #==============================================================================
 read_sdc -read_dir /opt/signoff $sdc
 
+# Every synchronous reset passes the test-mode bypass of its synchronizer,
+# so the enable of a register with a reset reads test_mode and a reset port.
+# A port that a false path cuts, or one without an input delay, counts as
+# asynchronous here, and an enable that reads one keeps its multiplexer. For
+# synthesis alone, test_mode loses its false path and the reset ports are
+# timed like it. Their paths through logic alone to the AXI ready outputs
+# are used only in scan capture, so they are held to one ctl_clk period
+# rather than to the half period from a core_clk launch, which the 980 ps
+# output budget leaves no room in.
+set test_ports [get_ports -quiet {test_mode rst_core_n rst_ctl_n rst_rx*_n}]
+set reset_ports [get_ports -quiet {rst_core_n rst_ctl_n rst_rx*_n}]
+set bypass [expr {$gating && [llength $test_ports] == 7}]
+if {$bypass} {
+    unset_path_exceptions -from [get_ports test_mode]
+    set_input_delay -clock core_clk -max 200 $reset_ports
+    set_max_delay 1777.8 -from $test_ports -to [all_outputs]
+}
+
 synthesize -stages $out/stages
+
+# Reports by the project's constraints
+if {$bypass} {
+    unset_path_exceptions -from $test_ports -to [all_outputs]
+    unset_input_delay -clock core_clk $reset_ports
+    set_false_path -from [get_ports test_mode]
+}
+if {$gating} {
+    write_hints $out/hints
+}
 
 #==============================================================================
 # Results
