@@ -6,7 +6,7 @@
 # Run from the repository root:
 #   gatesyn tools/synth.tcl [top=leery_cata] [lanes=4] [out=build/synth]
 #                           [files=rtl/files.f] [sdc=constraints/leery_cata.sdc]
-#                           [gating=0] [threads=4]
+#                           [gating=1] [threads=4]
 
 set settings [dict create \
     top     leery_cata \
@@ -14,7 +14,7 @@ set settings [dict create \
     out     build/synth \
     files   rtl/files.f \
     sdc     constraints/leery_cata.sdc \
-    gating  0 \
+    gating  1 \
     threads 4]
 foreach word $argv {
     if {![regexp {^([a-z]+)=(.*)$} $word -> key value] || ![dict exists $settings $key]} {
