@@ -87,7 +87,9 @@ export TNS_END_PERCENT          = 100
 export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS              = 16
 export SCAN_DOMAINS             = rx_clk0 rx_clk1 rx_clk2 rx_clk3 ctl_clk core_clk
-export SCAN_MAX_LENGTH          = 600
+export SCAN_MAX_LENGTH          = 720
+export SCAN_MUX_CELL            = AO22x1_ASAP7_75t_R
+export SCAN_MUX_INVERTER        = INVx1_ASAP7_75t_R
 export SCAN_BAND                = 2.16
 export SCAN_PORT_BUFFER         = BUFx2_ASAP7_75t_L
 

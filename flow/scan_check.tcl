@@ -81,7 +81,10 @@ proc reached { net } {
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if { [string match SDF* $master] && $pin == "SI" } {
-        lappend found [list flop $iterm $inverted]
+        lappend found [list flop $inst $inverted]
+      } elseif { [string match *_scan_mux [$inst getName]] && $pin == "A2" } {
+        set flop [[ord::get_db_block] findInst [string range [$inst getName] 0 end-9]]
+        lappend found [list flop $flop [expr {$inverted ^ ($flop == "NULL")}]]
       } elseif { [regexp {^(BUF|HB|INV|CKINV)} $master] } {
         set next [[$inst findITerm Y] getNet]
         if { $next != "NULL" } {
@@ -116,8 +119,12 @@ dict for {chain entries} $listed {
       fail "chain $chain position $position: [llength $flops] SI pins follow, expected $instance"
       break
     }
-    lassign [lindex $flops 0] kind si step
-    set name [string map {\\ {}} [[$si getInst] getName]]
+    lassign [lindex $flops 0] kind inst step
+    if { $inst == "NULL" } {
+      fail "chain $chain position $position: a scan multiplexer without its flip-flop"
+      break
+    }
+    set name [string map {\\ {}} [$inst getName]]
     set inverted [expr {$inverted ^ $step}]
     if { $name != $instance } {
       fail "chain $chain position $position: $name follows, the list has $instance"
@@ -133,10 +140,11 @@ dict for {chain entries} $listed {
     unset -nocomplain second_stage
     if { [regexp {^(.*[./]u_sync_[^./]+[./])stage1(.*?)\$} $name -> prefix bit] } {
       set second_stage "${prefix}q${bit}"
+    } elseif { [regexp {^(u_rst_[^./]+[./])u_stage1$} $name -> prefix] } {
+      set second_stage "${prefix}u_stage2"
     }
     incr traced_flops
     incr position
-    set inst [$si getInst]
     set inverted [expr {$inverted ^ 1}]
     set net [[$inst findITerm QN] getNet]
   }
@@ -165,26 +173,31 @@ dict for {chain entries} $listed {
 
 # Every scan flip-flop is on a listed chain
 set scan_flops 0
+set reset_stages 0
 foreach inst [$block getInsts] {
   if { [string match SDF* [[$inst getMaster] getName]] } {
     incr scan_flops
+  } elseif { [string match DFFASRHQNx1* [[$inst getMaster] getName]] } {
+    incr reset_stages
   }
 }
-if { $scan_flops != $traced_flops } {
-  fail "$scan_flops scan flip-flops in the layout, $traced_flops traced on chains"
+if { $scan_flops + $reset_stages != $traced_flops } {
+  fail "[expr {$scan_flops + $reset_stages}] scan flip-flops and reset stages in the layout, $traced_flops traced on chains"
 }
 
 #------------------------------------------------------------------------------
 # scan_en tree
 #------------------------------------------------------------------------------
 # Every SE pin of a scan flip-flop or clock gate hangs on scan_en through
-# buffers and pairs of inverters alone. The tree's depth, cells and widest
-# fanout are reported.
+# buffers and pairs of inverters alone, and so does the select of every
+# reset stage's multiplexer, with its inverted select behind one inverter
+# more. The tree's depth, cells and widest fanout are reported.
 set net [[$block findBTerm scan_en] getNet]
 set level 0
 set widest 0
 set cells 0
 set enables 0
+set selects 0
 set nets [list [list $net 0]]
 while { [llength $nets] > 0 } {
   set next {}
@@ -204,6 +217,9 @@ while { [llength $nets] > 0 } {
           [expr {$inverted ^ [string match *INV* $master]}]]
       } elseif { [[$iterm getMTerm] getName] == "SE" && !$inverted } {
         incr enables
+      } elseif { [string match *_scan_mux [$inst getName]] &&
+                 [[$iterm getMTerm] getName] == [expr {$inverted ? "B1" : "A1"}] } {
+        incr selects
       } else {
         fail "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName] with parity $inverted"
       }
@@ -221,6 +237,9 @@ foreach inst [$block getInsts] {
 }
 if { $enables != $scan_flops + $gates } {
   fail "scan_en reaches $enables SE pins, expected [expr {$scan_flops + $gates}]"
+}
+if { $selects != 2 * $reset_stages } {
+  fail "scan_en reaches $selects multiplexer selects, expected [expr {2 * $reset_stages}]"
 }
 puts [format "scan_en tree: %d buffers and inverters, %d levels, widest fanout %d, %d SE pins" \
   $cells [expr {$level - 1}] $widest $enables]

@@ -17,9 +17,23 @@ foreach clock [all_clocks] {
   }
 }
 
+# The reset synchronizer stages shift through the multiplexer that the scan
+# swap put in front of each.
+proc scan_input { inst } {
+  if { [string match SDF* [[$inst getMaster] getName]] } {
+    return [$inst findITerm SI]
+  }
+  set mux [[ord::get_db_block] findInst "[$inst getName]_scan_mux"]
+  if { $mux == "NULL" } {
+    utl::error FLW 942 "[$inst getName] has no scan multiplexer"
+  }
+  return [$mux findITerm A2]
+}
+
 set flops {}
 foreach inst [$block getInsts] {
-  if { ![string match SDF* [[$inst getMaster] getName]] } {
+  if { ![string match SDF* [[$inst getMaster] getName]] &&
+       ![string match DFFASRHQNx1* [[$inst getMaster] getName]] } {
     continue
   }
   set name [$inst getName]
@@ -48,13 +62,17 @@ dict for {clock members} $flops {
 set first_stage_of {}
 set first_stages {}
 dict for {register inst} $register_of {
-  if { ![regexp {^(.*[./]u_sync_[^./]+[./])stage1(.*)$} $register -> prefix bit] } {
+  if { [regexp {^(.*[./]u_sync_[^./]+[./])stage1(.*)$} $register -> prefix bit] } {
+    set second "${prefix}q${bit}"
+  } elseif { [regexp {^(u_rst_[^./]+[./])u_stage1$} $register -> prefix] } {
+    set second "${prefix}u_stage2"
+  } else {
     continue
   }
-  if { ![dict exists $register_of "${prefix}q${bit}"] } {
-    utl::error FLW 932 "[$inst getName] has no second stage ${prefix}q${bit}"
+  if { ![dict exists $register_of $second] } {
+    utl::error FLW 932 "[$inst getName] has no second stage $second"
   }
-  dict set first_stage_of [[dict get $register_of "${prefix}q${bit}"] getName] $inst
+  dict set first_stage_of [[dict get $register_of $second] getName] $inst
   dict set first_stages [$inst getName] 1
 }
 utl::info FLW 941 "[dict size $first_stages] synchronizer first stages paired with their second stages"
@@ -283,7 +301,7 @@ dict for {chain item} $chains {
   lassign $item clock order
   set net [port_input_net "scan_in\[$chain\]"]
   foreach inst $order {
-    set si [$inst findITerm SI]
+    set si [scan_input $inst]
     set tied [$si getNet]
     $si disconnect
     incr removed_ties [remove_tie $tied]
@@ -299,8 +317,12 @@ set port_buffer $::env(SCAN_PORT_BUFFER)
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   set net [$bterm getNet]
-  if { [llength [$net getITerms]] != 1 ||
-       [[[lindex [$net getITerms] 0] getMTerm] getName] != "SI" } {
+  if { [llength [$net getITerms]] != 1 } {
+    continue
+  }
+  set load [lindex [$net getITerms] 0]
+  if { [[$load getMTerm] getName] != "SI" &&
+       ![string match *_scan_mux [[$load getInst] getName]] } {
     continue
   }
   set box [$bterm getBBox]
@@ -314,8 +336,9 @@ global_connect
 
 set left_tied 0
 foreach inst [$block getInsts] {
-  if { [string match SDF* [[$inst getMaster] getName]] } {
-    set net [[$inst findITerm SI] getNet]
+  if { [string match SDF* [[$inst getMaster] getName]] ||
+       [string match DFFASRHQNx1* [[$inst getMaster] getName]] } {
+    set net [[scan_input $inst] getNet]
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
         incr left_tied
@@ -330,7 +353,8 @@ if { $left_tied > 0 } {
 #------------------------------------------------------------------------------
 # Chain list
 #------------------------------------------------------------------------------
-# Every SDFH cell shifts SI to QN inverted, so the flip-flop at position p
+# Every SDFH cell, and every reset stage behind its AO22, shifts SI to QN
+# inverted, so the flip-flop at position p
 # sees scan_in inverted p times, and scan_out is scan_in inverted once per
 # flip-flop.
 set chain_file $::env(RESULTS_DIR)/scan_chains.tsv
@@ -356,6 +380,9 @@ dict for {chain item} $chains {
   utl::info FLW 938 [format "Scan chain %2d on %-8s %4d flip-flops" $chain $clock $length]
 }
 close $handle
+
+# The clock tree step reorders the chains from this first list
+file copy -force $chain_file $::env(RESULTS_DIR)/scan_chains_stitched.tsv
 
 if { $longest > $::env(SCAN_MAX_LENGTH) } {
   utl::warn FLW 939 "Longest scan chain has $longest flip-flops, over $::env(SCAN_MAX_LENGTH)"

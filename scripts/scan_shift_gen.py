@@ -18,6 +18,9 @@ import sys
 
 CLOCKS = ["core_clk", "ctl_clk", "rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3"]
 COLUMNS = ["chain", "clock", "length", "parity", "position", "instance", "si_inversions"]
+# Scan flip-flops, and the reset synchronizer stages, which shift through a
+# multiplexer of their own
+SCAN_CELLS = ("SDF", "DFFASRHQNx1")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 
 
@@ -89,9 +92,9 @@ def check_chains(chains, masters, expected):
             seen.add(name)
             if name not in masters:
                 raise ChainError(f"chain {chain}: {name} is not in the netlist")
-            if not masters[name].startswith("SDF"):
+            if not masters[name].startswith(SCAN_CELLS):
                 raise ChainError(f"chain {chain}: {name} is a {masters[name]}, not a scan flip-flop")
-    scan_cells = {name for name, master in masters.items() if master.startswith("SDF")}
+    scan_cells = {name for name, master in masters.items() if master.startswith(SCAN_CELLS)}
     missing = sorted(scan_cells - seen)
     if missing:
         raise ChainError(f"{len(missing)} scan flip-flops of the netlist are on no chain, "
