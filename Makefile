@@ -23,7 +23,7 @@ PLACED     := $(FLOW_RESULTS)/3_place
 FINAL      := $(FLOW_RESULTS)/6_final
 
 .PHONY: all ci bench mutants synth lanes eq eq-synth eq-placed placed-views \
-  early vt-share final-views checks signoff tool-versions
+  early vt-share final-views checks gating-report hold-report signoff tool-versions
 
 #==============================================================================
 # Synthesis
@@ -95,7 +95,24 @@ vt-share: placed-views
 ci: bench mutants eb-crossing ci-place check-floorplan early eq-placed vt-share
 
 # Own checks of the targets that the sign-off command does not measure
-checks: bus-report clock-report scan-shift xcheck eb-crossing
+checks: bus-report clock-report scan-shift xcheck eb-crossing gating-report hold-report
+
+# Clock-gated share by domain, failing on an ungated group that is not listed
+gating-report:
+	mkdir -p runs/excerpts
+	$(PYTHON) scripts/gating_report.py $(FINAL).v --exceptions scripts/gating_exceptions.txt \
+	  > build/gating_report.txt; status=$$?; \
+	  { echo "Written by scripts/gating_report.py on $(notdir $(FINAL)).v (make gating-report)"; \
+	    cat build/gating_report.txt; } > runs/excerpts/gating_report.txt; \
+	  cat build/gating_report.txt; exit $$status
+
+# Hold buffers of the final netlist by endpoint group
+hold-report:
+	mkdir -p runs/excerpts
+	$(PYTHON) scripts/hold_report.py $(FINAL).v > build/hold_report.txt; status=$$?; \
+	  { echo "Written by scripts/hold_report.py on $(notdir $(FINAL)).v (make hold-report)"; \
+	    cat build/hold_report.txt; } > runs/excerpts/hold_report.txt; \
+	  cat build/hold_report.txt; exit $$status
 
 # Every step runs, and the target fails if any of them failed
 signoff: eq-synth final-views

@@ -44,6 +44,16 @@ if {$signoff_session} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
+# Port paths follow the mean clock arrival, which sign-off takes afresh on
+# the routed layout, so the flow repairs their hold with a margin of its own
+# on top of the general one. Sign-off sees the budgets as written.
+set port_hold_margin 0
+if {!$signoff_session && [info exists ::env(PORT_HOLD_MARGIN)]} {
+    set port_hold_margin $::env(PORT_HOLD_MARGIN)
+}
+set input_min  [expr {0 - $port_hold_margin}]
+set output_min $port_hold_margin
+
 #==============================================================================
 # Drivers, loads and derates
 #==============================================================================
@@ -68,7 +78,7 @@ foreach macro {fakeram_256x128 fakeregfile_64x64} {
 foreach lane $lanes {
     set lane_inputs [get_ports [list lane${lane}_data* lane${lane}_valid lane${lane}_marker]]
     set_input_delay -clock rx_clk$lane -max 1600 $lane_inputs
-    set_input_delay -clock rx_clk$lane -min 200  $lane_inputs
+    set_input_delay -clock rx_clk$lane -min [expr {200 + $input_min}] $lane_inputs
 }
 
 #==============================================================================
@@ -79,15 +89,15 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
 set output_ports [get_ports {out_data* out_valid out_carrier* out_marker}]
-set_output_delay {*}$core_outside -max 400 $output_ports
-set_output_delay {*}$core_outside -min 0   $output_ports
+set_output_delay {*}$core_outside -max 400          $output_ports
+set_output_delay {*}$core_outside -min $output_min  $output_ports
 
-set_input_delay {*}$core_outside -max 490 [get_ports out_ready]
-set_input_delay {*}$core_outside -min 0   [get_ports out_ready]
+set_input_delay {*}$core_outside -max 490          [get_ports out_ready]
+set_input_delay {*}$core_outside -min $input_min   [get_ports out_ready]
 
 set reference_ports [get_ports {ref_time* ref_sym err_valid err_carrier* err_freq*}]
-set_input_delay {*}$core_outside -max 445 $reference_ports
-set_input_delay {*}$core_outside -min 0   $reference_ports
+set_input_delay {*}$core_outside -max 445          $reference_ports
+set_input_delay {*}$core_outside -min $input_min   $reference_ports
 
 #==============================================================================
 # AXI4-Lite, ctl_clk
@@ -96,10 +106,10 @@ set ctl_outside [at_mean_arrival ctl_clk]
 
 set axi_inputs  [get_ports -filter "direction == input" s_axi_*]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_input_delay  {*}$ctl_outside -max 980 $axi_inputs
-set_input_delay  {*}$ctl_outside -min 0   $axi_inputs
-set_output_delay {*}$ctl_outside -max 980 $axi_outputs
-set_output_delay {*}$ctl_outside -min 0   $axi_outputs
+set_input_delay  {*}$ctl_outside -max 980          $axi_inputs
+set_input_delay  {*}$ctl_outside -min $input_min   $axi_inputs
+set_output_delay {*}$ctl_outside -max 980          $axi_outputs
+set_output_delay {*}$ctl_outside -min $output_min  $axi_outputs
 
 #==============================================================================
 # Scan ports
@@ -117,14 +127,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
     } else {
         set chain_outside $core_outside
     }
-    set_input_delay  {*}$chain_outside -max 200 [get_ports "scan_in\[$chain\]"]
-    set_input_delay  {*}$chain_outside -min 0   [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$chain_outside -max 200 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$chain_outside -min 0   [get_ports "scan_out\[$chain\]"]
+    set_input_delay  {*}$chain_outside -max 200          [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$chain_outside -min $input_min   [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_outside -max 200          [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_outside -min $output_min  [get_ports "scan_out\[$chain\]"]
 }
 
-set_input_delay {*}$core_outside -max 200 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -min 0   [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max 200          [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min $input_min   [get_ports {scan_en test_mode}]
 
 if {!$signoff_session} {
     # test_mode is static in use and its paths run through the reset bypass

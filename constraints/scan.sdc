@@ -36,6 +36,15 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 # AXI ready outputs through logic alone, a path that only capture uses.
 set_case_analysis 1 [get_ports {rst_core_n rst_ctl_n rst_rx*_n}]
 
+# Port hold margin of the flow, as in the function mode
+set signoff_session [expr {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]}]
+set port_hold_margin 0
+if {!$signoff_session && [info exists ::env(PORT_HOLD_MARGIN)]} {
+    set port_hold_margin $::env(PORT_HOLD_MARGIN)
+}
+set input_min  [expr {0 - $port_hold_margin}]
+set output_min $port_hold_margin
+
 #==============================================================================
 # Drivers, loads and derates
 #==============================================================================
@@ -62,7 +71,7 @@ foreach lane $lanes {
     set lane_outside($lane) [at_mean_arrival rx_clk$lane]
     set lane_inputs [get_ports [list lane${lane}_data* lane${lane}_valid lane${lane}_marker rst_rx${lane}_n]]
     set_input_delay {*}$lane_outside($lane) -max $port_budget $lane_inputs
-    set_input_delay {*}$lane_outside($lane) -min 0            $lane_inputs
+    set_input_delay {*}$lane_outside($lane) -min $input_min   $lane_inputs
 }
 
 # Core
@@ -70,18 +79,18 @@ set core_outside [at_mean_arrival core_clk]
 set core_inputs  [get_ports {out_ready ref_time* ref_sym err_* rst_core_n scan_en test_mode}]
 set core_outputs [get_ports {out_data* out_valid out_carrier* out_marker}]
 set_input_delay  {*}$core_outside -max $port_budget $core_inputs
-set_input_delay  {*}$core_outside -min 0            $core_inputs
+set_input_delay  {*}$core_outside -min $input_min   $core_inputs
 set_output_delay {*}$core_outside -max $port_budget $core_outputs
-set_output_delay {*}$core_outside -min 0            $core_outputs
+set_output_delay {*}$core_outside -min $output_min  $core_outputs
 
 # AXI4-Lite
 set ctl_outside [at_mean_arrival ctl_clk]
 set ctl_inputs  [get_ports -filter "direction == input" {s_axi_* rst_ctl_n}]
 set ctl_outputs [get_ports -filter "direction == output" s_axi_*]
 set_input_delay  {*}$ctl_outside -max $port_budget $ctl_inputs
-set_input_delay  {*}$ctl_outside -min 0            $ctl_inputs
+set_input_delay  {*}$ctl_outside -min $input_min   $ctl_inputs
 set_output_delay {*}$ctl_outside -max $port_budget $ctl_outputs
-set_output_delay {*}$ctl_outside -min 0            $ctl_outputs
+set_output_delay {*}$ctl_outside -min $output_min  $ctl_outputs
 
 # Chains 0 to 3 shift on the lane clocks, chain 4 on ctl_clk and the others
 # on core_clk.
@@ -94,9 +103,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
         set chain_outside $core_outside
     }
     set_input_delay  {*}$chain_outside -max $port_budget [get_ports "scan_in\[$chain\]"]
-    set_input_delay  {*}$chain_outside -min 0            [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$chain_outside -min $input_min   [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$chain_outside -max $port_budget [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$chain_outside -min 0            [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_outside -min $output_min  [get_ports "scan_out\[$chain\]"]
 }
 
 #==============================================================================

@@ -74,6 +74,9 @@ export PLACE_DENSITY            = 0.62
 export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 1
 
+# With the delay cells free, the smallest buffer would be HB1xp67
+export BUFFER_PORTS_ARGS        = -buffer_cell BUFx3_ASAP7_75t_SL
+
 # Setup repair after the stage's repair_design, ahead of detailed placement
 export POST_RESIZE_TCL          = $(FLOW_DIR)/place_repair.tcl
 export PLACE_SDC                = $(SDC_FILE)
@@ -114,6 +117,9 @@ export CTS_SKEW_LIMIT           = 50
 export CTS_SLEW_LIMIT           = 35
 export CTS_GATE_CELL            = ICGx4_ASAP7_75t_L
 
+# Macro clock buffers hang this many tree levels above their register leaf
+export MACRO_CLOCK_LEAD         = 1
+
 # ctl_clk is delayed at its root to core_clk's insertion
 export CTS_BALANCE              = ctl_clk core_clk
 export CTS_BALANCE_BUFFER       = BUFx4_ASAP7_75t_L
@@ -123,7 +129,12 @@ export CTS_BALANCE_MAX_BUFFERS  = 12
 # Timing repair after the trees
 #------------------------------------------------------------------------------
 export SETUP_SLACK_MARGIN       = 0
-export HOLD_SLACK_MARGIN        = 20
+export HOLD_SLACK_MARGIN        = 8
+
+# Port paths get more, since their budgets follow the mean clock arrival,
+# which moves after routing (added to the input and output minimum delays of
+# the flow's constraints only)
+export PORT_HOLD_MARGIN         = 12
 
 #------------------------------------------------------------------------------
 # Routing

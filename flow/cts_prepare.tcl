@@ -87,8 +87,10 @@ foreach region [$block getRegions] {
 }
 utl::info FLW 956 "[llength $::lifted_regions] regions lifted for the clock trees"
 
-# Options of the tree builder that only the tool flow knows
-set tool_hook $::env(TOOL_HOOKS)/cts_options.tcl
-if { [file exists $tool_hook] } {
-  source $tool_hook
+# Options of the tree builder and the timing repair that only the tool flow
+# knows
+foreach tool_hook [list $::env(TOOL_HOOKS)/cts_options.tcl $::env(TOOL_HOOKS)/repair_options.tcl] {
+  if { [file exists $tool_hook] } {
+    source $tool_hook
+  }
 }

@@ -31,9 +31,13 @@ join_regions
 # Macro clock pins onto the register trees
 #------------------------------------------------------------------------------
 # Each macro clock pin gets a buffer of its own beside the nearest leaf of
-# its clock that feeds registers through buffers alone, driven from that
-# leaf's input. The macro is then clocked with the registers, never behind
-# a clock gate, and its pin loads no register leaf.
+# its clock that feeds registers through buffers alone. The macro is never
+# behind a clock gate, and its pin loads no register leaf.
+#
+# The buffer is driven from MACRO_CLOCK_LEAD levels above that leaf, so the
+# macro is clocked ahead of the registers around it. The macros' hold of
+# 50 ps at every corner then needs fewer hold buffers at their inputs, and
+# their read data leave earlier. Setup into the macros pays the same lead.
 proc leaf_nets { root } {
   set leaves {}
   set queue [list [list $root 0]]
@@ -102,20 +106,35 @@ foreach item $::macro_clock_pins {
     utl::error FLW 953 "No register leaf of $root_name for $inst_name/$pin_name"
   }
 
+  set source_net [[$best findITerm A] getNet]
+  for {set level 0} {$level < $::env(MACRO_CLOCK_LEAD)} {incr level} {
+    set driver [net_driver $source_net]
+    if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      break
+    }
+    set source_net [[$driver findITerm A] getNet]
+  }
+
   set buffer [odb::dbInst_create $block [$best getMaster] macro_clock_buffer_$index]
   set net [odb::dbNet_create $block macro_clock_net_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   set width [[$buffer getMaster] getWidth]
   $buffer setLocation [expr {$pin_x - $width - round(2.0 * $dbu)}] $pin_y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 954 [format "%s/%s on %s beside %s, %.1f um away" \
-    $inst_name $pin_name [$buffer getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  utl::info FLW 954 [format "%s/%s on %s beside %s, %.1f um away, driven from %s" \
+    $inst_name $pin_name [$buffer getName] [$best getName] [expr {double($best_distance) / $dbu}] \
+    [$source_net getName]]
   incr index
 }
 global_connect
+
+#------------------------------------------------------------------------------
+# Scan chains by clock leaf
+#------------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 #------------------------------------------------------------------------------
 # ctl_clk tree to the core_clk tree's insertion

@@ -20,8 +20,12 @@ FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/leery_cata/base
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
 
 # The platform sets DONT_USE_CELLS itself, so the flow's list goes on the
-# command line. DFFHQx4 has Q where its scan twin has QN only.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# command line. DFFHQx4 has Q where its scan twin has QN only. The weak
+# fractional cells stay barred as in the platform, but for the HB delay
+# cells, which give hold repair its delay in fewer cells than buffer chains.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp33*_ASAP7* *xp25*_ASAP7* *xp5*_ASAP7* *xp2_ASAP7* \
+  *xp75*_ASAP7* INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* \
+  SDF* ICG* DFFHQx4*
 
 # The netlist and constraints are copied in by the rules below. The flow's own
 # rules for these two files would synthesize again, so make leaves them alone.

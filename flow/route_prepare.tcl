@@ -5,6 +5,12 @@
 
 source [file join [file dirname [info script]] regions.tcl]
 
+# Options of the timing repair that only the tool flow knows
+set tool_hook $::env(TOOL_HOOKS)/repair_options.tcl
+if { [file exists $tool_hook] } {
+  source $tool_hook
+}
+
 #------------------------------------------------------------------------------
 # M6 capacity
 #------------------------------------------------------------------------------

@@ -16,10 +16,11 @@ $(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/config.mk $(POST_GLOBAL_PLACE_TCL)
 $(RESULTS_DIR)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
 
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SCAN_MODE_SDC) $(FLOW_DIR)/regions.tcl \
-  $(FLOW_DIR)/stage_report.tcl $(wildcard $(TOOL_HOOKS)/cts_*.tcl)
+  $(FLOW_DIR)/scan_reorder.tcl \
+  $(FLOW_DIR)/stage_report.tcl $(wildcard $(TOOL_HOOKS)/cts_*.tcl) $(wildcard $(TOOL_HOOKS)/repair_*.tcl)
 
 $(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) \
-  $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/stage_report.tcl
+  $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/stage_report.tcl $(wildcard $(TOOL_HOOKS)/repair_*.tcl)
 
 $(LOG_DIR)/6_report.log: $(POST_FINAL_REPORT_TCL) $(FLOW_DIR)/stage_report.tcl
 
