@@ -61,6 +61,8 @@ export MIN_ROW_LENGTH           = 14
 export BANK_CHANNEL             = 18
 export BANK_BACK_GAP            = 0.072
 export CHANNEL_MOUTH            = 5
+export CLUSTERS_ABUTTING        = 3
+export SOUTH_BAND_ROOM          = 4
 
 #------------------------------------------------------------------------------
 # Taps and power grid

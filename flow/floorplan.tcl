@@ -253,8 +253,12 @@ dict for {group names} $members {
     set north_area [expr {$north_area + [cell_area $names]}]
   }
 }
+# The south band also carries the four carriers' read buses across to the
+# select register and each lane's bus to its channel, past the elastic
+# buffers, over which M6 is the only horizontal layer. SOUTH_BAND_ROOM adds
+# that much height to it for their tracks.
 set spare [expr {$core_h - $bank_h}]
-set bank_y0 [expr {$core_y0 + $spare * $south_area / ($south_area + $north_area)}]
+set bank_y0 [expr {$core_y0 + $spare * $south_area / ($south_area + $north_area) + $::env(SOUTH_BAND_ROOM)}]
 set bank_y0 [snap $bank_y0 $track_y]
 set bank_y1 [expr {$bank_y0 + $bank_h}]
 puts [format "Bands: south %.0f um2 over %.2f um, north %.0f um2 over %.2f um" \
@@ -346,6 +350,14 @@ foreach lane {0 1 2 3} {
   set middle [expr {(min($x0, $clock_x0) + max($x1, $clock_x1)) / 2.0}]
   set x0 [expr {$core_x0 + [snap [expr {$middle - $width / 2.0 - $core_x0}] $site_w]}]
   set x0 [expr {max($core_x0, $x0)}]
+
+  # A cluster in CLUSTERS_ABUTTING starts at its west neighbour's east end.
+  # The south units' cells then have one area east of lane 3 and no net of
+  # theirs crosses lane 3's buffer, over which M6 is the only horizontal
+  # layer.
+  if { $lane in $::env(CLUSTERS_ABUTTING) && $lane > 0 } {
+    set x0 [lindex [dict get $clusters [expr {$lane - 1}]] 1]
+  }
   set x1 [expr {min($core_x1, $x0 + [snap_up $width $site_w])}]
   dict set clusters $lane [list $x0 $x1 $names]
   puts [format "Lane %d cluster: %.1f um2 of cells, %.2f um wide" $lane $area [expr {$x1 - $x0}]]
