@@ -35,7 +35,7 @@ proc add_scan_mux { inst scan_net tie_net } {
   set db    [ord::get_db]
   set name  [$inst getName]
   set mux      [odb::dbInst_create $block [$db findMaster $::env(SCAN_MUX_CELL)] ${name}_scan_mux]
-  set inverter [odb::dbInst_create $block [$db findMaster $::env(SCAN_MUX_INVERTER)] ${name}_scan_en_n]
+  set inverter [odb::dbInst_create $block [$db findMaster $::env(SCAN_MUX_INVERTER)] ${name}_scan_inv]
   set enable_n [odb::dbNet_create $block ${name}_scan_en_n]
   set data     [odb::dbNet_create $block ${name}_scan_d]
 
