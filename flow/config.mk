@@ -77,7 +77,8 @@ export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 1
 
 # With the delay cells free, the smallest buffer would be HB1xp67
-export BUFFER_PORTS_ARGS        = -buffer_cell BUFx3_ASAP7_75t_SL
+export PORT_BUFFER_CELL         = BUFx3_ASAP7_75t_SL
+export BUFFER_PORTS_ARGS        = -buffer_cell $(PORT_BUFFER_CELL)
 
 # Setup repair after the stage's repair_design, ahead of detailed placement
 export POST_RESIZE_TCL          = $(FLOW_DIR)/place_repair.tcl
@@ -143,7 +144,7 @@ export PORT_HOLD_MARGIN         = 12
 #------------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/route_prepare.tcl
 export GRT_M6_ADJUSTMENT        = 0.20
-export POST_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/route_report.tcl
+export POST_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/route_repair.tcl
 
 #------------------------------------------------------------------------------
 # Final views

@@ -19,7 +19,7 @@ $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SCAN_MODE_SDC) $(FL
   $(FLOW_DIR)/scan_reorder.tcl \
   $(FLOW_DIR)/stage_report.tcl $(wildcard $(TOOL_HOOKS)/cts_*.tcl) $(wildcard $(TOOL_HOOKS)/repair_*.tcl)
 
-$(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) \
+$(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/route_report.tcl \
   $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/stage_report.tcl $(wildcard $(TOOL_HOOKS)/repair_*.tcl)
 
 $(LOG_DIR)/6_report.log: $(POST_FINAL_REPORT_TCL) $(FLOW_DIR)/stage_report.tcl
