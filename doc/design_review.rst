@@ -198,33 +198,40 @@ section by section. Rules (a) to (d) are those of the block specification
        instants without ``DL_OVERFLOW`` until a marked instant is written.
      - ``delays`` (carrier 3 disabled and restarted at its next marker)
    * - R20
-     - The plan asks for 16 chains, each inside one clock domain and none
+     - The plan asked for 16 chains, each inside one clock domain and none
        much over 600 flip-flops. The layout has 8,674 scan flip-flops in six
        domains: 188 in each lane domain, 289 in ctl and 7,645 in core. With
        one chain for each lane and one for ctl, the 11 core chains hold 690
        to 700 each; 600 would need 13 core chains, 18 in all.
      - minor
-     - None yet. The 16 scan ports of the plan are kept and the core chains
-       run at 700. Two more scan port pairs would bring them to 600.
-     - chain list of the layout flow (``runs/backend_01_first_pass.rst``),
-       ``signoff/pending`` row ``scan_chain_length``
+     - The 600 was an estimate made before the flip-flop count was known.
+       The plan and the specification (section 12) now ask for 16 chains,
+       balanced within each domain, the longest at most 720 flip-flops. With
+       the reset stages on the chains the lane chains hold 192, the ctl
+       chain 291 and the core chains 690 to 703.
+     - chain list and ``scan_check.tcl`` of flow run B16; scan shift
+       simulation (``runs/checks_scan_shift.rst``)
    * - R21
      - The reset synchronizers' first two stages are asynchronous-set and
        clear flip-flops, and no ASAP7 scan flip-flop has an asynchronous
        pin, so these 28 flip-flops are on no chain although every flip-flop
        is to be scanned.
      - minor
-     - None yet. In test mode the reset ports drive the domains directly,
-       so the stages are bypassed; their own stuck-at faults are not
-       observable through the chains.
-     - ``signoff/pending`` row ``reset_stages_unscanned``
+     - Scan insertion puts an AO22 multiplexer with its own inverter of
+       ``scan_en`` in front of D of each stage, and the stages are stitched
+       into their domain's chains, each first stage just ahead of its second.
+       The reset ports are held inactive while the chains shift.
+     - ``scan_check.tcl`` (8,702 flip-flops traced) and the scan shift
+       simulation of flow run B16; sign-off ``crossings`` and ``structure``
    * - N1
      - The cell ceiling of 100,000 in the sign-off limits lets synthesis reach
        far past the planned count, so it should be 50,000.
      - not taken
-     - The ceiling guards against a netlist gone wrong. It is set at twice the
-       estimate because synthesis settings alone move the count by half.
-       Nearness to 50,000 is held by the choice of ``DEROT_LANES``.
+     - The ceiling guards against a netlist gone wrong. It was set at twice
+       the estimate because synthesis settings alone move the count by half,
+       and after first synthesis at twice the measured 37,719 instances
+       (76,000). Nearness to 50,000 is held by the choice of
+       ``DEROT_LANES``.
      - first synthesis record in ``runs/``
    * - N2
      - Skew, insertion, the 150 ps bus spread and the 9-cycle latency should
