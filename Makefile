@@ -18,12 +18,13 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/eb_crossing.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 PLACED     := $(FLOW_RESULTS)/3_place
 FINAL      := $(FLOW_RESULTS)/6_final
 
 .PHONY: all ci bench mutants synth lanes eq eq-synth eq-placed placed-views \
-  early vt-share final-views checks gating-report hold-report signoff tool-versions
+  early vt-share final-views checks gating-report hold-report signoff signoff-excerpt tool-versions
 
 #==============================================================================
 # Synthesis
@@ -114,9 +115,12 @@ hold-report:
 	    cat build/hold_report.txt; } > runs/excerpts/hold_report.txt; \
 	  cat build/hold_report.txt; exit $$status
 
-# Every step runs, and the target fails if any of them failed
+# Every step runs, and the target fails if any of them failed. The hand-off
+# views are built first, since the sign-off run compares them with the
+# committed ones.
 signoff: eq-synth final-views
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	$(PYTHON) scripts/vt_share.py $(FINAL).def || status=1; \
 	$(call EQUIV_RUN,$(FINAL).v,build/eq/final,scan) || status=1; \
 	$(MAKE) -k checks || status=1; \
@@ -124,6 +128,12 @@ signoff: eq-synth final-views
 	exit $$status
 
 all: lanes signoff
+
+# Power excerpt of the last whole sign-off run, for the hand-off headers:
+# make signoff-excerpt SIGNOFF_RUN_NAME=S05
+signoff-excerpt:
+	$(PYTHON) scripts/signoff_excerpt.py build/signoff/report.json \
+	  --run $(SIGNOFF_RUN_NAME) --out runs/excerpts/signoff_power.json
 
 tool-versions:
 	$(TOOL_VERSIONS)

@@ -20,10 +20,12 @@ HANDOFF_COMMIT      ?= $(PROJECT_ROOT)/handoff
 HANDOFF_STAGE       ?= 6_final
 HANDOFF_THREADS     ?= 4
 
-# Named in every header; the sign-off report must be of the same DEF
-HANDOFF_RUN         ?= B15
-HANDOFF_SIGNOFF     ?= $(PROJECT_ROOT)/build/signoff/report.json
-HANDOFF_SIGNOFF_RUN ?= S03
+# Named in every header. The power figures come from the committed excerpt
+# of a sign-off run of the same DEF (scripts/signoff_excerpt.py), so that the
+# views can be built before the sign-off run that compares them.
+HANDOFF_RUN         ?= B16
+HANDOFF_SIGNOFF     ?= $(PROJECT_ROOT)/runs/excerpts/signoff_power.json
+HANDOFF_SIGNOFF_RUN ?= S05
 
 HANDOFF_MODES       ?= func scan
 HANDOFF_SDC_func    ?= $(PROJECT_ROOT)/constraints/leery_cata.sdc

@@ -136,7 +136,7 @@ def provenance(args):
         "leakage": figures["leakage_power_mw"],
         "macros": figures["macro_power_mw"],
         "run": match.group(1), "mode": match.group(2), "corner": match.group(3),
-        "verdict": report.get("verdict", "unknown"),
+        "verdict": "power check " + str(report.get("checks", {}).get("power", {}).get("status", "unknown")),
     }
 
     counts = {name: 0 for name in MACROS}

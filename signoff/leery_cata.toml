@@ -99,3 +99,25 @@ reason = "buffer cleared levels of each side"
 scheme = "synchroniser"
 from   = ["u_lane_rx*.eb_overflow"]
 reason = "elastic buffer overflow toggle, one change for each dropped instant, made sticky in the core"
+
+#==============================================================================
+# Hand-off views
+#==============================================================================
+# make handoff writes them to build/handoff and copies the text views to
+# handoff/; the committed ones must equal those built from this layout. The
+# manifest is left out, since the merged GDS carries the time of its writing.
+[[rebuilt]]
+committed = "handoff/*.lef"
+built     = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built     = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built     = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/leery_cata_pointer_buses.txt"
+built     = "build/handoff/leery_cata_pointer_buses.txt"
