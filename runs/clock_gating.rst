@@ -125,10 +125,10 @@ driven by a ``TIELOx1_ASAP7_75t_L`` tie cell, both with generated names
 (``_40840_`` and ``_68952_`` in G1). The same net also feeds the D pins of
 the 14 first reset-synchronizer stages, the D pin of
 ``u_derotator.product_pass`` and the buffers of the constant outputs, so only
-the ``SE`` pins of ``ICG*`` cells may move to ``scan_en``. Until the scan
-insertion of the layout moves them, the registers behind these gates do not
-shift, and the flow's scan check, which expects the ``SE`` pin of every
-clock gate on ``scan_en``, is written to fail.
+the ``SE`` pins of ``ICG*`` cells may move to ``scan_en``. Scan insertion in
+the layout flow (``flow/scan_swap.tcl``) moves each of them alone and
+reports the count (125 in flow run B16), and ``flow/scan_check.tcl`` finds
+the ``SE`` pin of all 161 gates on the ``scan_en`` tree of B16.
 
 4 Equivalence
 =============
@@ -170,23 +170,28 @@ passes. Given the G0 netlist it also checks that one fails. On the routed
 netlist then in the flow's results folder, which has no inferred gates, the
 script gives the G0 figures.
 
-6 Not checked
-=============
+6 Layout
+========
 
-No layout was run with G1 in this record. Clock-tree power, skew and
-insertion with the inferred gates, hold, the scan shift through them, the
-equivalence of the placed and routed netlists and the early sign-off wait
-for a layout run whose scan insertion joins their ``SE`` pins to
-``scan_en``. The clock-tree power of the two layouts goes in the table
-below.
+Flow run B16 placed and routed G1, and sign-off run S05 judged it. The
+gating report on its final netlist gives the G1 figures above. The clock
+tree power that sign-off gives at the typical corner on the workload run is
+compared below with that of S04, the last layout of G0.
 
-=======================  ==========  ==========
-Clock-tree power         G0 layout   G1 layout
-=======================  ==========  ==========
-core_clk                 to come     to come
-ctl_clk                  to come     to come
-rx_clk0..3               to come     to come
-=======================  ==========  ==========
+=========================  ==========  ==========
+Figure                     S04 (G0)    S05 (G1)
+=========================  ==========  ==========
+clock tree power (mW)      2.90        2.79
+sequential power (mW)      6.00        4.87
+clock gates                36          161
+core_clk skew, SS (ps)     32.4        51.8
+=========================  ==========  ==========
+
+Sign-off gives the clock tree power of the whole block only, so it is not
+split by clock here. The core_clk skew is that of ``scripts/clock_report.py``
+over every register and macro clock pin (S04: the same figure as B15); part
+of its rise comes from the macro clocks, which now lead the registers
+(``runs/backend_06_closure.rst``).
 
 Groups of fewer than eight bits with an enable are not gated (73 bits in G1),
 as the plan allows. The structural test for a held value also marks

@@ -21,3 +21,14 @@ B12,GDS,22.8,0,15.6,7,0,19902,runs/backend_04_core_skew.rst
 B13,GDS,22.8,0,15.6,7,0,19902,runs/backend_05_signoff_feedback.rst
 B14,GDS,20.7,0,12.5,7,0,19934,runs/backend_05_signoff_feedback.rst
 B15,GDS,36.4,0,13.1,22,0,19996,runs/signoff_02_routed.rst
+T1,GDS,26.8,0,9.2,11,0,19336,runs/backend_06_closure.rst
+T2,detailed route,not run,not run,not run,9,not run,not kept,runs/backend_06_closure.rst
+T3,GDS,10.5,0,6.9,2,0,19052,runs/backend_06_closure.rst
+T4,GDS,31.1,0,5.2,5,0,19046,runs/backend_06_closure.rst
+T5,GDS,15.0,0,1.6,18,0,19056,runs/backend_06_closure.rst
+T6,GDS,32.8,0,4.5,0,0,19022,runs/backend_06_closure.rst
+T7,GDS,32.8,0,4.9,19,0,19031,runs/backend_06_closure.rst
+T8,GDS,32.8,0,4.5,0,0,19022,runs/backend_06_closure.rst
+T9,detailed route (stopped),not run,not run,not run,not run,not run,not kept,runs/backend_06_closure.rst
+T10,GDS,32.7,0,4.3,0,0,19024,runs/backend_06_closure.rst
+B16,GDS,32.7,0,4.3,0,0,19024,runs/backend_06_closure.rst
