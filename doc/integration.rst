@@ -439,14 +439,22 @@ gives the block's part.
 7 Layout and sign-off figures
 =============================
 
-The figures below come from flow run B15, the routed layout of the frozen
-RTL, and from sign-off run S03 on that layout, which gave SIGNOFF PASS
-(``runs/signoff_03_pass.rst``). Clock and bus figures from B15 are those of
-the project's clock tree and pointer bus reports, which read the flow's
-extraction. Timing from S03 is on extracted parasitics with 5% OCV. Power is
-at the typical corner (0.7 V, 25 C) over the testbench's workload run, with
-all lanes at full rate and ``out_ready`` held high. Figures marked as
-estimates rest on the macros' typical views or assumed power.
+The figures below come from flow run B16, the routed layout of the closure
+changes (``runs/backend_06_closure.rst``), and from sign-off run S05, which
+rebuilt that layout from a clean checkout and judged it. S05 did not end in
+SIGNOFF PASS. Its ``record`` check failed, because the standard-cell area,
+the power and the wire length each moved by more than 2% from the figures
+that S04 recorded on the previous layout. Every other check that had
+something to judge passed. The ``lock`` check compared nothing, because no
+locked copy of the limits stood beside the clean checkout.
+
+Clock and bus figures from B16 are those of the project's clock tree and
+pointer bus reports, which read the flow's extraction. Timing from S05 is on
+extracted parasitics with 5% OCV. The slack of an interface is the worst
+endpoint slack among its ports in the per-endpoint timing tables of S05.
+Power is at the typical corner (0.7 V, 25 C) over the testbench's workload
+run, with all lanes at full rate and ``out_ready`` held high. Figures marked
+as estimates rest on the macros' typical views or assumed power.
 
 .. list-table::
    :header-rows: 1
@@ -458,173 +466,195 @@ estimates rest on the macros' typical views or assumed power.
      - Run
    * - worst setup slack, func
      - SS
-     - +36.4 ps
-     - S03
+     - +41.0 ps
+     - S05
    * - worst hold slack, func
      - FF
-     - +15.2 ps
-     - S03
+     - +4.7 ps
+     - S05
    * - worst setup slack, scan
      - SS
-     - +4,522 ps
-     - S03
-   * - worst hold slack, scan (``lane2_data[47]``)
+     - +4,464 ps
+     - S05
+   * - worst hold slack, scan
      - FF
-     - +13.1 ps
-     - S03
+     - +4.7 ps
+     - S05
    * - lane inputs, setup / hold slack
      - SS / SS
-     - +2,328.5 ps / +102.0 ps
-     - S03
+     - +2,293.3 ps / +92.2 ps
+     - S05
+   * - lane inputs in scan mode, hold slack (``lane2_data[60]``)
+     - FF
+     - +8.9 ps
+     - S05
    * - ``out_ready``, setup / hold slack
      - SS / FF
-     - +49.2 ps / +34.8 ps
-     - S03
+     - +41.0 ps / +36.4 ps
+     - S05
    * - ``ref_time``, ``ref_sym``, setup / hold slack
      - SS / FF
-     - +66.3 ps / +28.4 ps
-     - S03
+     - +124.3 ps / +41.7 ps
+     - S05
    * - ``err_*``, setup / hold slack
      - SS / FF
-     - +153.4 ps / +26.6 ps
-     - S03
+     - +130.3 ps / +28.2 ps
+     - S05
    * - AXI inputs, setup / hold slack
      - SS / FF
-     - +380.7 ps / +16.7 ps
-     - S03
+     - +353.5 ps / +19.9 ps
+     - S05
    * - ``out_*`` outputs, setup / hold slack
      - SS / FF
-     - +155.4 ps / +44.4 ps
-     - S03
+     - +214.5 ps / +54.8 ps
+     - S05
    * - AXI outputs, setup / hold slack
      - SS / FF
-     - +297.5 ps / +43.7 ps
-     - S03
+     - +279.6 ps / +50.8 ps
+     - S05
    * - paths between ``ctl_clk`` and ``core_clk``, setup / hold slack
      - SS / FF
-     - +172.9 ps / +20.7 ps
-     - S03
+     - +166.4 ps / +20.7 ps
+     - S05
    * - mean clock arrival at the registers, ``core_clk``
      - SS / FF
-     - 258.8 ps / 151.1 ps
-     - S03
+     - 276.5 ps / 167.7 ps
+     - S05
    * - mean clock arrival at the registers, ``ctl_clk``
      - SS / FF
-     - 264.7 ps / 154.0 ps
-     - S03
+     - 298.7 ps / 173.6 ps
+     - S05
    * - mean clock arrival at the registers, ``rx_clk0`` to ``rx_clk3``
      - SS
-     - 169.8, 166.7, 139.5, 106.8 ps
-     - S03
+     - 178.2, 143.9, 145.3, 107.8 ps
+     - S05
    * - mean clock arrival at the registers, ``rx_clk0`` to ``rx_clk3``
      - FF
-     - 96.6, 97.1, 80.7, 61.5 ps
-     - S03
-   * - largest distance of a port register from the mean
-     - SS, ``core_clk``
-     - 12.1 ps
-     - S03
+     - 109.1, 81.5, 82.4, 61.9 ps
+     - S05
+   * - largest distance of a port register from the mean, ``core_clk``
+     - SS / TT / FF
+     - 10.7 / 11.0 / 10.9 ps
+     - S05
    * - ``core_clk`` insertion / skew, registers and macros
      - SS / FF
-     - 294.7 / 32.4 ps, 171.7 / 23.0 ps
-     - B15
+     - 308.5 / 51.8 ps, 187.3 / 36.0 ps
+     - B16
    * - ``core_clk`` spread with clock-gate pins counted
      - SS
-     - 182.6 ps
-     - B15
+     - 165.0 ps
+     - B16
    * - ``ctl_clk`` insertion / skew
      - SS / FF
-     - 280.0 / 3.6 ps, 163.8 / 3.9 ps
-     - B15
+     - 318.6 / 7.1 ps, 184.7 / 4.0 ps
+     - B16
    * - lane clock insertion / skew, ``rx_clk0`` to ``rx_clk3``
      - SS
-     - 189.4 / 25.7, 196.3 / 22.9, 183.4 / 41.9, 141.4 / 30.1 ps
-     - B15
+     - 188.4 / 35.0, 152.1 / 38.5, 151.9 / 36.3, 117.9 / 49.1 ps
+     - B16
    * - lane clock insertion / skew, ``rx_clk0`` to ``rx_clk3``
      - FF
-     - 107.4 / 13.9, 112.7 / 12.4, 102.1 / 20.0, 74.3 / 12.1 ps
-     - B15
+     - 115.6 / 21.8, 87.7 / 24.7, 86.4 / 21.8, 68.3 / 30.7 ps
+     - B16
    * - worst clock pin slew
      - TT
-     - 24.1 ps
-     - S03
+     - 30.9 ps
+     - S05
    * - write pointer buses, worst delay / spread
      - SS / FF
-     - 101.9 / 30.1 ps, 50.7 / 14.3 ps
-     - B15
+     - 98.5 / 23.9 ps, 49.2 / 11.3 ps
+     - B16
    * - read pointer buses, worst delay / spread
      - SS / FF
-     - 90.0 / 21.0 ps, 45.2 / 10.1 ps
-     - B15
-   * - bank read data to carrier read register, setup slack
+     - 94.4 / 24.5 ps, 47.1 / 11.6 ps
+     - B16
+   * - carrier read register after the banks, setup slack
      - SS
-     - +486.5 ps (estimate)
-     - S03
+     - +286.6 ps, from the bank select register
+     - S05
    * - paths into the macros, setup / hold slack
      - SS / FF
-     - +260.0 ps / +17.1 ps (estimate)
-     - S03
+     - +281.9 ps / +4.9 ps (estimate)
+     - S05
    * - total power
      - TT, workload
-     - 82.7 mW (estimate)
-     - S03
+     - 80.5 mW (estimate)
+     - S05
    * - macro power (typical views 40.6 mW, assumed 28.8 mW)
      - TT, workload
      - 69.4 mW (estimate)
-     - S03
-   * - standard-cell power (clock tree 2.9, registers 6.0, logic 4.4 mW)
+     - S05
+   * - standard-cell power (clock tree 2.79, registers 4.87, logic 3.38 mW)
      - TT, workload
-     - 13.3 mW
-     - S03
+     - 11.05 mW
+     - S05
    * - leakage (macro views 1.55 mW)
      - TT
      - 1.61 mW (estimate)
-     - S03
-   * - static IR drop, VDD / VSS (worst at ``u_eb_ram2``)
+     - S05
+   * - static IR drop, VDD / VSS (worst at a ``core_clk`` leaf buffer /
+       at ``u_eb_ram2``)
      - TT, workload
-     - 0.90% (6.3 mV) / 0.93% (6.5 mV) (estimate)
-     - S03
+     - 0.83% (5.8 mV) / 0.82% (5.7 mV) (estimate)
+     - S05
    * - synthesized cells
      -
-     - 37,458
-     - S03
+     - 36,995
+     - S05
+   * - clock-gated flip-flops
+     -
+     - 6,315 of 8,702 (72.6%), by 161 gates
+     - B16
    * - scan chain lengths, chains 0 to 3 / 4 / 5 to 15
      -
-     - 188 / 289 / 690 to 700 flip-flops
-     - B15
+     - 192 / 291 / 690 to 702 flip-flops
+     - B16
    * - south pins, pitch and centres
      -
      - 0.576 um, x = 3.900 to 233.724 um
-     - B15
+     - B16
    * - south pin groups, lanes 0 to 3 and output (x, um)
      -
      - 3.900 to 41.916, 42.492 to 80.508, 81.084 to 119.100, 119.676 to
        157.692, 158.268 to 233.724
-     - B15
+     - B16
    * - north pins, pitch and centres
      -
      - 1.200 um, x = 3.612 to 234.012 um
-     - B15
+     - B16
    * - north pins ``ctl_clk``, ``core_clk``, ``out_ready`` (x, um)
      -
      - 130.812, 139.212, 234.012
-     - B15
+     - B16
    * - M7 supply straps
      -
      - 22 for each net, 0.544 um wide, y = 2.151 to 146.349 um
-     - B15
+     - B16
    * - M7 strap centres, VSS / VDD (x, um, k = 0 to 21)
      -
      - 4.16 + 10.8 k / 5.12 + 10.8 k
-     - B15
+     - B16
+
+The timing tables of S05 give the worst path of each endpoint only. At the
+carrier read registers that path now starts at the bank select register, so
+the slack of the bank read data paths themselves was not recomputed. It is
+at least the figure above, and it stays an estimate.
+
+The pins and the M7 straps of B16 are those of the earlier layout B15 in
+position, order and shape, although the south band is 4 um taller and the
+cluster of lane 3 now abuts that of lane 2.
 
 
 8 Hand-off views
 ================
 
-The block is delivered as the views below. ``make handoff`` builds them into
-``handoff/``, and they must come from the layout that section 7 describes.
-The file names are provisional until the first hand-off build.
+The block is delivered as the views below. ``make handoff``
+(``flow/handoff.mk``) builds them from the routed database of the final
+layout into ``build/handoff``. The text views are committed in ``handoff/``
+and equal the built ones. The GDS, the netlists and the SPEF are built but
+not committed, and ``handoff/MANIFEST.txt`` gives the size and SHA-256 of
+every view. The header of each view names the layout it was built from, flow
+run B16, with the SHA-256 of its database and extraction.
 
 .. list-table::
    :header-rows: 1
@@ -632,70 +662,98 @@ The file names are provisional until the first hand-off build.
 
    * - View
      - Content
-     - File (provisional)
+     - File
    * - LEF
      - abstract with the outline, signal pins on M5 at the south and north
        edges, the M7 supply straps as VDD and VSS pins, and obstructions over
        the whole outline on the layers that the block uses (M1 to M7)
-     - ``leery_cata.lef``
+     - ``handoff/leery_cata.lef``
    * - Liberty
-     - timing model of the block for each mode (``func``, ``scan``) at SS and
-       at FF, one corner in each file
-     - ``leery_cata_<mode>_<corner>.lib``
+     - timing model of the block for each mode (``func``, ``scan``) at SS,
+       FF and TT, one corner in each file, written without port driving
+       cells. The header states the macro power assumptions and the block's
+       power from S05.
+     - ``handoff/leery_cata_<mode>_<corner>.lib``
    * - SDC
      - self-contained constraints for each mode and corner, in which the
        mean-arrival reference of each port delay is written into the delay
-       as a number
-     - ``leery_cata_<mode>_<corner>.sdc``
-   * - GDS
-     - merged layout of the block. The twelve macros are empty cells, because
-       the kit has no layout for them.
-     - ``leery_cata.gds``
-   * - netlists
-     - Verilog of the final layout with the scan chains stitched, without and
-       with the physical cells (fill, tap and decap)
-     - ``leery_cata.v``, ``leery_cata_physical.v``
-   * - SPEF
-     - extracted parasitics of the final layout at SS and at FF. ASAP7 has one
-       set of extraction rules, so both carry the same values.
-     - ``leery_cata_<corner>.spef``
+       as a number counted from the clock edge at the port
+     - ``handoff/leery_cata_<mode>_<corner>.sdc``
    * - bus report
      - launch-to-first-stage delay and bit-to-bit spread of each of the eight
        pointer buses, at SS and FF
-     - ``bus_report.txt``
+     - ``handoff/leery_cata_pointer_buses.txt``
+   * - GDS
+     - merged layout of the block. The twelve macros are empty cells, because
+       the kit has no layout for them.
+     - ``leery_cata.gds`` (built only)
+   * - netlists
+     - Verilog of the final layout with the scan chains stitched, without and
+       with the physical cells (fill, tap and decap)
+     - ``leery_cata.v``, ``leery_cata_physical.v`` (built only)
+   * - SPEF
+     - extracted parasitics of the final layout. ASAP7 has one set of
+       extraction rules, so one file serves every corner.
+     - ``leery_cata.spef`` (built only)
 
-The macro power assumptions of section 6.2 and the figures of section 7 go
-with these views.
+The top adds its own port drivers to the Liberty models, and reads the
+macro power assumptions of section 6.2 and the figures of section 7 with
+them.
+
+``make handoff-check`` reads the views back and holds them to the layout.
+It parses the LEF against the final DEF, places the block from its LEF and
+Liberty model in a test top and lands a grid of M8 stripes on its M7 supply
+pins. It then compares every port's worst setup and hold slack in the test
+top with the flat netlist and SPEF under the hand-off SDC, and the hand-off
+SDC with the project's constraints on the flat netlist. Every difference
+must lie within 5 ps. That bound is the largest error that a Liberty model
+cannot avoid, because a model pin is a lumped capacitance where the flat
+port net is distributed (``runs/handoff_views.rst``). The reset ports are
+left out of the model comparison, because their only constraint is the
+600 ps bound to the synchronizer pins inside the block. The check runs at
+SS and FF, so the TT views are not compared.
+
+The check passed on the views of B15, with differences of at most 3.73 ps
+(``runs/handoff_views.rst``). It has not yet been run on the views of B16.
 
 
 9 Open items
 ============
 
-The following items are open.
+The three items that the sign-off pending list held for B15 are closed in
+B16. The ``core_clk`` chains hold at most 702 flip-flops against the limit
+of 720 (review row R20), the 28 reset synchronizer stages are on the chains
+of their domains (R21), and global routing ends with no edge over the
+adjusted capacity. The following items are open.
 
-* The sign-off pending list holds three items of the plan that the sign-off
-  command does not judge. The ``core_clk`` chains hold 690 to 700 flip-flops
-  against about 600 (review row R20). The 28 asynchronous stages of the reset
-  synchronizers are on no chain. Test mode bypasses them, and their stuck-at
-  faults cannot be observed through the chains (R21). At the last global
-  route 22 edges
-  on M6 over lane 3's elastic buffer end one track over the adjusted
-  capacity, while detailed routing left no violation.
-* No testbench run covers the failing case behind the stopped ``core_clk``
-  rule of section 2.3 (R16).
+* B16 has no SIGNOFF PASS yet. S05 failed its ``record`` check alone
+  (section 7), and the last SIGNOFF PASS is that of S04, on the layout
+  before the closure changes.
+* The stopped ``core_clk`` case of section 2.3 (R16) is met by an
+  integration rule, not by the RTL, and no testbench run covers the failing
+  case.
 * The macros have typical-only timing views and assumed power, so the SRAM
-  path figures, power and IR drop are estimates. Power and leakage are known
-  at the typical corner only.
+  path figures, power and IR drop are estimates. Sign-off counts the macro
+  power as the power of the typical views plus the assumptions of
+  section 6.2. Power and leakage are known at the typical corner only.
 * The GDS holds no layout for the macros, and the sign-off DRC and LVS took
   them as their LEF pins. The modem's merge must supply their layout.
 * The specification holds the block to 3% static drop from its M7 pins and
   does not share the modem's budget between the block and the top grid.
 * The core clock report judges skew over register and macro clock pins. With
-  the clock-gate pins counted the spread is far over the 80 ps limit, and the
-  specification does not say whether they count.
+  the clock-gate pins counted the spread is 165.0 ps, far over the 80 ps
+  limit, and the specification does not say whether they count.
 * The clock tree and pointer bus reports read the flow's extraction, not the
   sign-off parasitics.
 * Scan capture between the lane clocks and ``core_clk`` is not checked for
   hold (section 3.4), and capture is not simulated.
-* The hand-off views have not yet been read by a top-level flow, and the
-  Liberty models have not been compared with flat timing.
+* The Liberty models carry the delays of the flow's timer, which wrote
+  them. On the views of B15, with sign-off's timer on both sides, the
+  models were pessimistic by up to 17.4 ps (hold at ``ref_time[0]``, SS) and
+  9.5 ps (setup at ``out_ready``) on ``out_ready``, ``ref_sym`` and
+  ``ref_time``, because the two timers differ on those flat paths. A top
+  timed by sign-off's timer with these models sees that much less slack on
+  those inputs than flat timing gives. This was not measured again on B16.
+* The views of B16 have not been through ``make handoff-check``. No view has
+  been read by a top-level flow, and no top has been routed over the M7
+  supply pins or checked for DRC.
