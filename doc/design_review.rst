@@ -208,7 +208,7 @@ section by section. Rules (a) to (d) are those of the block specification
        The plan and the specification (section 12) now ask for 16 chains,
        balanced within each domain, the longest at most 720 flip-flops. With
        the reset stages on the chains the lane chains hold 192, the ctl
-       chain 291 and the core chains 690 to 703.
+       chain 291 and the core chains 690 to 702.
      - chain list and ``scan_check.tcl`` of flow run B16; scan shift
        simulation (``runs/checks_scan_shift.rst``)
    * - R21

@@ -65,8 +65,11 @@ functional constraints. Clock names in the constraints equal the port names.
 each of its rising edges at the block's pin aligned to a rising edge of
 ``core_clk``. The constraints declare it with that waveform, and paths between
 the two clocks are timed both ways as synchronous, without exception. Inside
-the block the ``ctl_clk`` tree is delayed at its root to the insertion of the
-``core_clk`` tree, so that both reach their registers together. Any skew that
+the block the ``ctl_clk`` tree is delayed at its root towards the insertion of
+the ``core_clk`` tree. In S05 the mean arrival at the ``ctl_clk`` registers is
+298.7 ps at SS against 276.5 ps for ``core_clk`` (173.6 against 167.7 ps at
+FF), and the paths between the domains keep the slack given in section 7.
+Any skew that
 the top leaves between the two pins therefore adds to the paths between the
 two domains, whose slack is given in section 7. The AXI4-Lite ports are timed
 on ``ctl_clk`` at the boundary.
