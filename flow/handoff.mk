@@ -45,7 +45,7 @@ HANDOFF_SESSION = echo "flow session: $(1) > $(2)" && mkdir -p $(HANDOFF_LOGS) &
   $(ORFS) flow-script FLOW_SCRIPT=$(PROJECT_ROOT)/scripts/$(1) NUM_CORES=$(HANDOFF_THREADS) $(4) \
   > $(2) 2>&1 && grep -q '^[A-Z]*-DONE' $(2) || { tail -20 $(2); exit 1; }
 
-.PHONY: handoff handoff-views handoff-check handoff-always
+.PHONY: handoff handoff-update handoff-views handoff-check handoff-always
 
 #------------------------------------------------------------------------------
 # Views
@@ -56,11 +56,16 @@ handoff: handoff-views
 	  --openroad $(OPENROAD) --threads $(HANDOFF_THREADS) --out $(HANDOFF_DIR)/bus \
 	  --excerpt $(HANDOFF_DIR)/bus/pointer_buses.txt
 	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_package.py --raw $(HANDOFF_RAW) \
-	  --out $(HANDOFF_DIR) --commit $(HANDOFF_COMMIT) --results $(FLOW_RESULTS) \
+	  --out $(HANDOFF_DIR) $(if $(HANDOFF_UPDATE),--commit $(HANDOFF_COMMIT)) --results $(FLOW_RESULTS) \
 	  --stage $(HANDOFF_STAGE) --run $(HANDOFF_RUN) --signoff-report $(HANDOFF_SIGNOFF) \
 	  --signoff-run $(HANDOFF_SIGNOFF_RUN) --corners $(HANDOFF_CORNERS) \
 	  --bus $(HANDOFF_DIR)/bus/pointer_buses.txt \
 	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_SDC_$(mode)))
+
+# The committed text views are renewed only on request, so that sign-off's
+# rebuilt check compares them with what a build makes.
+handoff-update:
+	$(MAKE) handoff HANDOFF_UPDATE=1
 
 handoff-views: $(HANDOFF_PHYSICAL) $(HANDOFF_TIMING)
 

@@ -385,7 +385,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--raw", required=True, help="views as the flow session wrote them")
     parser.add_argument("--out", required=True, help="build folder of the hand-off")
-    parser.add_argument("--commit", required=True, help="folder of the committed text views")
+    parser.add_argument("--commit", help="folder of the committed text views, "
+                        "renewed only when given")
     parser.add_argument("--results", required=True, help="the flow's results folder")
     parser.add_argument("--stage", default="6_final")
     parser.add_argument("--run", required=True, help="name of the flow run")
@@ -401,7 +402,6 @@ def main():
         if not args.sdc:
             raise PackageError("no --sdc MODE=FILE given")
         os.makedirs(args.out, exist_ok=True)
-        os.makedirs(args.commit, exist_ok=True)
         facts = provenance(args)
 
         views = [write_abstract(args, facts), write_bus_report(args, facts)]
@@ -415,13 +415,15 @@ def main():
 
         small = [name for name, _ in views]
         save(os.path.join(args.out, "MANIFEST.txt"), manifest(args, facts, large, small))
-        for name in small + ["MANIFEST.txt"]:
-            shutil.copyfile(os.path.join(args.out, name), os.path.join(args.commit, name))
+        if args.commit:
+            os.makedirs(args.commit, exist_ok=True)
+            for name in small + ["MANIFEST.txt"]:
+                shutil.copyfile(os.path.join(args.out, name), os.path.join(args.commit, name))
     except (PackageError, OSError, ValueError, KeyError) as error:
         print(f"HANDOFF ERROR {error}")
         return 2
 
-    print(f"HANDOFF {len(small)} text views in {args.commit}, "
+    print(f"HANDOFF {len(small)} text views in {args.commit or args.out}, "
           f"{len(large)} large views listed in MANIFEST.txt")
     return 0
 
