@@ -1,15 +1,15 @@
 name,figure,value
 leery_cata,bench_instants_per_10k_cycles,4370.1
-leery_cata,cell_area_um2,7684.49
+leery_cata,cell_area_um2,6715.02
 leery_cata,core_area_um2,33634.3
 leery_cata,die_area_um2,35283.6
 leery_cata,excepted_endpoints,356
 leery_cata,exceptions,8
-leery_cata,hold_slack_ns,0.013124
+leery_cata,hold_slack_ns,0.004726
 leery_cata,max_delays_ns,0.6
 leery_cata,period_ns,0.8889
-leery_cata,power_mw,82.7429
-leery_cata,setup_slack_ns,0.036367
-leery_cata,synth_cells,37458
-leery_cata,timed_endpoints,38002
-leery_cata,wire_length_um,492913
+leery_cata,power_mw,80.4544
+leery_cata,setup_slack_ns,0.041044
+leery_cata,synth_cells,36995
+leery_cata,timed_endpoints,38262
+leery_cata,wire_length_um,437856
