@@ -19,16 +19,16 @@ stood where no locked copy of the limits was beside them, so each run's
 ``lock`` check had nothing to compare. ``signoff lock`` passed in the
 working tree against the same limits file.
 
-======  =========  ==========================================  ====================
-Run     Commit     What changed before it                      Verdict
-======  =========  ==========================================  ====================
-S04     09d38d6    the locked limits with the frozen outline    SIGNOFF PASS,
-                   and the cell ceiling of 76,000               recorded
-S05     bf53930    the closure work of                          SIGNOFF FAIL: only
-                   ``runs/backend_06_closure.rst``             ``record``
-S06     691dbf7    the hand-off views of B16 compared, the     SIGNOFF PASS,
-                   pending list emptied                         recorded
-======  =========  ==========================================  ====================
+======  =======  ============================================  ==================
+Run     Commit   What changed before it                        Verdict
+======  =======  ============================================  ==================
+S04     09d38d6  the locked limits with the frozen outline     SIGNOFF PASS,
+                 and the cell ceiling of 76,000                recorded
+S05     bf53930  the closure work of                           SIGNOFF FAIL: only
+                 ``runs/backend_06_closure.rst``               ``record``
+S06     691dbf7  the hand-off views of B16 compared, the       SIGNOFF PASS,
+                 pending list emptied                          recorded
+======  =======  ============================================  ==================
 
 S04 took 41 minutes and rebuilt the layout of S03 with the same figures
 (setup +36.4 ps, hold +13.1 ps, power 82.74 mW). S05 built flow run B16 and
