@@ -1,7 +1,7 @@
 ..
    =============================================================================
    handoff_views.rst
-   Hand-off views of flow run B15 and the check of its abstracts
+   Hand-off views of flow runs B15 and B16 and the check of the abstracts
    =============================================================================
 
 =========================================
@@ -172,21 +172,42 @@ mode          scan model in place of the func one   4 differences, up to +225.26
 pin           ``out_data[5]`` moved by 24 nm        ``centre 230.868 um is on no M5 track``
 ============  ====================================  =========================================
 
-6 Open items
+6 Views of flow run B16
+=======================
+
+The views were built again for the final layout, flow run B16. H02 was
+``make handoff`` on B16 after sign-off run S05, whose power figures the
+Liberty headers quote through the committed excerpt
+``runs/excerpts/signoff_power.json`` (``scripts/signoff_excerpt.py``), and
+its text views were committed. The clean rebuild S06 built them again
+before its sign-off run, whose ``rebuilt`` check found all 14 equal to the
+committed ones. A04 was ``make handoff-check`` on the views of S06's build.
+
+.. code-block:: text
+
+   mode  corner   compared   setup  at port              hold  at port               SDC  at port
+   func  SS           1124   -2.08  scan_out[1]         +1.66  scan_in[2]          -0.20  out_data[17]
+   func  FF           1124   -1.87  scan_in[2]          +1.80  scan_in[2]          +0.27  out_data[117]
+   scan  SS           1124   -2.08  scan_out[1]         +1.66  scan_in[2]          +2.90  err_freq[4]
+   scan  FF           1124   -1.87  scan_in[2]          +1.80  scan_in[2]          +2.67  err_carrier[1]
+   ABSTRACT CHECK PASS: 0 difference(s) over 2 mode(s) and 2 corner(s)
+
+The abstract has the same outline, 593 signal pins on their tracks and M7
+supply pins as B15's. The broken-view test of section 5 and the comparison
+in sign-off's timer (A02) were not run again on B16.
+
+7 Open items
 ============
 
-The models carry the flow timer's delays. In A02, with sign-off's timer on
-both sides, the models were pessimistic by up to 17.36 ps (hold at
+The models carry the flow timer's delays. In A02, on B15 with sign-off's
+timer on both sides, the models were pessimistic by up to 17.36 ps (hold at
 ``ref_time[0]``, SS) and 9.49 ps (setup at ``out_ready``) on 15 port checks
 at SS and 10 at FF, all on ``out_ready``, ``ref_sym`` and ``ref_time``, and
-never optimistic by more than 3 ps. The two timers differ on those flat paths themselves
-(``out_ready`` setup slack 28.67 ps in the flow's timer, 38.84 ps in
-sign-off's), so a top timed by sign-off's timer with these models sees that
-much less slack than flat timing would give.
+never optimistic by more than 3 ps. The two timers differ on those flat
+paths themselves (``out_ready`` setup slack 28.67 ps in the flow's timer,
+38.84 ps in sign-off's), so a top timed by sign-off's timer with these
+models sees that much less slack than flat timing would give.
 
-The TT models and constraints were written but not compared. The power
-figures are S03's and were not computed again. Only the grid generator was
-tried on the M7 supply pins through the M7 obstruction; no top was routed
-or checked for DRC. The views belong to B15; a later layout needs a new
-``make handoff``, and the package step refuses a sign-off report of another
-DEF.
+The TT models and constraints were written but not compared. Only the grid
+generator was tried on the M7 supply pins through the M7 obstruction; no top
+was routed or checked for DRC.
