@@ -918,6 +918,24 @@ module leery_cata_tb;
     axi_write(ADDR_CTRL, value);
   endtask
 
+  // W1C write of STATUS with a read whose rvalid rises one ctl edge after
+  // bvalid. That read returns the value just after the write's core edge,
+  // where the clear acts, so every bit of mask must read 0 unless it is set
+  // again. A clear one core edge late still shows the bits at 1.
+  task automatic w1c_read_next_edge(logic [31:0] mask, string what);
+    logic [31:0] value;
+    fork
+      axi_write(ADDR_STATUS, mask);
+      axi_read(ADDR_STATUS, value, 1, 0);
+    join
+    if (r_rise_cycle != b_rise_cycle + 1)
+      fail($sformatf("%s: rvalid rose at ctl cycle %0d, not one cycle after bvalid (%0d)",
+                     what, r_rise_cycle, b_rise_cycle));
+    else if ((value & mask) != 32'h0)
+      fail($sformatf("%s: STATUS reads %h one ctl edge after the W1C write of %h, not cleared at the write's core edge",
+                     what, value, mask));
+  endtask
+
   //============================================================================
   // Resets
   //============================================================================
@@ -1307,7 +1325,8 @@ module leery_cata_tb;
     wait_instants(0, DELAY_CAP + 20);
     for (int c = 0; c < 4; c++)
       set_lenient(c, 1'b0);
-    axi_write(ADDR_STATUS, 32'h0000_000F);
+    reg_expect(ADDR_STATUS, 32'h0000_000F, "DL_OVERFLOW held until the W1C write", 32'h0000_000F);
+    w1c_read_next_edge(32'h0000_000F, "DL_OVERFLOW W1C");
     reg_expect(ADDR_STATUS, 32'h0, "DL_OVERFLOW cleared by W1C");
     wait_marker(0);
     wait_marker(0);
@@ -1960,7 +1979,8 @@ module leery_cata_tb;
       wait (sent_q[c].size() == 0 || sent_q[c][0].sent_fs > resume_fs);
     for (int c = 0; c < 4; c++)
       set_lenient(c, 1'b0);
-    axi_write(ADDR_STATUS, 32'h0000_0F00);
+    reg_expect(ADDR_STATUS, 32'h0000_0F00, "EB_OVERFLOW on every lane after the stop past the fill time", 32'h0000_0F00);
+    w1c_read_next_edge(32'h0000_0F00, "EB_OVERFLOW W1C");
     core_cycles(10);
     reg_expect(ADDR_STATUS, 32'h0, "EB_OVERFLOW cleared by W1C");
 
@@ -1969,9 +1989,147 @@ module leery_cata_tb;
     wait_ns(500.0);
     lane_run[0] = 1'b1;
     wait_instants(0, 200);
+
+    // Resets held across a core_clk stop by the integration rule
+    core_stop_held_sequence();
     reg_expect(ADDR_STATUS, 32'h0, "no status bit after the last stops");
     check_residual();
     expect_outputs(200);
+  endtask
+
+  //============================================================================
+  // Runs: core_stop_held and core_stop_released
+  //============================================================================
+
+  // Core edges from the fall of a reset port to the stop of core_clk. The
+  // core side has cleared by the 5th edge, and the lane's cleared level
+  // cannot reach it before 12 ns, so at the 7th the core stops between the two.
+  localparam int CORE_STOP_EDGE = 7;
+
+  task automatic release_reset_port(int c);
+    if (c < 0) begin
+      rst_core_n = 1'b1;
+      for (int k = 0; k < 4; k++)
+        restart_lane(k);
+    end else begin
+      rst_rx_n[c] = 1'b1;
+      restart_lane(c);
+    end
+  endtask
+
+  // Lowers the reset port of lane c, or rst_core_n for c = -1, and stops
+  // core_clk stop_edge core edges later for 170 ns. With held set, the port
+  // stays low until core_clk has run again for the minimum reset length.
+  // Otherwise it rises during the stop, after the minimum length, and the
+  // lane side can reopen before the clock returns.
+  task automatic reset_across_core_stop(int c, int stop_edge, bit held);
+    if (c < 0) begin
+      for (int k = 0; k < 4; k++)
+        flush_carrier(k, CORE_FLUSH_TAIL);
+      rst_core_n = 1'b0;
+    end else begin
+      flush_carrier(c, LANE_FLUSH_TAIL);
+      rst_rx_n[c] = 1'b0;
+    end
+    repeat (stop_edge) @(posedge core_clk);
+    core_run = 1'b0;
+    wait (!core_clk);
+
+    wait_ns(RESET_MIN_NS);
+    if (!held)
+      release_reset_port(c);
+    wait_ns(100.0);
+    core_run = 1'b1;
+
+    // Tails of instants granted before the reset count from the clock's return
+    if (c < 0)
+      for (int k = 0; k < 4; k++)
+        flush_tail_fs[k] = to_fs($realtime + CORE_FLUSH_TAIL * core_period);
+    else
+      flush_tail_fs[c] = to_fs($realtime + LANE_FLUSH_TAIL * core_period);
+    if (held) begin
+      core_cycles(1);
+      wait_ns(RESET_MIN_NS);
+      release_reset_port(c);
+    end
+  endtask
+
+  // Every buffer of lanes must be open and its carrier restarted.
+  task automatic expect_reopened(logic [3:0] lanes, string what);
+    logic [31:0] state;
+    axi_read(ADDR_STATE, state);
+    for (int c = 0; c < 4; c++) begin
+      if (!lanes[c])
+        continue;
+      if (!state[c])
+        fail($sformatf("buffer %0d stayed closed %s: BUFFER_OPEN[%0d] is 0 and carrier %0d sent nothing since",
+                       c, what, c, c));
+      else if (sb_mode[c] == SB_FLUSH)
+        fail($sformatf("carrier %0d has not restarted %s, although its buffer is open", c, what));
+    end
+  endtask
+
+  // Integration rule: a reset port that is low while core_clk stops is held
+  // low until the clock has run again for the minimum length. The stop is
+  // placed at several core edges after the fall, before and after the core
+  // has cleared.
+  task automatic core_stop_held_sequence();
+    int stop_edges [6] = '{2, 4, 7, 10, 14, 20};
+    foreach (stop_edges[k]) begin
+      reset_across_core_stop(-1, stop_edges[k], 1'b1);
+      wait_instants(3, RESTART_GAP + 20);
+      expect_reopened(4'hF, $sformatf("after a core reset held across a core_clk stop at edge %0d", stop_edges[k]));
+    end
+    for (int c = 0; c < 4; c++) begin
+      reset_across_core_stop(c, CORE_STOP_EDGE, 1'b1);
+      wait_instants(c, RESTART_GAP + 20);
+      expect_reopened(4'(1 << c), $sformatf("after a lane %0d reset held across a core_clk stop", c));
+    end
+  endtask
+
+  task automatic test_core_stop_held();
+    watchdog_ns = 100000.0;
+    power_up();
+    load_freq_words(24'h0A0A0A, 24'hF0F0F0, 24'h00FF00, 24'h0000FF);
+    start_lanes(60, 70, 80, 90);
+    wait_marker(3);
+    wait_instants(3, 50);
+    core_stop_held_sequence();
+    reg_expect(ADDR_STATUS, 32'h0, "no status bit after resets held across core_clk stops");
+    check_residual();
+    expect_outputs(200);
+  endtask
+
+  // Known miss (design review, row R16): the port rises while core_clk is
+  // stopped, so the buffers stay closed. Each one is reported, then the
+  // next reset with every clock running must reopen it.
+  task automatic test_core_stop_released();
+    watchdog_ns = 100000.0;
+    power_up();
+    load_freq_words(24'h0A0A0A, 24'hF0F0F0, 24'h00FF00, 24'h0000FF);
+    start_lanes(60, 70, 80, 90);
+    wait_marker(3);
+    wait_instants(3, 50);
+
+    // rst_core_n
+    reset_across_core_stop(-1, CORE_STOP_EDGE, 1'b0);
+    wait_ns(1500.0);
+    expect_reopened(4'hF, "after a core reset released while core_clk was stopped (known miss R16)");
+    core_reset(RESET_MIN_NS);
+    wait_instants(3, RESTART_GAP + 20);
+    expect_reopened(4'hF, "after the next core reset with every clock running");
+
+    // rst_rx2_n
+    reset_across_core_stop(2, CORE_STOP_EDGE, 1'b0);
+    wait_ns(1500.0);
+    expect_reopened(4'b0100, "after a lane reset released while core_clk was stopped (known miss R16)");
+    lane_reset(2, RESET_MIN_NS);
+    wait_instants(2, RESTART_GAP + 20);
+    expect_reopened(4'b0100, "after the next lane reset with every clock running");
+
+    reg_expect(ADDR_STATUS, 32'h0, "no status bit after the stuck buffers");
+    check_residual();
+    expect_outputs(50);
   endtask
 
   //============================================================================
@@ -2050,6 +2208,7 @@ module leery_cata_tb;
   task automatic test_lane_reset_marker();
     int unsigned first;
     int unsigned quiet_until [4];
+    int unsigned marks_before [4];
     watchdog_ns = 100000.0;
     power_up();
     load_freq_words(24'h003000, 24'h000300, 24'h000030, 24'h300000);
@@ -2089,10 +2248,42 @@ module leery_cata_tb;
     wait_marker(2);
     wait_instants(2, 5);
     reg_expect(ADDR_STATUS, 32'h0000_0040, "MARKER_CLOSE on carrier 2");
-    axi_write(ADDR_STATUS, 32'h0000_0040);
+    w1c_read_next_edge(32'h0000_0040, "MARKER_CLOSE W1C on carrier 2");
     reg_expect(ADDR_STATUS, 32'h0, "MARKER_CLOSE cleared by W1C");
     wait_marker(2);
     wait_instants(2, 380);
+
+    // Every carrier: a second marker 20 instants after the first, with
+    // out_ready low from before the first, so that the first is still unread
+    // at every delay. The low time stays far within the stall limit.
+    latency_check = 1'b0;
+    @(posedge core_clk);
+    #(SETTLE);
+    ready_mode = READY_LOW;
+    core_cycles(20);
+    for (int c = 0; c < 4; c++) begin
+      marks_before[c] = markers_sent[c];
+      next_marker[c]  = lane_n[c] + 4;
+    end
+    for (int c = 0; c < 4; c++)
+      wait (markers_sent[c] > marks_before[c]);
+    for (int c = 0; c < 4; c++) begin
+      marks_before[c]  = markers_sent[c];
+      next_marker[c]   = last_marker_n[c] + 20;
+      suppress_mark[c] = 1'b1;
+    end
+    for (int c = 0; c < 4; c++)
+      wait (markers_sent[c] > marks_before[c]);
+    wait_instants(3, 4);
+    ready_mode = READY_HIGH;
+    reg_expect(ADDR_STATUS, 32'h0000_00F0, "MARKER_CLOSE on every carrier");
+    w1c_read_next_edge(32'h0000_00F0, "MARKER_CLOSE W1C on every carrier");
+    reg_expect(ADDR_STATUS, 32'h0, "MARKER_CLOSE cleared by W1C on every carrier");
+    for (int c = 0; c < 4; c++)
+      quiet_until[c] = lane_n[c] + 420;
+    for (int c = 0; c < 4; c++)
+      wait_lane_index(c, quiet_until[c]);
+    latency_check = 1'b1;
     check_residual();
     expect_outputs(300);
   endtask
@@ -2283,19 +2474,21 @@ module leery_cata_tb;
     clocks_started = 1'b1;
 
     case (test_name)
-      "workload":          test_workload();
-      "slow_lanes":        test_slow_lanes();
-      "stalls":            test_stalls();
-      "repeated_stalls":   test_repeated_stalls();
-      "delays":            test_delays();
-      "loops":             test_loops();
-      "resets_alone":      test_resets_alone();
-      "resets_min":        test_resets_min();
-      "stopped_clock":     test_stopped_clock();
-      "word_phase":        test_word_phase();
-      "lane_reset_marker": test_lane_reset_marker();
-      "axi":               test_axi();
-      default:             fail($sformatf("unknown test %s", test_name));
+      "workload":           test_workload();
+      "slow_lanes":         test_slow_lanes();
+      "stalls":             test_stalls();
+      "repeated_stalls":    test_repeated_stalls();
+      "delays":             test_delays();
+      "loops":              test_loops();
+      "resets_alone":       test_resets_alone();
+      "resets_min":         test_resets_min();
+      "stopped_clock":      test_stopped_clock();
+      "core_stop_held":     test_core_stop_held();
+      "core_stop_released": test_core_stop_released();
+      "word_phase":         test_word_phase();
+      "lane_reset_marker":  test_lane_reset_marker();
+      "axi":                test_axi();
+      default:              fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
   end
