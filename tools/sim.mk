@@ -6,6 +6,7 @@
 # Usage from the project root:
 #   make -f tools/sim.mk sim-bench        all runs in Verilator, as sign-off runs them
 #   make -f tools/sim.mk sim-bench-fourstate  all runs in Poppy (four-state)
+#   make -f tools/sim.mk sim-known-miss   known misses in both simulators, which must fail as listed
 #   make -f tools/sim.mk sim-lanes2       workload and stalls at DEROT_LANES = 2, both simulators
 #   make -f tools/sim.mk sim-vectors      regenerate tests/cases from the model
 # RUNS="axi loops" limits the runs, SEED=N sets the stimulus seed.
@@ -22,9 +23,15 @@ BENCH_FILES  := tb/leery_tb_pkg.sv tb/leery_cata_tb.sv
 BENCH_TOP    := leery_cata_tb
 VECTORS      := tests/cases/sincos.hex tests/cases/derot.hex tests/cases/loops.hex tests/cases/freq.hex
 
+# The sign-off bench takes twelve runs at most, so core_stop_held runs here
+# only; its sequence is also part of stopped_clock.
 RUNS         ?= workload slow_lanes stalls repeated_stalls delays loops \
-                resets_alone resets_min stopped_clock word_phase lane_reset_marker axi
+                resets_alone resets_min stopped_clock word_phase lane_reset_marker axi \
+                core_stop_held
 LANES2_RUNS  ?= workload stalls
+
+# Known misses, each as run:lines with the number of ERROR lines it gives
+KNOWN_MISS_RUNS ?= core_stop_released:5
 
 RUN_ARGS      = $(if $(SEED),+seed=$(SEED)) +period_ns=$(CORE_PERIOD)
 
@@ -38,7 +45,23 @@ POPPY_OPTS    = --threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy/cache $(if $(S
 # A run passes when its last line of its own is BENCH PASS and the simulator
 # exits 0; Verilator's closing report lines start with "- ".
 
-.PHONY: sim-bench sim-bench-fourstate sim-lanes2 sim-lanes2-verilator sim-lanes2-poppy sim-vectors
+# A known miss passes only when it fails in the listed way: BENCH FAIL, exit
+# status 0, exactly the listed number of ERROR lines tagged "known miss" and
+# no other ERROR line. A pass, a crash or any other error fails the target.
+# $(call KNOWN_MISS_JUDGE,simulator name,failed-flag file), inside the loop
+KNOWN_MISS_JUDGE = \
+  last=$$(grep -v '^- ' $$log | tail -n 1); \
+  tagged=$$(grep -c '^ERROR.*known miss' $$log); \
+  other=$$(grep '^ERROR' $$log | grep -vc 'known miss'); \
+  if [ "$$last" = "BENCH FAIL" ] && [ "$$(cat $$log.rc)" = "0" ] && [ $$tagged -eq $$lines ] && [ $$other -eq 0 ]; then \
+    echo "KNOWN MISS  $$run ($(1)): $$tagged ERROR lines as listed in tb/README.rst"; \
+  else \
+    echo "FAIL  $$run ($(1)): last line '$$last', exit $$(cat $$log.rc), $$tagged of $$lines known-miss lines, $$other other ERROR lines"; \
+    touch $(2); \
+  fi
+
+.PHONY: sim-bench sim-bench-fourstate sim-known-miss sim-known-miss-verilator sim-known-miss-poppy \
+  sim-lanes2 sim-lanes2-verilator sim-lanes2-poppy sim-vectors
 
 #------------------------------------------------------------------------------
 # Vectors
@@ -52,6 +75,7 @@ sim-vectors:
 #------------------------------------------------------------------------------
 
 $(SIM_DIR)/verilator/V$(BENCH_TOP): $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
+	@mkdir -p $(SIM_DIR)
 	$(VERILATOR) $(VERILATOR_OPTS) -Mdir $(SIM_DIR)/verilator $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) \
 	  > $(SIM_DIR)/verilator.build.log 2>&1 || (tail -n 30 $(SIM_DIR)/verilator.build.log; exit 1)
 
@@ -79,6 +103,31 @@ sim-bench-fourstate: $(VECTORS)
 	  if [ "$$last" = "BENCH PASS" ] && [ "$$(cat $$log.rc)" = "0" ]; then echo "PASS  $$run"; \
 	  else echo "FAIL  $$run: $$(grep -m 1 ERROR $$log)"; touch $(SIM_DIR)/poppy/logs/failed; fi; \
 	done; test ! -e $(SIM_DIR)/poppy/logs/failed
+
+#------------------------------------------------------------------------------
+# Known misses, both simulators
+#------------------------------------------------------------------------------
+
+sim-known-miss-verilator: $(SIM_DIR)/verilator/V$(BENCH_TOP) $(VECTORS)
+	@mkdir -p $(SIM_DIR)/logs; rm -f $(SIM_DIR)/logs/failed.miss
+	@for entry in $(KNOWN_MISS_RUNS); do \
+	  run=$${entry%%:*}; lines=$${entry##*:}; \
+	  log=$(SIM_DIR)/logs/$$run.log; \
+	  $(SIM_DIR)/verilator/V$(BENCH_TOP) +test=$$run $(RUN_ARGS) > $$log 2>&1; echo $$? > $$log.rc; \
+	  $(call KNOWN_MISS_JUDGE,Verilator,$(SIM_DIR)/logs/failed.miss); \
+	done; test ! -e $(SIM_DIR)/logs/failed.miss
+
+sim-known-miss-poppy: $(VECTORS)
+	@mkdir -p $(SIM_DIR)/poppy/logs; rm -f $(SIM_DIR)/poppy/logs/failed.miss
+	@for entry in $(KNOWN_MISS_RUNS); do \
+	  run=$${entry%%:*}; lines=$${entry##*:}; \
+	  log=$(SIM_DIR)/poppy/logs/$$run.log; \
+	  $(POPPY) sim $(POPPY_OPTS) $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) \
+	    +test=$$run $(RUN_ARGS) > $$log 2>&1; echo $$? > $$log.rc; \
+	  $(call KNOWN_MISS_JUDGE,Poppy,$(SIM_DIR)/poppy/logs/failed.miss); \
+	done; test ! -e $(SIM_DIR)/poppy/logs/failed.miss
+
+sim-known-miss: sim-known-miss-verilator sim-known-miss-poppy
 
 #------------------------------------------------------------------------------
 # Lane count not chosen
