@@ -24,7 +24,8 @@ PLACED     := $(FLOW_RESULTS)/3_place
 FINAL      := $(FLOW_RESULTS)/6_final
 
 .PHONY: all ci bench mutants synth lanes eq eq-synth eq-placed placed-views \
-  early vt-share final-views checks gating-report hold-report signoff signoff-excerpt tool-versions
+  early vt-share final-views checks gating-report hold-report signoff signoff-excerpt \
+  known-miss mutant-answers tool-versions
 
 #==============================================================================
 # Synthesis
@@ -93,7 +94,16 @@ vt-share: placed-views
 #==============================================================================
 # Continuous integration and sign-off
 #==============================================================================
-ci: bench mutants eb-crossing ci-place check-floorplan early eq-placed vt-share
+ci: bench mutants known-miss mutant-answers eb-crossing ci-place check-floorplan early \
+  eq-placed vt-share
+
+# Review row R16's failing run must fail exactly as listed, in both simulators
+known-miss:
+	$(MAKE) -f tools/sim.mk sim-known-miss
+
+# Tests that kill three surviving mutants and proofs that two others are equal
+mutant-answers:
+	$(MAKE) -f tools/mutants.mk mutant-kills mutant-proofs
 
 # Own checks of the targets that the sign-off command does not measure
 checks: bus-report clock-report scan-shift xcheck eb-crossing gating-report hold-report

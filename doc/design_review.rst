@@ -169,7 +169,12 @@ section by section. Rules (a) to (d) are those of the block specification
        each side wait for the other. Integration rule: a reset port that is
        low while ``core_clk`` stops is held low until the clock has run again
        for the minimum length.
-     - not covered by a testbench run, and unit test not kept
+     - ``core_stop_released``, a known miss that reports each buffer left
+       closed (``make -f tools/sim.mk sim-known-miss`` passes only while it
+       fails that way); ``core_stop_held`` and the same sequence in
+       ``stopped_clock``, with the port held low by the integration rule:
+       every buffer reopens and every carrier restarts, scored against the
+       model (``runs/verification_r16_mutants.rst``)
    * - R17
      - A W1C write reaches the core as a pulse two core cycles long. A core
        that clears at both edges loses a hardware set that meets the clear at
@@ -177,8 +182,12 @@ section by section. Rules (a) to (d) are those of the block specification
      - moderate
      - The core clears at the first core edge of the pulse only, and a set at
        that edge wins. A ``FREQ_c`` load pulse is taken once in the same way.
-     - ``axi`` (W1C against a hardware set); ``loops`` (``FREQ`` write
-       against a report)
+     - ``axi`` (W1C against a repeating hardware set); ``stalls``,
+       ``stopped_clock`` and ``lane_reset_marker`` (a STATUS read one ctl
+       edge after each W1C write sees every written bit cleared, which kills
+       a clear at the second edge); ``loops`` (``FREQ`` write against a
+       report). A set at exactly the write's core edge cannot be placed from
+       the ports, so a clear at both edges is not killed.
    * - R18
      - A core reset seen at one or two core edges leaves granted instants in
        the read pipeline, which has no reset. They reach ``out_stage`` after
