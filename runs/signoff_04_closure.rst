@@ -1,12 +1,12 @@
 ..
    =============================================================================
    signoff_04_closure.rst
-   Clean rebuilds before and after the closure work
+   Clean rebuilds before and after the closure work, and the release run
    =============================================================================
 
-=========================================
-Sign-off S04 to S06: clean rebuilds
-=========================================
+=============================================
+Sign-off S04 to S07: clean rebuilds, release
+=============================================
 
 1 Runs
 ======
@@ -73,7 +73,19 @@ groups listed) and the SLVT share (6.01%). The final netlist was proved equal
 to the RTL with ``scan_en`` held at 0. Their excerpts are in
 ``runs/excerpts``.
 
-3 Not checked
+3 Release run
+=============
+
+After S06 the same clone was brought to commit ``db34b8f``, which added the
+testbench's R16 and W1C runs, the proofs of two surviving mutants, the
+hand-off scripts' change and documents, and no input of the layout. ``make
+handoff`` built the hand-off views again, and ``signoff run
+signoff/leery_cata.toml --release`` (S07) passed: 29 checks, the views equal
+to the committed ones and every figure within 2% of S06's record
+(``runs/excerpts/signoff_07_release.txt``). It judged the same DEF as S05 and
+S06.
+
+4 Not checked
 =============
 
 The hold slack at FF fell from +13.1 ps to +4.7 ps: the flow's general hold
