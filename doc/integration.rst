@@ -158,7 +158,9 @@ the buffer stays closed. ``BUFFER_OPEN[N]`` in ``STATE`` reads 0 and no
 instant of carrier N arrives until the next ``rst_core_n`` or ``rst_rxN_n``
 applied with both clocks running for the minimum length. The block has no fix
 for this case, because a hold on the lane side as well would make each side
-wait for the other. No testbench run covers it.
+wait for the other. The bench run ``core_stop_released`` reproduces the
+case and is kept as a known miss, and ``core_stop_held`` shows that every
+buffer reopens when the rule is kept (``runs/verification_r16_mutants.rst``).
 
 
 3 Port timing
@@ -444,12 +446,14 @@ gives the block's part.
 
 The figures below come from flow run B16, the routed layout of the closure
 changes (``runs/backend_06_closure.rst``), and from sign-off run S05, which
-rebuilt that layout from a clean checkout and judged it. S05 did not end in
-SIGNOFF PASS. Its ``record`` check failed, because the standard-cell area,
-the power and the wire length each moved by more than 2% from the figures
-that S04 recorded on the previous layout. Every other check that had
-something to judge passed. The ``lock`` check compared nothing, because no
-locked copy of the limits stood beside the clean checkout.
+rebuilt that layout from a clean checkout and judged it. S05 failed only its
+``record`` check, because the standard-cell area, the power and the wire
+length each moved by more than 2% from the figures that S04 recorded on the
+previous layout. The clean rebuild S06 built the same layout again (the
+same DEF and netlist), recorded the same figures and ended in SIGNOFF PASS,
+and the release run S07 passed on it too (``runs/signoff_04_closure.rst``).
+The ``lock`` check compared nothing in these runs, because no locked copy of
+the limits stood beside the clean checkout.
 
 Clock and bus figures from B16 are those of the project's clock tree and
 pointer bus reports, which read the flow's extraction. Timing from S05 is on
@@ -729,12 +733,9 @@ of 720 (review row R20), the 28 reset synchronizer stages are on the chains
 of their domains (R21), and global routing ends with no edge over the
 adjusted capacity. The following items are open.
 
-* B16 has no SIGNOFF PASS yet. S05 failed its ``record`` check alone
-  (section 7), and the last SIGNOFF PASS is that of S04, on the layout
-  before the closure changes.
 * The stopped ``core_clk`` case of section 2.3 (R16) is met by an
-  integration rule, not by the RTL, and no testbench run covers the failing
-  case.
+  integration rule, not by the RTL. The bench keeps the failing case as a
+  known miss.
 * The macros have typical-only timing views and assumed power, so the SRAM
   path figures, power and IR drop are estimates. Sign-off counts the macro
   power as the power of the typical views plus the assumptions of
@@ -757,6 +758,6 @@ adjusted capacity. The following items are open.
   ``ref_time``, because the two timers differ on those flat paths. A top
   timed by sign-off's timer with these models sees that much less slack on
   those inputs than flat timing gives. This was not measured again on B16.
-* The views of B16 have not been through ``make handoff-check``. No view has
-  been read by a top-level flow, and no top has been routed over the M7
-  supply pins or checked for DRC.
+* The views of B16 passed ``make handoff-check`` within 2.1 ps
+  (``runs/handoff_views.rst``). No view has been read by a top-level flow,
+  and no top has been routed over the M7 supply pins or checked for DRC.
