@@ -720,8 +720,9 @@ left out of the model comparison, because their only constraint is the
 600 ps bound to the synchronizer pins inside the block. The check runs at
 SS and FF, so the TT views are not compared.
 
-The check passed on the views of B15, with differences of at most 3.73 ps
-(``runs/handoff_views.rst``). It has not yet been run on the views of B16.
+The check passed on the views of B15, with differences of at most 3.73 ps,
+and on the views of B16, with differences of at most 2.08 ps
+(``runs/handoff_views.rst``).
 
 
 9 Open items
