@@ -9,6 +9,7 @@
 #   is taken off both designs.
 # Environment: LANES (DEROT_LANES, default 4), EQ_BUDGET_S (default 1800),
 # SYNTH_OUT (the synthesis folder with the stages, default build/synth),
+# RTL_LIST (the RTL file list, default rtl/files.f),
 # SYNTH and EQUIV (the two programs).
 # Exits with eqcheck's own code, so only 0 is a pass.
 
@@ -21,6 +22,7 @@ top=leery_cata
 lanes=${LANES:-4}
 budget=${EQ_BUDGET_S:-1800}
 synth_out=${SYNTH_OUT:-build/synth}
+rtl_list=${RTL_LIST:-rtl/files.f}
 root=$(pwd)
 
 [[ -f $netlist ]] || { echo "eqcheck.sh: no netlist $netlist" >&2; exit 5; }
@@ -49,7 +51,7 @@ done
 libraries+=("$lib_dir/fakeregfile_64x64.lib" "$lib_dir/fakeram_256x128.lib")
 
 # Reference from the RTL
-mapfile -t sources < <(grep -v '^\s*\(#\|//\|$\)' rtl/files.f)
+mapfile -t sources < <(grep -v '^\s*\(#\|//\|$\)' "$rtl_list")
 ref_options=()
 if [[ $scan == scan ]]; then
     ref_options+=(--remove-port scan_out)
