@@ -122,7 +122,8 @@ the integration notes:
   estimates;
 * the hand-off models were compared with the flat netlist in the layout
   tool's timer, and read up to 17 ps pessimistic against sign-off's timer on
-  a few north-edge core inputs (``runs/handoff_views.rst``).
+  a few north-edge core inputs; that comparison was run on the views of flow
+  run B15 and not repeated on B16 (``runs/handoff_views.rst``).
 
 5 Release bars
 ==============
