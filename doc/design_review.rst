@@ -165,16 +165,22 @@ section by section. Rules (a) to (d) are those of the block specification
        frozen level, and the returning core waits for a level that has
        passed. The buffer stays closed until the next reset.
      - moderate
-     - None in the RTL, because a hold on the lane side as well would make
-       each side wait for the other. Integration rule: a reset port that is
-       low while ``core_clk`` stops is held low until the clock has run again
-       for the minimum length.
+     - Release 1.0: none in the RTL, because a hold on the lane side as well
+       would make each side wait for the other. Integration rule: a reset
+       port that is low while ``core_clk`` stops is held low until the clock
+       has run again for the minimum length. Release 1.1 (ECO 1, rows E1 to
+       E4 and H1 to H5): a request and answer handshake sent only after each
+       side's own clear, a port hold from the asynchronous stage and a
+       nine-edge core reset remove the rule.
      - ``core_stop_released``, a known miss that reports each buffer left
        closed (``make -f tools/sim.mk sim-known-miss`` passes only while it
        fails that way); ``core_stop_held`` and the same sequence in
        ``stopped_clock``, with the port held low by the integration rule:
        every buffer reopens and every carrier restarts, scored against the
-       model (``runs/verification_r16_mutants.rst``)
+       model (``runs/verification_r16_mutants.rst``); on release 1.1
+       ``core_stop_released`` passes, and the proof ``make eco1-proof``
+       holds, while ``make eco1-proof-1v0`` shows the release 1.0 logic
+       failing with this case
    * - R17
      - A W1C write reaches the core as a pulse two core cycles long. A core
        that clears at both edges loses a hardware set that meets the clear at
@@ -253,3 +259,126 @@ section by section. Rules (a) to (d) are those of the block specification
        pending list with its figure until met.
      - clock tree report script; bus delay and spread report script; RTL
        assertion in ``out_stage``
+
+Release 1.1
+===========
+
+The plan's section on ECO 1 was reviewed before the specification was
+written, and rows E1 to E4 keep that result. The specification of release 1.1
+(Leery-CATA block specification, section 15) was then reviewed before its RTL
+was written, by working stop and reset sequences through it edge by edge,
+and rows H1 to H5 keep that result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E1
+     - ``ctl_clk`` stops and ``rst_ctl_n`` pulses and rises before the clock
+       returns. Reset assertion into the logic is synchronous, so the
+       register block runs two edges on old state with its ready outputs at
+       1. A read taken at the second edge is cleared at the third and never
+       answered, and the core can likewise hand the FFT a stale instant.
+     - serious
+     - Every port handshake (AXI ready and valid, ``out_valid``, lane word
+       acceptance) is held idle by the ``hold`` output of its domain's reset
+       synchronizer, from the second asynchronous stage, on a path bounded to
+       1 ns. The exception to rule (b) is written in the specification
+       (section 15.7) and the constraints. The ECO copies the changed output
+       ports' cones.
+     - bench on release 1.1: each clock stopped through its reset pulse,
+       with an access offered at the first and second edges after the
+       restart
+   * - E2
+     - At power-up ``rx_clk2`` has not started, both resets are held for
+       70 ns and released. The core's random ``armed`` opens the buffer and
+       drains up to lane 2's random pointer, and the lane later clears to 0,
+       giving 91 words.
+     - moderate
+     - The power-up rule stays: every reset is held for its minimum length
+       while its clocks run at power-up. Release 1.1 covers stops after
+       power-up.
+     - specification section 15.1; the proof starts from reset
+   * - E3
+     - ``core_clk`` stops while ``ctl_clk`` runs. A W1C clear or a ``FREQ_c``
+       load lasts one ctl cycle, meets no core edge and is lost although
+       answered OKAY.
+     - moderate
+     - ``core_clk`` and ``ctl_clk`` stop and restart together, gated ahead
+       of the divider, as the specification states with the clocking
+       (section 15.1). A joint stop is covered like a core stop.
+     - bench on release 1.1: joint stop during a W1C write and a ``FREQ_c``
+       write
+   * - E4
+     - In an ideal synchronizer model a clear event and the Gray jump to zero
+       arrive at the same edge, so a handshake that sends the event with the
+       jump passes; in the layout the bits arrive up to 600 ps apart, and a
+       core edge between them uses the event with a nonzero pointer. A
+       one-lane model also holds no read pipeline, so R18 with a stopped
+       clock cannot fail in it.
+     - moderate
+     - The proof lets every first stage take the old or the new value at the
+       first edge after a change, and models the reset synchronizers as
+       built. The handshake arms one edge after the answer and opens one
+       edge later. Bench runs cover the read pipeline.
+     - ``make eco1-proof`` and ``make eco1-proof-1v0``; ``resets_min`` and
+       ``stopped_clock`` with ``core_clk`` stopped through the pulse
+   * - H1
+     - The reopen bound of 11 lane cycles (45 ns) leaves out the 0.6 ns of
+       wire and a first stage that takes a change one edge late. With both,
+       the lane takes the core's answer at lane edge 9, arms at 11 and opens
+       at 12 (48.8 ns).
+     - moderate
+     - The bound is restated step by step with the wire and the late first
+       stage: 12 lane cycles, first word at the 13th lane edge
+       (section 15.5).
+     - the proof's bounded reopen; bench runs check the reopen time
+   * - H2
+     - ``hold`` makes ``out_valid`` and the AXI ready and valid outputs fall
+       asynchronously. If ``rst_core_n`` falls 0.5 ns before a core edge,
+       ``out_valid`` falls inside the FFT's setup window and its capture can
+       go metastable.
+     - moderate
+     - Stated in the specification (section 15.7) and the integration notes:
+       the FFT interface and the AXI master are reset by the same port as
+       the domain they face, or tolerate the fall.
+     - none: an integration rule
+   * - H3
+     - The first plain flip-flop after the asynchronous stages samples an
+       asynchronous fall. If it takes the fall one edge late while ``hold``
+       is formed from the second stage and the reset output only, ``hold``
+       has a one-edge gap in which a side can answer with its pointer away
+       from 0. A side whose ``open`` drops when a request appears can also
+       answer with a moved pointer.
+     - moderate
+     - ``hold`` also takes the first plain flip-flop. ``open`` stays set
+       until the next hold. The edge table gives the later edges too
+       (section 15.2).
+     - the proof, whose first stages may take a change one edge late
+   * - H4
+     - ``core_clk`` is stopped through a ``rst_rx2_n`` pulse. At the second
+       edge after the restart an error report for carrier 2 is taken. The
+       flush clears the frequency accumulator at the third and fourth edges,
+       and the sum is made at the fifth, so the frequency word after the
+       reset is not 0.
+     - moderate
+     - Every reset synchronizer into the core domain is stretched by seven
+       edges, so a lane reset carried into the core also clears for nine
+       edges, which the carrier pipelines need (section 15.2).
+     - bench on release 1.1: lane reset with ``core_clk`` stopped and an
+       error report at the first core edges after the restart
+   * - H5
+     - Minor points: the core's first running edge moves from the 5th or 6th
+       to the 12th or 13th edge after the port rises, which the ports show;
+       the stretch must sit ahead of the second test-mode multiplexer; eight
+       cleared edges are exactly what two derotator lanes need.
+     - minor
+     - The specification gives the new edges, places the stretch ahead of
+       the multiplexer, and stretches by seven edges (nine cleared edges,
+       one to spare).
+     - ``resets_alone`` (an access in the first cycle after each reset ends)

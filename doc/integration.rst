@@ -162,6 +162,30 @@ wait for the other. The bench run ``core_stop_released`` reproduces the
 case and is kept as a known miss, and ``core_stop_held`` shows that every
 buffer reopens when the rule is kept (``runs/verification_r16_mutants.rst``).
 
+Release 1.1 no longer asks this rule. Its reset synchronizers hold every port
+handshake idle from the fall of a reset port, every reset into the core lasts
+nine core edges however few edges ran while the port was low, and its
+buffers clear with a request and an answer that each side sends only after
+its own clear (Leery-CATA block specification, section 15). Any clock may then stop at any
+moment of a reset or of the clear, and each buffer reopens within 12 lane
+cycles once both of its clocks run and both of its ports are high. Release
+1.1 asks four things instead, stated in the same section.
+
+* At power-up every reset is held low for its minimum length while its clocks
+  run, as in release 1.0.
+* ``ctl_clk`` and ``core_clk`` stop and restart together, gated ahead of the
+  divider that makes ``ctl_clk``.
+* Each reset pulse lasts at least its minimum low time (70 ns, and 17.8 ns for
+  ``rst_ctl_n``) counted in time, whether or not the clocks run.
+* The held outputs (``out_valid`` and the AXI ready and valid outputs) fall
+  within 1 ns of their reset port's fall, at any time relative to the clock.
+  The FFT interface and the AXI master are reset by the same port as the
+  domain they face, or tolerate a valid or ready that falls inside their
+  setup window.
+
+The core takes its first transfer at the 12th or 13th core edge after
+``rst_core_n`` rises, seven edges later than in release 1.0.
+
 
 3 Port timing
 =============
