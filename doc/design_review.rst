@@ -267,7 +267,9 @@ The plan's section on ECO 1 was reviewed before the specification was
 written, and rows E1 to E4 keep that result. The specification of release 1.1
 (Leery-CATA block specification, section 15) was then reviewed before its RTL
 was written, by working stop and reset sequences through it edge by edge,
-and rows H1 to H5 keep that result.
+and rows H1 to H5 keep that result. Row H6 was found afterwards by the
+testbench, and its fix, the level handshake of section 15.3, was not reviewed
+again; the proof and the bench runs cover it.
 
 .. list-table::
    :header-rows: 1
@@ -382,3 +384,13 @@ and rows H1 to H5 keep that result.
        the multiplexer, and stretches by seven edges (nine cleared edges,
        one to spare).
      - ``resets_alone`` (an access in the first cycle after each reset ends)
+   * - H6
+     - The reviewed handshake toggled its request and answer flip-flops and
+       gave them no reset. In four-state simulation they start unknown and
+       never leave it, so every buffer's ``open`` stays unknown and no
+       instant is drained after power-up.
+     - moderate
+     - Request and answer are levels, cleared while their side is held. A
+       side raises its request only once the other side's answer is 0, so an
+       answer from before a clear cannot count (section 15.3).
+     - every bench run in the four-state simulator on release 1.1; the proof
