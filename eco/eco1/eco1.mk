@@ -1,0 +1,76 @@
+#==============================================================================
+# eco1.mk
+# Patched sources of release 1.1
+#==============================================================================
+
+# The patches apply with patch -p1 to a copy holding rtl/ and tb/
+ECO1_DIR      := eco/eco1
+ECO1_SRC      ?= build/eco1/src
+ECO1_PATCHES  := $(wildcard $(ECO1_DIR)/rtl.patch $(ECO1_DIR)/tb.patch)
+
+.PHONY: eco1-src
+
+eco1-src:
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch_file in $(ECO1_PATCHES); do \
+	  patch -p1 -s -d $(ECO1_SRC) < $$patch_file || exit 1; \
+	done
+	sed 's|^rtl/|$(ECO1_SRC)/rtl/|' rtl/files.f > $(ECO1_SRC)/files.f
+
+#==============================================================================
+# Checks and sign-off of the ECO layout
+#==============================================================================
+# The project's checks run on the eco1 flow variant with these settings, and
+# write their excerpts beside release 1.0's, in runs/excerpts/eco1.
+ECO1_RESULTS     = $(FLOW_WORK)/results/asap7/leery_cata/eco1
+ECO1_SYNTH       = build/eco1/synth
+ECO1_SDC         = build/eco1/leery_cata.sdc
+ECO1_CHECK_VARS  = FLOW_RESULTS=$(ECO1_RESULTS) CHECKS_DIR=build/eco1/checks \
+  EXCERPTS=runs/excerpts/eco1 SYNTH_NETLIST=$(ECO1_SYNTH)/leery_cata.v RTL_DIR=$(ECO1_SRC)/rtl
+ECO1_HANDOFF_VARS = HANDOFF_DIR=$(CURDIR)/build/handoff_eco1 HANDOFF_COMMIT=$(CURDIR)/handoff_eco1 \
+  HANDOFF_RUN=$(ECO1_RUN) HANDOFF_SIGNOFF=$(CURDIR)/runs/excerpts/eco1/signoff_power.json \
+  HANDOFF_SIGNOFF_RUN=$(ECO1_SIGNOFF_RUN) HANDOFF_SDC_func=$(CURDIR)/$(ECO1_SDC)
+
+# The layout run and the sign-off run that the 1.1 views name
+ECO1_RUN         ?= E1
+ECO1_SIGNOFF_RUN ?= S08
+
+# The crossing test drives release 1.0's lane ports, so it is left to the
+# 1.0 checks; the 1.1 crossings are proved in eco/eco1/formal.
+ECO1_CHECKS      = bus-report clock-report scan-shift xcheck gating-report hold-report
+
+.PHONY: eco1-bench eco1-sdc eco1-handoff eco1-handoff-update eco1-handoff-check eco1-checks signoff-eco1
+
+# Lock, design and bench checks of the 1.1 configuration on the patched copy
+eco1-bench: eco1-src
+	signoff run signoff/leery_cata_eco1.toml --only lock,design,bench --out build/ci/so_eco1_bench
+
+# One function-mode constraint file for the hand-off views
+eco1-sdc:
+	mkdir -p $(dir $(ECO1_SDC))
+	cat constraints/leery_cata.sdc $(ECO1_DIR)/hold.sdc > $(ECO1_SDC)
+
+eco1-handoff: eco1-sdc
+	$(MAKE) handoff $(ECO1_CHECK_VARS) $(ECO1_HANDOFF_VARS)
+
+eco1-handoff-update: eco1-sdc
+	$(MAKE) handoff-update $(ECO1_CHECK_VARS) $(ECO1_HANDOFF_VARS)
+
+eco1-handoff-check: eco1-sdc
+	$(MAKE) handoff-check $(ECO1_CHECK_VARS) $(ECO1_HANDOFF_VARS)
+
+eco1-checks:
+	$(MAKE) -k $(ECO1_CHECKS) $(ECO1_CHECK_VARS)
+
+# Every step runs, and the target fails if any of them failed
+signoff-eco1: eco1-layout
+	status=0; \
+	$(MAKE) eco1-handoff || status=1; \
+	$(PYTHON) scripts/vt_share.py $(ECO1_RESULTS)/6_final.def || status=1; \
+	RTL_LIST=$(ECO1_SRC)/files.f SYNTH_OUT=$(ECO1_SYNTH) \
+	  $(call EQUIV_RUN,$(ECO1_RESULTS)/6_final.v,build/eco1/eq/final,scan) || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	signoff run signoff/leery_cata_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff_eco1 || status=1; \
+	exit $$status

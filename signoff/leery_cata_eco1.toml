@@ -1,0 +1,156 @@
+#==============================================================================
+# leery_cata_eco1.toml
+# Sign-off configuration of release 1.1, ECO 1
+#==============================================================================
+
+include = "signoff/leery_cata.limits.toml"
+name    = "leery_cata-eco1"
+design  = "eco/eco1/design.json"
+
+# ctl_clk is core_clk divided by two outside the block, edge aligned
+related_clocks = [["core_clk", "ctl_clk"]]
+
+[files]
+synth = "build/eco1/synth/leery_cata.v"
+def   = "build/flow/results/asap7/leery_cata/eco1/6_final.def"
+gds   = "build/flow/results/asap7/leery_cata/eco1/6_final.gds"
+
+#==============================================================================
+# Modes
+#==============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/leery_cata.sdc", "eco/eco1/hold.sdc"]
+
+[[mode]]
+name = "scan"
+sdc  = ["constraints/scan.sdc"]
+
+#==============================================================================
+# Macros
+#==============================================================================
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+#==============================================================================
+# Structure
+#==============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite access is answered OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are word aligned, so the byte offset is not decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+          "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+          "s_axi_wstrb[3]"]
+reason = "no writable register field lies above bit 23"
+
+#==============================================================================
+# Inserted test logic
+#==============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+#==============================================================================
+# Crossings
+#==============================================================================
+# Scan mode first: its own entry takes the reset ports there.
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_ctl_n", "rst_rx*_n"]
+reason = "asynchronous reset ports, each released through two-stage reset synchronizers in every domain it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane_rx*.write_gray", "u_lane_drain*.read_gray"]
+reason = "7-bit Gray write and read pointers of the elastic buffers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane_rx*.marker_req", "u_lane_drain*.marker_ack"]
+reason = "marker request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_lane_rx*.marker_index"]
+reason = "marker index held by the lane side until acknowledged, and loaded by the core only after the synchronized request toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane_rx*.lane_clear_req", "u_lane_rx*.lane_clear_ack",
+          "u_lane_drain*.core_clear_req", "u_lane_drain*.core_clear_ack"]
+reason = "buffer clear request and answer toggles of each side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane_rx*.eb_overflow"]
+reason = "elastic buffer overflow toggle, one change for each dropped instant, made sticky in the core"
+
+#==============================================================================
+# Frozen start
+#==============================================================================
+# The start is release 1.0's routed layout as make rebuilds it. Only new and
+# changed cells may be placed; no start cell moves.
+[frozen]
+start  = "build/flow/results/asap7/leery_cata/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "ECO 1 on release 1.0: ports, pins, outline and placement of every kept cell stay"
+
+#==============================================================================
+# ECO targets
+#==============================================================================
+# The patch changes the clear handshake of eight buffer sides, 14 reset
+# synchronizers and six port handshakes, a few hundred gates of the 43,000
+# placed cells; each figure is held to about 2% of the layout.
+[[goal]]
+figure = "cells_added"
+max    = 1000
+
+[[goal]]
+figure = "cells_removed"
+max    = 1000
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2500
+
+#==============================================================================
+# Hand-off views
+#==============================================================================
+# make handoff-eco1 writes them to build/handoff_eco1; the release 1.0 views
+# in handoff/ stay as released.
+[[rebuilt]]
+committed = "handoff_eco1/*.lef"
+built     = "build/handoff_eco1/*.lef"
+
+[[rebuilt]]
+committed = "handoff_eco1/*.lib"
+built     = "build/handoff_eco1/*.lib"
+
+[[rebuilt]]
+committed = "handoff_eco1/*.sdc"
+built     = "build/handoff_eco1/*.sdc"
+
+[[rebuilt]]
+committed = "handoff_eco1/leery_cata_pointer_buses.txt"
+built     = "build/handoff_eco1/leery_cata_pointer_buses.txt"
