@@ -9,7 +9,10 @@
 #   make -f tools/sim.mk sim-known-miss   known misses in both simulators, which must fail as listed
 #   make -f tools/sim.mk sim-lanes2       workload and stalls at DEROT_LANES = 2, both simulators
 #   make -f tools/sim.mk sim-vectors      regenerate tests/cases from the model
-# RUNS="axi loops" limits the runs, SEED=N sets the stimulus seed.
+#   make -f tools/sim.mk sim-eco1         release 1.1 runs from the patched copy, both simulators
+#   make -f tools/sim.mk sim-random-start sign-off runs in Verilator from random register values
+# RUNS="axi loops" limits the runs, SEED=N sets the stimulus seed, and
+# SIM_SRC=folder takes rtl/ and tb/ from a copy instead of the checkout.
 
 SIM_DIR      ?= build/tb
 SIM_THREADS  ?= 4
@@ -17,9 +20,12 @@ CORE_PERIOD  ?= 0.8889
 SEED         ?=
 PYTHON       ?= python3
 
-SIM_RTL_FILES    := $(shell cat rtl/files.f)
+# Sources
+SIM_SRC      ?=
+SRC_PREFIX   := $(if $(SIM_SRC),$(SIM_SRC)/)
+SIM_RTL_FILES    := $(addprefix $(SRC_PREFIX),$(shell cat $(SRC_PREFIX)rtl/files.f))
 MACRO_MODELS := macros/asap7_cells.v macros/fakeram_256x128.v macros/fakeregfile_64x64.v
-BENCH_FILES  := tb/leery_tb_pkg.sv tb/leery_cata_tb.sv
+BENCH_FILES  := $(SRC_PREFIX)tb/leery_tb_pkg.sv $(SRC_PREFIX)tb/leery_cata_tb.sv
 BENCH_TOP    := leery_cata_tb
 VECTORS      := tests/cases/sincos.hex tests/cases/derot.hex tests/cases/loops.hex tests/cases/freq.hex
 
@@ -61,7 +67,7 @@ KNOWN_MISS_JUDGE = \
   fi
 
 .PHONY: sim-bench sim-bench-fourstate sim-known-miss sim-known-miss-verilator sim-known-miss-poppy \
-  sim-lanes2 sim-lanes2-verilator sim-lanes2-poppy sim-vectors
+  sim-lanes2 sim-lanes2-verilator sim-lanes2-poppy sim-vectors sim-eco1 sim-random-start
 
 #------------------------------------------------------------------------------
 # Vectors
@@ -138,14 +144,14 @@ sim-known-miss: sim-known-miss-verilator sim-known-miss-poppy
 # configurations, builds from a copy of the top whose default is 2.
 LANES2_DIR := $(SIM_DIR)/lanes2
 
-$(LANES2_DIR)/leery_cata.sv: rtl/leery_cata.sv
+$(LANES2_DIR)/leery_cata.sv: $(SRC_PREFIX)rtl/leery_cata.sv
 	@mkdir -p $(LANES2_DIR)
 	sed 's/\(parameter[[:space:]]\+int[[:space:]]\+DEROT_LANES[[:space:]]*=[[:space:]]*\)4/\12/' $< > $@
 	grep -q 'DEROT_LANES[[:space:]]*=[[:space:]]*2' $@
 
 $(LANES2_DIR)/verilator/V$(BENCH_TOP): $(LANES2_DIR)/leery_cata.sv $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
 	$(VERILATOR) $(VERILATOR_OPTS) -Mdir $(LANES2_DIR)/verilator \
-	  $(filter-out rtl/leery_cata.sv,$(SIM_RTL_FILES)) $(LANES2_DIR)/leery_cata.sv $(MACRO_MODELS) $(BENCH_FILES) \
+	  $(filter-out $(SRC_PREFIX)rtl/leery_cata.sv,$(SIM_RTL_FILES)) $(LANES2_DIR)/leery_cata.sv $(MACRO_MODELS) $(BENCH_FILES) \
 	  > $(LANES2_DIR)/verilator.build.log 2>&1 || (tail -n 30 $(LANES2_DIR)/verilator.build.log; exit 1)
 
 sim-lanes2-verilator: $(LANES2_DIR)/verilator/V$(BENCH_TOP) $(VECTORS)
@@ -162,7 +168,7 @@ sim-lanes2-poppy: $(VECTORS)
 	@mkdir -p $(LANES2_DIR)/logs; rm -f $(LANES2_DIR)/logs/failed.poppy
 	@for run in $(LANES2_RUNS); do \
 	  log=$(LANES2_DIR)/logs/$$run.poppy.log; \
-	  $(POPPY) sim $(POPPY_OPTS) $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) tb/leery_cata_lanes2.sv \
+	  $(POPPY) sim $(POPPY_OPTS) $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) $(SRC_PREFIX)tb/leery_cata_lanes2.sv \
 	    --top leery_cata_lanes2 +test=$$run +derot_lanes=2 $(RUN_ARGS) > $$log 2>&1; echo $$? > $$log.rc; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && [ "$$(cat $$log.rc)" = "0" ]; then echo "PASS  $$run (2 lanes, Poppy)"; \
@@ -170,3 +176,40 @@ sim-lanes2-poppy: $(VECTORS)
 	done; test ! -e $(LANES2_DIR)/logs/failed.poppy
 
 sim-lanes2: sim-lanes2-verilator sim-lanes2-poppy
+
+#------------------------------------------------------------------------------
+# Release 1.1
+#------------------------------------------------------------------------------
+
+# The patched copy comes from make -f eco/eco1/eco1.mk eco1-src. Release
+# 1.1 has no known miss: core_stop_released passes there, and its 1.0 target
+# above stays on the checkout.
+ECO1_SRC      ?= build/eco1/src
+ECO1_SIM_DIR  ?= build/eco1/tb
+ECO1_RUNS     ?= $(RUNS) core_stop_released
+
+sim-eco1:
+	$(MAKE) -k -f tools/sim.mk sim-bench sim-bench-fourstate SIM_SRC=$(ECO1_SRC) SIM_DIR=$(ECO1_SIM_DIR) \
+	  RUNS="$(ECO1_RUNS)" $(if $(SEED),SEED=$(SEED))
+
+#------------------------------------------------------------------------------
+# Random start, Verilator
+#------------------------------------------------------------------------------
+
+# Every register and memory starts from random values. The design's own
+# assertions are switched off, because they judge registers before the first
+# reset has reached them; the bench judges nothing before a reset has acted.
+RANDOM_SEEDS  ?= 1 2 3
+SIGNOFF_RUNS  ?= workload slow_lanes stalls repeated_stalls delays loops \
+                 resets_alone resets_min stopped_clock word_phase lane_reset_marker axi
+
+sim-random-start: $(SIM_DIR)/verilator/V$(BENCH_TOP) $(VECTORS)
+	@mkdir -p $(SIM_DIR)/logs; rm -f $(SIM_DIR)/logs/failed.random
+	@for start in $(RANDOM_SEEDS); do for run in $(SIGNOFF_RUNS); do \
+	  log=$(SIM_DIR)/logs/$$run.random$$start.log; \
+	  $(SIM_DIR)/verilator/V$(BENCH_TOP) +test=$$run $(RUN_ARGS) +verilator+rand+reset+2 +verilator+seed+$$start \
+	    +verilator+noassert > $$log 2>&1; echo $$? > $$log.rc; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && [ "$$(cat $$log.rc)" = "0" ]; then echo "PASS  $$run (random start $$start)"; \
+	  else echo "FAIL  $$run (random start $$start): $$(grep -m 1 ERROR $$log)"; touch $(SIM_DIR)/logs/failed.random; fi; \
+	done; done; test ! -e $(SIM_DIR)/logs/failed.random
