@@ -267,9 +267,10 @@ The plan's section on ECO 1 was reviewed before the specification was
 written, and rows E1 to E4 keep that result. The specification of release 1.1
 (Leery-CATA block specification, section 15) was then reviewed before its RTL
 was written, by working stop and reset sequences through it edge by edge,
-and rows H1 to H5 keep that result. Row H6 was found afterwards by the
-testbench, and its fix, the level handshake of section 15.3, was not reviewed
-again; the proof and the bench runs cover it.
+and rows H1 to H5 keep that result. Rows H6 and H7 were found afterwards by the
+testbench, and their fixes, the level handshake of section 15.3 and the hold
+on its outputs, were not reviewed again; the proof and the bench runs cover
+them.
 
 .. list-table::
    :header-rows: 1
@@ -394,3 +395,17 @@ again; the proof and the bench runs cover it.
        side raises its request only once the other side's answer is 0, so an
        answer from before a clear cannot count (section 15.3).
      - every bench run in the four-state simulator on release 1.1; the proof
+   * - H7
+     - ``core_clk`` stops while the core side is open, with its request and
+       answer at 1, and ``rst_core_n`` pulses for 70 ns. The lane clears and
+       leaves its hold while the core's old request is still 1 in its
+       synchronizer, and answers it. The core restarts 57 ps after that lane
+       edge, raises a new request before the old answer arrives, takes that
+       answer as its own and opens. The lane then waits for an answer from an
+       open core, and the buffer stays closed.
+     - serious
+     - Each side's request and answer leave through an AND with the inverse
+       of its ``hold``, so a held side sends 0 from the fall of the port even
+       with its clock stopped (section 15.3).
+     - ``resets_min`` at seeds 36 and 37, which failed before the fix; the
+       proof

@@ -93,9 +93,9 @@ reason = "marker index held by the lane side until acknowledged, and loaded by t
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_lane_rx*.lane_clear_req", "u_lane_rx*.lane_clear_ack",
-          "u_lane_drain*.core_clear_req", "u_lane_drain*.core_clear_ack"]
-reason = "buffer clear request and answer toggles of each side"
+from   = ["u_lane_rx*.request", "u_lane_rx*.answer",
+          "u_lane_drain*.request", "u_lane_drain*.answer"]
+reason = "buffer clear request and answer levels of each side, each taken to 0 by its side's hold"
 
 [[crossing]]
 scheme = "synchroniser"

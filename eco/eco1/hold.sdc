@@ -10,7 +10,8 @@
 #==============================================================================
 # The second stage of every reset synchronizer also drives the port hold,
 # which idles the AXI handshakes, out_valid, lane word acceptance and the
-# buffer clear handshake from the fall of the port. That path asserts
+# buffer clear handshake from the fall of the port, and takes the clear
+# request and answer levels that cross to the other side to 0. That path asserts
 # asynchronously into the domain, the one exception to synchronous reset
 # assertion, so it is bounded from the port like the path to the stages.
 set hold_stages [get_pins {u_rst_*u_stage2/QN}]
