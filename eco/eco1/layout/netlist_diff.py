@@ -446,10 +446,17 @@ class Patch:
             value = simulation.value(net)
             if value in (0, self.mask):
                 continue
-            source = inst == "" or not BUFFER.match(layout.instances[inst][0])
-            if value not in index or (source and not index[value][1]):
-                index[value] = (net, source)
-        self.index = {value: net for value, (net, source) in index.items()}
+            # The source of a buffer tree is preferred, but an input port's
+            # own net only where it has no port buffer
+            if inst == "":
+                rank = 0
+            elif BUFFER.match(layout.instances[inst][0]):
+                rank = 1
+            else:
+                rank = 2
+            if value not in index or rank > index[value][1]:
+                index[value] = (net, rank)
+        self.index = {value: net for value, (net, rank) in index.items()}
 
     def layout_value(self, net):
         return self.layout_simulation.value(net)
