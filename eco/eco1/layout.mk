@@ -80,7 +80,7 @@ $(ECO1_LAYOUT_RESULTS)/6_1_fill.odb: $(ECO1_LAYOUT_RESULTS)/eco1_1_edit.odb $(EC
 	$(call ECO1_SESSION,eco_route.tcl,eco1_2_route.log)
 
 # The flow's own final report and GDS merge, on the variant's folders
-$(ECO1_LAYOUT_RESULTS)/6_final.odb: $(ECO1_LAYOUT_RESULTS)/6_1_fill.odb $(POST_FINAL_REPORT_TCL)
+$(ECO1_LAYOUT_RESULTS)/6_final.odb: $(ECO1_LAYOUT_RESULTS)/6_1_fill.odb $(FLOW_DIR)/final_report.tcl
 	$(ECO1_ORFS) do-6_report
 	cp $(ECO1_LAYOUT_RESULTS)/6_1_fill.sdc $(ECO1_LAYOUT_RESULTS)/6_final.sdc
 	grep -q 'check_placement: no faults' $(ECO1_LAYOUT_LOGS)/6_report.log
