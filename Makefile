@@ -15,10 +15,13 @@ SIGNOFF_FLAGS ?=
 PYTHON     ?= python3
 
 include tools/tools.mk
+include tools/eco1.mk
 include tools/checks.mk
 include tools/eb_crossing.mk
 include flow/flow.mk
 include flow/handoff.mk
+include eco/eco1/eco1.mk
+include eco/eco1/layout.mk
 
 PLACED     := $(FLOW_RESULTS)/3_place
 FINAL      := $(FLOW_RESULTS)/6_final
@@ -95,7 +98,7 @@ vt-share: placed-views
 # Continuous integration and sign-off
 #==============================================================================
 ci: bench mutants known-miss mutant-answers eb-crossing ci-place check-floorplan early \
-  eq-placed vt-share
+  eq-placed vt-share eco1-bench
 
 # Review row R16's failing run must fail exactly as listed, in both simulators
 known-miss:
@@ -110,25 +113,31 @@ checks: bus-report clock-report scan-shift xcheck eb-crossing gating-report hold
 
 # Clock-gated share by domain, failing on an ungated group that is not listed
 gating-report:
-	mkdir -p runs/excerpts
+	mkdir -p $(EXCERPTS) $(CHECKS_DIR)
 	$(PYTHON) scripts/gating_report.py $(FINAL).v --exceptions scripts/gating_exceptions.txt \
-	  > build/gating_report.txt; status=$$?; \
+	  > $(CHECKS_DIR)/gating_report.txt; status=$$?; \
 	  { echo "Written by scripts/gating_report.py on $(notdir $(FINAL)).v (make gating-report)"; \
-	    cat build/gating_report.txt; } > runs/excerpts/gating_report.txt; \
-	  cat build/gating_report.txt; exit $$status
+	    cat $(CHECKS_DIR)/gating_report.txt; } > $(EXCERPTS)/gating_report.txt; \
+	  cat $(CHECKS_DIR)/gating_report.txt; exit $$status
 
 # Hold buffers of the final netlist by endpoint group
 hold-report:
-	mkdir -p runs/excerpts
-	$(PYTHON) scripts/hold_report.py $(FINAL).v > build/hold_report.txt; status=$$?; \
+	mkdir -p $(EXCERPTS) $(CHECKS_DIR)
+	$(PYTHON) scripts/hold_report.py $(FINAL).v > $(CHECKS_DIR)/hold_report.txt; status=$$?; \
 	  { echo "Written by scripts/hold_report.py on $(notdir $(FINAL)).v (make hold-report)"; \
-	    cat build/hold_report.txt; } > runs/excerpts/hold_report.txt; \
-	  cat build/hold_report.txt; exit $$status
+	    cat $(CHECKS_DIR)/hold_report.txt; } > $(EXCERPTS)/hold_report.txt; \
+	  cat $(CHECKS_DIR)/hold_report.txt; exit $$status
 
 # Every step runs, and the target fails if any of them failed. The hand-off
 # views are built first, since the sign-off run compares them with the
 # committed ones.
-signoff: eq-synth final-views
+signoff:
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-base: eq-synth final-views
 	status=0; \
 	$(MAKE) handoff || status=1; \
 	$(PYTHON) scripts/vt_share.py $(FINAL).def || status=1; \
