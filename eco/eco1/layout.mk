@@ -111,6 +111,7 @@ eco1-netlist-check: $(ECO1_LAYOUT_RESULTS)/6_final.odb
 
 eco1-layout: $(ECO1_LAYOUT_RESULTS)/6_final.gds eco1-scan-check eco1-netlist-check eco1-picture
 	$(PYTHON) $(ECO1_LAYOUT_DIR)/eco_summary.py --start-netlist $(ECO1_LAYOUT_OBJECTS)/start.v \
+	  --start-def $(ECO1_START).def --final-def $(ECO1_LAYOUT_RESULTS)/6_final.def \
 	  --final-netlist $(ECO1_LAYOUT_RESULTS)/6_final.v --diff $(ECO1_LAYOUT_REPORTS)/eco1_diff.txt \
 	  --check $(ECO1_LAYOUT_REPORTS)/eco1_netlist_check.txt --logs $(ECO1_LAYOUT_LOGS) \
 	  --start-reports $(FLOW_REPORTS) --reports $(ECO1_LAYOUT_REPORTS) \

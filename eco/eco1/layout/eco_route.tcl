@@ -84,12 +84,19 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair may change the new cells and the touched nets alone
+# Repair may change the new cells and the touched nets alone. The held
+# cells are also locked in place, since repair moves cells along late paths
+# even where it may not change them.
 set held_cells 0
+set locked [dict create]
 foreach inst [$block getInsts] {
   if { ![dict exists $new_cells [$inst getId]] } {
     $inst setDoNotTouch 1
     incr held_cells
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      dict set locked [$inst getId] $inst
+    }
   }
 }
 set held_nets 0
@@ -124,23 +131,6 @@ report_worst_slack -min -digits 1
 #------------------------------------------------------------------------------
 # Repair
 #------------------------------------------------------------------------------
-# Only cells that repair added or the patch placed may move
-proc place_new_cells { } {
-  set block [ord::get_db_block]
-  set status [dict create]
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] == "PLACED" && [$inst isDoNotTouch] } {
-      dict set status [$inst getId] 1
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if { [dict exists $status [$inst getId]] } {
-      $inst setPlacementStatus PLACED
-    }
-  }
-}
 
 # Nets whose pins changed since the snapshot lose their wires
 proc release_changed_wires { before } {
@@ -187,7 +177,7 @@ global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
-place_new_cells
+detailed_placement
 release_changed_wires $pins_before
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion_repair.rpt
 
@@ -249,7 +239,7 @@ foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_cou
   utl::info FLW 1137 [format "%s: hold slack %.1f ps, delay cell added" [get_full_name $pin] \
     [get_property $path_end slack]]
 }
-place_new_cells
+detailed_placement
 set changed [release_changed_wires $pins_routed]
 global_route -end_incremental
 utl::info FLW 1136 "$changed nets changed by hold repair on extracted wires"
@@ -265,6 +255,9 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0
+}
+dict for {id inst} $locked {
+  $inst setPlacementStatus PLACED
 }
 
 #------------------------------------------------------------------------------

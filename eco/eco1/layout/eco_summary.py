@@ -41,6 +41,22 @@ def instances(path):
     return found
 
 
+def placements(path):
+    """Place and orientation of every component of a DEF, fill left out."""
+    text = read(path)
+    start = text.find("\nCOMPONENTS")
+    end = text.find("END COMPONENTS", start)
+    if start < 0 or end < 0:
+        fail("no components in %s" % path)
+    found = {}
+    for name, cell, x, y, orient in re.findall(
+            r"^\s*-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED|LOCKED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+            text[start:end], flags=re.M):
+        if not cell.startswith(("FILLER", "DECAP")):
+            found[name] = (x, y, orient)
+    return found
+
+
 def clock_table(path):
     """Worst setup and hold slack per corner over all clocks."""
     worst = {}
@@ -70,6 +86,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--start-netlist", required=True)
     parser.add_argument("--final-netlist", required=True)
+    parser.add_argument("--start-def", required=True)
+    parser.add_argument("--final-def", required=True)
     parser.add_argument("--diff", required=True)
     parser.add_argument("--check", required=True)
     parser.add_argument("--logs", required=True)
@@ -97,6 +115,10 @@ def main():
     lines.append("  %-34s %6d  (%d flip-flops)" % ("cells added", len(added), len(registers_added)))
     lines.append("  %-34s %6d  (%d flip-flops)" % ("cells removed", len(removed), len(registers_removed)))
     lines.append("  %-34s %6d" % ("cells resized", len(resized)))
+    start_places = placements(arguments.start_def)
+    final_places = placements(arguments.final_def)
+    moved = sorted(n for n in start_places if n in final_places and start_places[n] != final_places[n])
+    lines.append("  %-34s %6d  %s" % ("start cells moved", len(moved), " ".join(moved[:5])))
     kinds = Counter(re.sub(r"x\d.*$", "", final[n]) for n in added)
     lines.append("  added by kind: " + ", ".join("%s %d" % item for item in kinds.most_common(8)))
     lines.append("")
@@ -176,7 +198,7 @@ def main():
         handle.write(text)
     print(text, end="")
     if (drc != "0" or net_antennas != "0" or pin_antennas != "0" or placement != "no faults"
-            or netlist != "PASS" or longest > arguments.max_chain or violations[-1] != "0"):
+            or netlist != "PASS" or longest > arguments.max_chain or violations[-1] != "0" or moved):
         fail("the final layout fails a check above")
     if min(after.values()) < 0:
         fail("the final layout misses timing")
