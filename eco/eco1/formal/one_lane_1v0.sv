@@ -1,0 +1,176 @@
+//==============================================================================
+// one_lane_1v0.sv
+// Buffer clear of lane 0 with its resets, release 1.0
+//==============================================================================
+
+// Joins the reset synchronizers, lane_rx and lane_drain of lane 0 as the
+// released leery_cata does. The register file is left out, and the proof keeps
+// its own record of the words in it. Internal state that the properties read
+// is brought out by name.
+
+module one_lane (
+  input  logic       gclk,
+  input  logic       core_clk,
+  input  logic       rx_clk,
+  input  logic       rst_core_n,
+  input  logic       rst_rx_n,
+
+  input  logic       lane_valid,
+  input  logic       lane_marker,
+  input  logic       lane_first,
+
+  output logic       eb_write_enable,
+  output logic [5:0] eb_write_address,
+  output logic       eb_write_first,
+  output logic       eb_read_enable,
+  output logic [5:0] eb_read_address,
+
+  output logic       lane_clear,
+  output logic       lane_open,
+  output logic       lane_held,
+  output logic [6:0] lane_write_binary,
+  output logic [6:0] lane_write_gray,
+  output logic [6:0] lane_read_gray_sync,
+  output logic [6:0] lane_read_gray_stage1,
+  output logic [6:0] lane_read_gray_previous,
+  output logic       lane_hunting,
+  output logic       lane_second_word,
+  output logic       lane_dropping,
+  output logic       lane_capture_valid,
+  output logic       lane_capture_marker,
+  output logic       lane_capture_first,
+
+  output logic       core_clear,
+  output logic       core_open,
+  output logic [6:0] core_read_binary,
+  output logic [6:0] core_read_gray,
+  output logic [6:0] core_write_binary,
+  output logic [6:0] core_write_gray_sync,
+  output logic [6:0] core_write_gray_stage1,
+  output logic [6:0] core_write_gray_previous
+);
+
+  logic        core_reset;
+  logic        lane_reset;
+  logic        core_reset_lane;
+  logic        lane_reset_core;
+
+  logic [63:0] eb_write_data;
+  logic [6:0]  write_gray;
+  logic [6:0]  read_gray;
+  logic        lane_cleared;
+  logic        core_cleared;
+  logic        marker_req;
+  logic [5:0]  marker_index;
+  logic        marker_ack;
+  logic        eb_overflow;
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+  reset_sync u_rst_core (
+    .clk       (core_clk),
+    .arst_n    (rst_core_n),
+    .test_mode (1'b0),
+    .reset     (core_reset)
+  );
+
+  reset_sync u_rst_rx0 (
+    .clk       (rx_clk),
+    .arst_n    (rst_rx_n),
+    .test_mode (1'b0),
+    .reset     (lane_reset)
+  );
+
+  reset_sync u_rst_core_rx0 (
+    .clk       (rx_clk),
+    .arst_n    (rst_core_n),
+    .test_mode (1'b0),
+    .reset     (core_reset_lane)
+  );
+
+  reset_sync u_rst_rx0_core (
+    .clk       (core_clk),
+    .arst_n    (rst_rx_n),
+    .test_mode (1'b0),
+    .reset     (lane_reset_core)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Buffer sides
+  // ---------------------------------------------------------------------------
+  lane_rx u_lane_rx0 (
+    .clk              (rx_clk),
+    .lane_reset       (lane_reset),
+    .core_reset       (core_reset_lane),
+    .lane_data        ({63'd0, lane_first}),
+    .lane_valid       (lane_valid),
+    .lane_marker      (lane_marker),
+    .read_gray        (read_gray),
+    .core_cleared     (core_cleared),
+    .marker_ack       (marker_ack),
+    .eb_write_enable  (eb_write_enable),
+    .eb_write_address (eb_write_address),
+    .eb_write_data    (eb_write_data),
+    .write_gray       (write_gray),
+    .lane_cleared     (lane_cleared),
+    .marker_req       (marker_req),
+    .marker_index     (marker_index),
+    .eb_overflow      (eb_overflow)
+  );
+
+  lane_drain u_lane_drain0 (
+    .clk                (core_clk),
+    .core_reset         (core_reset),
+    .lane_reset_core    (lane_reset_core),
+    .write_gray         (write_gray),
+    .lane_cleared       (lane_cleared),
+    .marker_req         (marker_req),
+    .marker_index       (marker_index),
+    .eb_overflow        (eb_overflow),
+    .ref_time           (24'd0),
+    .eb_read_data       (64'd0),
+    .status_clear       (1'b0),
+    .eb_read_enable     (eb_read_enable),
+    .eb_read_address    (eb_read_address),
+    .read_gray          (read_gray),
+    .core_cleared       (core_cleared),
+    .marker_ack         (marker_ack),
+    .instant_valid      (),
+    .instant_data       (),
+    .instant_marked     (),
+    .marker_arrival     (),
+    .arrival_time       (),
+    .carrier_flush      (),
+    .buffer_open        (),
+    .eb_overflow_sticky ()
+  );
+
+  // ---------------------------------------------------------------------------
+  // State read by the properties
+  // ---------------------------------------------------------------------------
+  assign eb_write_first       = eb_write_data[0];
+  assign lane_clear           = u_lane_rx0.clear;
+  assign lane_open            = u_lane_rx0.open;
+  assign lane_held            = 1'b0;
+  assign lane_write_binary    = u_lane_rx0.write_binary;
+  assign lane_write_gray      = write_gray;
+  assign lane_read_gray_sync  = u_lane_rx0.read_gray_sync;
+  assign lane_read_gray_stage1   = u_lane_rx0.u_sync_read_gray.stage1;
+  assign lane_read_gray_previous = u_lane_rx0.u_sync_read_gray.previous;
+  assign lane_hunting            = u_lane_rx0.hunting;
+  assign lane_second_word        = u_lane_rx0.second_word;
+  assign lane_dropping           = u_lane_rx0.dropping;
+  assign lane_capture_valid      = u_lane_rx0.capture_valid;
+  assign lane_capture_marker     = u_lane_rx0.capture_marker;
+  assign lane_capture_first      = u_lane_rx0.capture_data[0];
+  assign core_clear           = u_lane_drain0.clear;
+  assign core_open            = u_lane_drain0.open;
+  assign core_read_binary     = u_lane_drain0.read_binary;
+  assign core_read_gray       = read_gray;
+  assign core_write_binary    = u_lane_drain0.write_binary;
+  assign core_write_gray_sync = u_lane_drain0.write_gray_sync;
+  assign core_write_gray_stage1   = u_lane_drain0.u_sync_write_gray.stage1;
+  assign core_write_gray_previous = u_lane_drain0.u_sync_write_gray.previous;
+
+endmodule
