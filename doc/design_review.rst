@@ -290,10 +290,10 @@ them.
      - serious
      - Every port handshake (AXI ready and valid, ``out_valid``, lane word
        acceptance) is held idle by the ``hold`` output of its domain's reset
-       synchronizer, from the second asynchronous stage, on a path bounded to
-       1 ns. The exception to rule (b) is written in the specification
-       (section 15.7) and the constraints. The ECO copies the changed output
-       ports' cones.
+       synchronizer, from the second asynchronous stage. The exception to
+       rule (b) is written in the specification (section 15.7). The path
+       after the stage runs through its asynchronous clear arc and is not
+       timed. The ECO copies the changed output ports' cones.
      - bench on release 1.1: each clock stopped through its reset pulse,
        with an access offered at the first and second edges after the
        restart

@@ -178,7 +178,8 @@ cycles once both of its clocks run and both of its ports are high. Release
 * Each reset pulse lasts at least its minimum low time (70 ns, and 17.8 ns for
   ``rst_ctl_n``) counted in time, whether or not the clocks run.
 * The held outputs (``out_valid`` and the AXI ready and valid outputs) fall
-  within 1 ns of their reset port's fall, at any time relative to the clock.
+  soon after their reset port falls, at any time relative to the clock. That
+  path is not timed after the synchronizer's asynchronous stage.
   The FFT interface and the AXI master are reset by the same port as the
   domain they face, or tolerate a valid or ready that falls inside their
   setup window.

@@ -3,7 +3,7 @@
 # Sign-off configuration of release 1.1, ECO 1
 #==============================================================================
 
-include = "signoff/leery_cata.limits.toml"
+include = ["signoff/leery_cata.limits.toml", "eco/eco1/frozen.toml"]
 name    = "leery_cata-eco1"
 design  = "eco/eco1/design.json"
 
@@ -20,7 +20,7 @@ gds   = "build/flow/results/asap7/leery_cata/eco1/6_final.gds"
 #==============================================================================
 [[mode]]
 name = "func"
-sdc  = ["constraints/leery_cata.sdc", "eco/eco1/hold.sdc"]
+sdc  = ["constraints/leery_cata.sdc"]
 
 [[mode]]
 name = "scan"
@@ -76,6 +76,18 @@ modes  = ["func"]
 from   = ["rst_core_n", "rst_ctl_n", "rst_rx*_n"]
 reason = "asynchronous reset ports, each released through two-stage reset synchronizers in every domain it clears"
 
+# The hold of each buffer side, from the second asynchronous stage and the
+# two plain stages of its reset synchronizers, takes the side's clear request
+# and answer to 0 from the fall of a reset port. It reaches the other domain
+# only at the first stages of those levels' synchronizers.
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_rst_core.u_stage2", "u_rst_core.pipe1", "u_rst_core.pipe2",
+          "u_rst_core_rx*.u_stage2", "u_rst_core_rx*.pipe1", "u_rst_core_rx*.pipe2",
+          "u_rst_rx*.u_stage2", "u_rst_rx*.pipe1", "u_rst_rx*.pipe2"]
+reason = "port hold of the buffer clear levels, which falls only through the synchronizers' own release"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_lane_rx*.write_gray", "u_lane_drain*.read_gray"]
@@ -93,9 +105,9 @@ reason = "marker index held by the lane side until acknowledged, and loaded by t
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_lane_rx*.request", "u_lane_rx*.answer",
-          "u_lane_drain*.request", "u_lane_drain*.answer"]
-reason = "buffer clear request and answer levels of each side, each taken to 0 by its side's hold"
+from     = ["u_lane_rx*.request", "u_lane_rx*.answer",
+            "u_lane_drain*.request", "u_lane_drain*.answer"]
+reason   = "buffer clear request and answer levels of each side"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -105,12 +117,10 @@ reason = "elastic buffer overflow toggle, one change for each dropped instant, m
 #==============================================================================
 # Frozen start
 #==============================================================================
-# The start is release 1.0's routed layout as make rebuilds it. Only new and
-# changed cells may be placed; no start cell moves.
-[frozen]
-start  = "build/flow/results/asap7/leery_cata/base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "ECO 1 on release 1.0: ports, pins, outline and placement of every kept cell stay"
+# The [frozen] table is in eco/eco1/frozen.toml, written by
+# eco/eco1/frozen_except.py from release 1.0's routed layout as make
+# rebuilds it and the ECO layout: no start cell moves, and only the cells
+# that the patch removes are excepted.
 
 #==============================================================================
 # ECO targets

@@ -26,12 +26,11 @@ eco1-src:
 # write their excerpts beside release 1.0's, in runs/excerpts/eco1.
 ECO1_RESULTS     = $(FLOW_WORK)/results/asap7/leery_cata/eco1
 ECO1_SYNTH       = build/eco1/synth
-ECO1_SDC         = build/eco1/leery_cata.sdc
 ECO1_CHECK_VARS  = FLOW_RESULTS=$(ECO1_RESULTS) CHECKS_DIR=build/eco1/checks \
   EXCERPTS=runs/excerpts/eco1 SYNTH_NETLIST=$(ECO1_SYNTH)/leery_cata.v RTL_DIR=$(ECO1_SRC)/rtl
 ECO1_HANDOFF_VARS = HANDOFF_DIR=$(CURDIR)/build/handoff_eco1 HANDOFF_COMMIT=$(CURDIR)/handoff_eco1 \
   HANDOFF_RUN=$(ECO1_RUN) HANDOFF_SIGNOFF=$(CURDIR)/runs/excerpts/eco1/signoff_power.json \
-  HANDOFF_SIGNOFF_RUN=$(ECO1_SIGNOFF_RUN) HANDOFF_SDC_func=$(CURDIR)/$(ECO1_SDC)
+  HANDOFF_SIGNOFF_RUN=$(ECO1_SIGNOFF_RUN)
 
 # The layout run and the sign-off run that the 1.1 views name
 ECO1_RUN         ?= E1
@@ -41,24 +40,33 @@ ECO1_SIGNOFF_RUN ?= S08
 # 1.0 checks; the 1.1 crossings are proved in eco/eco1/formal.
 ECO1_CHECKS      = bus-report clock-report scan-shift xcheck gating-report hold-report
 
-.PHONY: eco1-bench eco1-sdc eco1-handoff eco1-handoff-update eco1-handoff-check eco1-checks signoff-eco1
+.PHONY: eco1-frozen eco1-frozen-check eco1-bench eco1-handoff eco1-handoff-update eco1-handoff-check eco1-checks signoff-eco1
+
+# The frozen table lists the start cells that the ECO removes. eco1-frozen
+# renews the committed file; eco1-frozen-check fails if a rebuilt layout
+# removes other cells.
+ECO1_FROZEN_ARGS = --start build/flow/results/asap7/leery_cata/base/6_final.def \
+  --start-path $(FLOW_RESULTS)/6_final.def --final $(ECO1_RESULTS)/6_final.def
+
+eco1-frozen:
+	$(PYTHON) $(ECO1_DIR)/frozen_except.py $(ECO1_FROZEN_ARGS) --out $(ECO1_DIR)/frozen.toml
+
+eco1-frozen-check:
+	mkdir -p build/eco1
+	$(PYTHON) $(ECO1_DIR)/frozen_except.py $(ECO1_FROZEN_ARGS) --out build/eco1/frozen.toml
+	diff $(ECO1_DIR)/frozen.toml build/eco1/frozen.toml
 
 # Lock, design and bench checks of the 1.1 configuration on the patched copy
 eco1-bench: eco1-src
 	signoff run signoff/leery_cata_eco1.toml --only lock,design,bench --out build/ci/so_eco1_bench
 
-# One function-mode constraint file for the hand-off views
-eco1-sdc:
-	mkdir -p $(dir $(ECO1_SDC))
-	cat constraints/leery_cata.sdc $(ECO1_DIR)/hold.sdc > $(ECO1_SDC)
-
-eco1-handoff: eco1-sdc
+eco1-handoff:
 	$(MAKE) handoff $(ECO1_CHECK_VARS) $(ECO1_HANDOFF_VARS)
 
-eco1-handoff-update: eco1-sdc
+eco1-handoff-update:
 	$(MAKE) handoff-update $(ECO1_CHECK_VARS) $(ECO1_HANDOFF_VARS)
 
-eco1-handoff-check: eco1-sdc
+eco1-handoff-check:
 	$(MAKE) handoff-check $(ECO1_CHECK_VARS) $(ECO1_HANDOFF_VARS)
 
 eco1-checks:
@@ -67,6 +75,7 @@ eco1-checks:
 # Every step runs, and the target fails if any of them failed
 signoff-eco1: eco1-layout
 	status=0; \
+	$(MAKE) eco1-frozen-check || status=1; \
 	$(MAKE) eco1-handoff || status=1; \
 	$(PYTHON) scripts/vt_share.py $(ECO1_RESULTS)/6_final.def || status=1; \
 	RTL_LIST=$(ECO1_SRC)/files.f SYNTH_OUT=$(ECO1_SYNTH) \
