@@ -22,6 +22,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include eco/eco1/eco1.mk
 include eco/eco1/layout.mk
+include eco/eco1/formal.mk
 
 PLACED     := $(FLOW_RESULTS)/3_place
 FINAL      := $(FLOW_RESULTS)/6_final
@@ -98,7 +99,7 @@ vt-share: placed-views
 # Continuous integration and sign-off
 #==============================================================================
 ci: bench mutants known-miss mutant-answers eb-crossing ci-place check-floorplan early \
-  eq-placed vt-share eco1-bench
+  eq-placed vt-share eco1-bench eco1-proof-1v0
 
 # Review row R16's failing run must fail exactly as listed, in both simulators
 known-miss:
