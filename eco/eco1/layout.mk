@@ -66,7 +66,7 @@ $(ECO1_LAYOUT_OBJECTS)/edits.tcl: $(ECO1_LAYOUT_OBJECTS)/start.v $(ECO1_NETLIST)
   $(ECO1_LAYOUT_DIR)/netlist_diff.py
 	$(PYTHON) $(ECO1_LAYOUT_DIR)/netlist_diff.py --liberty $(ECO1_LIBERTY) --lef $(ECO1_MACRO_LEFS) \
 	  --released $(FLOW_NETLIST) --patched $(ECO1_NETLIST) --layout $(ECO1_LAYOUT_OBJECTS)/start.v \
-	  --edits $@ --report $(ECO1_LAYOUT_REPORTS)/eco1_diff.txt
+	  --edits $@ --report $(ECO1_LAYOUT_REPORTS)/eco1_diff.txt --proof $(ECO1_LAYOUT_OBJECTS)/patch_proof
 
 #------------------------------------------------------------------------------
 # Layout steps
@@ -103,11 +103,11 @@ eco1-picture: $(ECO1_LAYOUT_RESULTS)/6_final.odb
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(ECO1_LAYOUT_DIR)/eco_picture.tcl \
 	  > $(ECO1_LAYOUT_LOGS)/eco1_picture.log 2>&1 || { tail -20 $(ECO1_LAYOUT_LOGS)/eco1_picture.log; exit 1; }
 
-# Every endpoint of the final netlist against the patched netlist
+# Every endpoint of the final netlist proved against the patched netlist
 eco1-netlist-check: $(ECO1_LAYOUT_RESULTS)/6_final.odb
 	$(PYTHON) $(ECO1_LAYOUT_DIR)/netlist_diff.py --check --liberty $(ECO1_LIBERTY) --lef $(ECO1_MACRO_LEFS) \
 	  --released $(FLOW_NETLIST) --patched $(ECO1_NETLIST) --layout $(ECO1_LAYOUT_RESULTS)/6_final.v \
-	  --report $(ECO1_LAYOUT_REPORTS)/eco1_netlist_check.txt
+	  --report $(ECO1_LAYOUT_REPORTS)/eco1_netlist_check.txt --proof $(ECO1_LAYOUT_OBJECTS)/check_proof
 
 eco1-layout: $(ECO1_LAYOUT_RESULTS)/6_final.gds eco1-scan-check eco1-netlist-check eco1-picture
 	$(PYTHON) $(ECO1_LAYOUT_DIR)/eco_summary.py --start-netlist $(ECO1_LAYOUT_OBJECTS)/start.v \

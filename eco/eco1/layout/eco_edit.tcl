@@ -135,6 +135,8 @@ proc eco_sweep { nets } {
       lappend input_names [$other getName]
     }
     dict unset ::eco_insts [eco_key [$driver getName]]
+    # A cell of the patch that a later exact copy left unloaded goes too
+    set ::eco_new_cells [lsearch -all -inline -exact -not $::eco_new_cells $driver]
     set outputs {}
     foreach iterm [$driver getITerms] {
       if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
