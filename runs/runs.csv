@@ -32,3 +32,5 @@ T8,GDS,32.8,0,4.5,0,0,19022,runs/backend_06_closure.rst
 T9,detailed route (stopped),not run,not run,not run,not run,not run,not kept,runs/backend_06_closure.rst
 T10,GDS,32.7,0,4.3,0,0,19024,runs/backend_06_closure.rst
 B16,GDS,32.7,0,4.3,0,0,19024,runs/backend_06_closure.rst
+S08,GDS and sign-off (release 1.0 rebuilt),41.0,0,4.7,0,0,6715.0,runs/excerpts/signoff_08.txt
+E1,ECO GDS (release 1.1, functional mismatch),41.3,0,4.7,0,0,6758.9,runs/excerpts/signoff_08.txt
