@@ -47,28 +47,35 @@ The bound of 21 rounds is the smallest that abc pdr proves; 20 fails.
 ------
 
 ``make eco1-proof`` runs task ``control`` (abc pdr, unbounded) and task
-``data`` (smtbmc z3, k-induction of depth 8, with the control properties
-assumed). ``make eco1-proof-1v0`` runs task ``release10`` (smtbmc z3, bounded
-to 60 steps, assertions checked from step 40) and passes only when the
-bounded reopen fails. That run narrows the harness: ``rst_rx_n`` stays high
-after power-up, the lane clock never stops, and ``core_clk`` stops once.
+``data`` (smtbmc z3, k-induction of depth 1, with the control properties
+assumed). Depth 1 is enough because the data task also asserts invariants
+that tie the buffer record to the pointer copies, the cleared state of each
+side before it opens, and the stage values of the reset synchronizers,
+including the stretch chain. ``make eco1-proof-1v0`` runs task ``release10``
+(smtbmc z3, bounded to 60 steps, assertions checked from step 40) and passes
+only when the bounded reopen fails. That run narrows the harness:
+``rst_rx_n`` stays high after power-up, the lane clock never stops, and
+``core_clk`` stops once. ``one_lane_1v0.sv`` ties the outputs that only the
+release 1.1 invariants read, since that run checks the reopen alone.
 
-The measured times are listed below.
+The times measured on 2026-12-24 are listed below, with a whole sign-off run
+beside the proof.
 
 =============  ===========================  ===============
 Task           Result                       Time
 =============  ===========================  ===============
-control        PASS                         19 s
-data           no answer, see section 4     over 540 s
-release10      FAIL of reopen_core (R16)    32 s
+control        PASS                         18 s
+data           PASS, k-induction depth 1    722 s
+release10      FAIL of reopen_core (R16)    45 s
 =============  ===========================  ===============
+
+The data task has a time-out of 1,500 s, and a time-out fails the target.
+Neither proof runs in CI, since the data task alone takes over ten minutes.
+``make signoff`` runs both.
 
 4 Open points
 -------------
 
-The buffer properties are not yet proved. k-induction of depth 8 did not end
-within 15 minutes on the earlier patch, and abc pdr leaves the pointer and
-record properties open, so ``eco1-proof`` fails. The control properties are
-proved with the buffer properties left out, and the data task assumes them.
-The read pipeline, ``out_stage`` and the register block are outside the
-model.
+The bound of 21 rounds is what the model proves, and it is larger than the
+12 lane cycles that the specification derives. The read pipeline,
+``out_stage`` and the register block are outside the model.

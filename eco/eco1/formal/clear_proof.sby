@@ -7,8 +7,8 @@ release10
 control: mode prove
 control: timeout 540
 data: mode prove
-data: depth 8
-data: timeout 540
+data: depth 1
+data: timeout 1500
 release10: mode bmc
 release10: depth 60
 release10: skip 40

@@ -115,6 +115,11 @@ module clear_proof #(
   logic       lane_capture_first;
   logic       core_clear;
   logic       core_open;
+  logic       core_held;
+  logic       core_resets_idle;
+  logic       lane_resets_idle;
+  logic       resets_formed;
+  logic       stretch_formed;
   logic [6:0] core_read_binary;
   logic [6:0] core_read_gray;
   logic [6:0] core_write_binary;
@@ -152,6 +157,11 @@ module clear_proof #(
     .lane_capture_first      (lane_capture_first),
     .core_clear           (core_clear),
     .core_open            (core_open),
+    .core_held            (core_held),
+    .core_resets_idle     (core_resets_idle),
+    .lane_resets_idle     (lane_resets_idle),
+    .resets_formed        (resets_formed),
+    .stretch_formed       (stretch_formed),
     .core_read_binary     (core_read_binary),
     .core_read_gray       (core_read_gray),
     .core_write_binary    (core_write_binary),
@@ -171,8 +181,8 @@ module clear_proof #(
 
   always_ff @(posedge gclk) begin
     if (!powered) begin
-      powerup_core_edges <= powerup_core_edges + 5'(core_run);
-      powerup_lane_edges <= powerup_lane_edges + 5'(lane_run);
+      powerup_core_edges <= powerup_core_edges + 5'(core_run && powerup_core_edges != 5'h1f);
+      powerup_lane_edges <= powerup_lane_edges + 5'(lane_run && powerup_lane_edges != 5'h1f);
     end
   end
 
@@ -446,8 +456,36 @@ module clear_proof #(
     end
   end
 
+  // Sides in their clear
+  always_comb begin
+    if (lane_settled && !lane_clear_over)
+      lane_cleared : assert (!lane_capture_valid && !lane_capture_marker && lane_hunting && !lane_second_word && !lane_dropping
+                             && !eb_write_enable && (lane_write_binary == 7'd0) && (lane_write_gray == 7'd0));
+    if (core_settled && !core_clear_over)
+      core_cleared : assert (!eb_read_enable && (core_read_binary == 7'd0) && (core_read_gray == 7'd0));
+  end
+
   // Sides cleared but not yet open
   always_comb begin
+    if (lane_opened || lane_clear_over || lane_live_previous)
+      lane_flags_settled : assert (lane_settled);
+    if (core_opened || core_clear_over || core_live_previous)
+      core_flags_settled : assert (core_settled);
+    if (lane_opened || lane_clear_over)
+      lane_flags_before : assert (lane_settled_previous);
+    if (core_opened || core_clear_over)
+      core_flags_before : assert (core_settled_previous);
+    if (lane_live)
+      lane_live_cleared : assert (lane_clear_over && !lane_clear);
+    if (core_live)
+      core_live_cleared : assert (core_clear_over && !core_clear);
+    if (core_live && !fall)
+      core_not_held : assert (!core_held && core_resets_idle);
+    if (lane_live && !fall)
+      lane_resets_clear : assert (lane_resets_idle);
+    resets_stages : assert (resets_formed);
+    if (powered || (powerup_core_edges != 5'd0))
+      resets_stretch : assert (stretch_formed);
     if (lane_settled && !lane_opened)
       lane_idle : assert ((lane_write_binary == 7'd0) && !eb_write_enable && lane_hunting && !lane_second_word && !lane_dropping);
     if (lane_opened)
@@ -458,6 +496,10 @@ module clear_proof #(
       lane_settled_count : assert (lane_edges_after_fall == 2'd3);
     if (core_settled)
       core_settled_count : assert (core_edges_after_fall == 2'd3);
+    if (lane_edges_after_fall == 2'd3)
+      lane_count_settled : assert (lane_settled);
+    if (core_edges_after_fall == 2'd3)
+      core_count_settled : assert (core_settled);
     if (core_settled && !core_opened)
       core_idle : assert ((core_read_binary == 7'd0) && !eb_read_enable);
   end
@@ -518,6 +560,26 @@ module clear_proof #(
       lane_settled_order : assert (lane_settled || fall);
     if (core_settled_previous)
       core_settled_order : assert (core_settled || fall);
+  end
+
+  // Start and power-up
+  logic started = 1'b0;
+
+  always_ff @(posedge gclk) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!started)
+      start_state : assert (rst_core_n_previous && rst_rx_n_previous && (powerup_core_edges == 5'd0) && (powerup_lane_edges == 5'd0)
+                            && (lane_edges_after_fall == 2'd0) && (core_edges_after_fall == 2'd0) && !stream_known && !lane_wrapped
+                            && !lane_settled_previous && !core_settled_previous && !lane_clear_over && !core_clear_over
+                            && !lane_opened && !core_opened && !lane_live_previous && !core_live_previous);
+    if (started && !powered) begin
+      powerup_ports_low : assert (!rst_core_n_previous && !rst_rx_n_previous);
+      powerup_lane_count : assert (lane_edges_after_fall == ((powerup_lane_edges >= 5'd3) ? 2'd3 : powerup_lane_edges[1:0]));
+      powerup_core_count : assert (core_edges_after_fall == ((powerup_core_edges >= 5'd3) ? 2'd3 : powerup_core_edges[1:0]));
+    end
   end
 
   // Buffer record against the pointers

@@ -42,6 +42,11 @@ module one_lane (
 
   output logic       core_clear,
   output logic       core_open,
+  output logic       core_held,
+  output logic       core_resets_idle,
+  output logic       lane_resets_idle,
+  output logic       resets_formed,
+  output logic       stretch_formed,
   output logic [6:0] core_read_binary,
   output logic [6:0] core_read_gray,
   output logic [6:0] core_write_binary,
@@ -184,6 +189,20 @@ module one_lane (
   assign lane_capture_first      = u_lane_rx0.capture_data[0];
   assign core_clear           = u_lane_drain0.clear;
   assign core_open            = u_lane_drain0.open;
+  assign core_held            = u_lane_drain0.hold;
+  assign resets_formed        = ((u_rst_core.u_stage1.released == u_rst_core.u_stage2.released) && (!u_rst_core.u_stage1.released || (!u_rst_core.stage1_qn && u_rst_core.stage2_qn)) && (u_rst_core.stage1_qn || u_rst_core.stage2_qn))
+                                && ((u_rst_rx0.u_stage1.released == u_rst_rx0.u_stage2.released) && (!u_rst_rx0.u_stage1.released || (!u_rst_rx0.stage1_qn && u_rst_rx0.stage2_qn)) && (u_rst_rx0.stage1_qn || u_rst_rx0.stage2_qn))
+                                && ((u_rst_core_rx0.u_stage1.released == u_rst_core_rx0.u_stage2.released) && (!u_rst_core_rx0.u_stage1.released || (!u_rst_core_rx0.stage1_qn && u_rst_core_rx0.stage2_qn)) && (u_rst_core_rx0.stage1_qn || u_rst_core_rx0.stage2_qn))
+                                && ((u_rst_rx0_core.u_stage1.released == u_rst_rx0_core.u_stage2.released) && (!u_rst_rx0_core.u_stage1.released || (!u_rst_rx0_core.stage1_qn && u_rst_rx0_core.stage2_qn)) && (u_rst_rx0_core.stage1_qn || u_rst_rx0_core.stage2_qn));
+  assign stretch_formed       = u_rst_core.pipe2 || (u_rst_core.g_stretch.stretch == '0);
+  assign core_resets_idle     = u_rst_core.stage1_qn && !u_rst_core.stage2_qn && !u_rst_core.pipe1 && !u_rst_core.pipe2
+                                && (u_rst_core.g_stretch.stretch == '0) && !u_rst_core.u_stage1.released && !u_rst_core.u_stage2.released
+                                && u_rst_rx0_core.stage1_qn && !u_rst_rx0_core.stage2_qn && !u_rst_rx0_core.pipe1 && !u_rst_rx0_core.pipe2
+                                && !u_rst_rx0_core.u_stage1.released && !u_rst_rx0_core.u_stage2.released;
+  assign lane_resets_idle     = u_rst_rx0.stage1_qn && !u_rst_rx0.stage2_qn && !u_rst_rx0.pipe1 && !u_rst_rx0.pipe2
+                                && !u_rst_rx0.u_stage1.released && !u_rst_rx0.u_stage2.released
+                                && u_rst_core_rx0.stage1_qn && !u_rst_core_rx0.stage2_qn && !u_rst_core_rx0.pipe1 && !u_rst_core_rx0.pipe2
+                                && !u_rst_core_rx0.u_stage1.released && !u_rst_core_rx0.u_stage2.released;
   assign core_read_binary     = u_lane_drain0.read_binary;
   assign core_read_gray       = read_gray;
   assign core_write_binary    = u_lane_drain0.write_binary;

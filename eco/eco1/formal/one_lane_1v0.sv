@@ -47,7 +47,13 @@ module one_lane (
   output logic [6:0] core_write_binary,
   output logic [6:0] core_write_gray_sync,
   output logic [6:0] core_write_gray_stage1,
-  output logic [6:0] core_write_gray_previous
+  output logic [6:0] core_write_gray_previous,
+
+  output logic       core_held,
+  output logic       core_resets_idle,
+  output logic       lane_resets_idle,
+  output logic       resets_formed,
+  output logic       stretch_formed
 );
 
   logic        core_reset;
@@ -153,6 +159,14 @@ module one_lane (
   assign lane_clear           = u_lane_rx0.clear;
   assign lane_open            = u_lane_rx0.open;
   assign lane_held            = 1'b0;
+
+  // Release 1.0 has no hold or stretch. Its run checks only the bounded
+  // reopen, so the release 1.1 invariants on these outputs are not asked.
+  assign core_held            = 1'b0;
+  assign core_resets_idle     = 1'b1;
+  assign lane_resets_idle     = 1'b1;
+  assign resets_formed        = 1'b1;
+  assign stretch_formed       = 1'b1;
   assign lane_write_binary    = u_lane_rx0.write_binary;
   assign lane_write_gray      = write_gray;
   assign lane_read_gray_sync  = u_lane_rx0.read_gray_sync;
