@@ -33,8 +33,8 @@ ECO1_HANDOFF_VARS = HANDOFF_DIR=$(CURDIR)/build/handoff_eco1 HANDOFF_COMMIT=$(CU
   HANDOFF_SIGNOFF_RUN=$(ECO1_SIGNOFF_RUN)
 
 # The layout run and the sign-off run that the 1.1 views name
-ECO1_RUN         ?= E1
-ECO1_SIGNOFF_RUN ?= S08
+ECO1_RUN         ?= E2
+ECO1_SIGNOFF_RUN ?= S09
 
 # The crossing test drives release 1.0's lane ports, so it is left to the
 # 1.0 checks; the 1.1 crossings are proved in eco/eco1/formal.
@@ -72,14 +72,21 @@ eco1-handoff-check:
 eco1-checks:
 	$(MAKE) -k $(ECO1_CHECKS) $(ECO1_CHECK_VARS)
 
-# Every step runs, and the target fails if any of them failed
+# Every step runs, and the target fails if any of them failed. The ECO
+# netlist is proved equal to the patched RTL in two steps: the patched
+# synthesis netlist against the RTL, and the ECO netlist against that netlist
+# register by register. The ECO netlist against the RTL in one step ended
+# with no answer (runs/eco1.rst).
 signoff-eco1: eco1-layout
 	status=0; \
 	$(MAKE) eco1-frozen-check || status=1; \
 	$(MAKE) eco1-handoff || status=1; \
 	$(PYTHON) scripts/vt_share.py $(ECO1_RESULTS)/6_final.def || status=1; \
 	RTL_LIST=$(ECO1_SRC)/files.f SYNTH_OUT=$(ECO1_SYNTH) \
+	  $(call EQUIV_RUN,$(ECO1_SYNTH)/leery_cata.v,build/eco1/eq/synth) || status=1; \
+	GOLDEN=$(ECO1_SYNTH)/leery_cata.v \
 	  $(call EQUIV_RUN,$(ECO1_RESULTS)/6_final.v,build/eco1/eq/final,scan) || status=1; \
 	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) eco1-proof || status=1; \
 	signoff run signoff/leery_cata_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff_eco1 || status=1; \
 	exit $$status

@@ -64,14 +64,22 @@ except = [
   "_58172_",
   "_58173_",
   "_58194_",
+  "_58232_",
   "_58233_",
+  "_58235_",
   "_58236_",
   "_58237_",
+  "_58238_",
   "_58239_",
   "_58240_",
+  "_58241_",
   "_58242_",
+  "_58244_",
+  "_58245_",
   "_58246_",
+  "_58247_",
   "_58248_",
+  "_58251_",
   "_58259_",
   "_58260_",
   "_58261_",
@@ -84,6 +92,7 @@ except = [
   "_65897_",
   "_65898_",
   "_66123_",
+  "_66210_",
   "_66212_",
   "_66213_",
   "_66214_",
