@@ -98,10 +98,10 @@ eco1-scan-check: $(ECO1_LAYOUT_RESULTS)/6_final.odb
 # Summary and picture
 #------------------------------------------------------------------------------
 eco1-picture: $(ECO1_LAYOUT_RESULTS)/6_final.odb
-	DEF_FILE=$(ECO1_LAYOUT_RESULTS)/6_final.def LEF_FILES="$(LAYOUT_LEFS)" \
-	  ECO1_NEW_CELLS=$(ECO1_LAYOUT_OBJECTS)/new_cells.txt IMAGE_FILE=$(ECO1_LAYOUT_REPORTS)/eco1_changed.png \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(ECO1_LAYOUT_DIR)/eco_picture.tcl \
-	  > $(ECO1_LAYOUT_LOGS)/eco1_picture.log 2>&1 || { tail -20 $(ECO1_LAYOUT_LOGS)/eco1_picture.log; exit 1; }
+	$(PYTHON) $(ECO1_LAYOUT_DIR)/eco_picture.py --start-def $(ECO1_START).def \
+	  --final-def $(ECO1_LAYOUT_RESULTS)/6_final.def --lef $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS)) \
+	  --out $(ECO1_LAYOUT_REPORTS)/eco1_changed.png
+	cp $(ECO1_LAYOUT_REPORTS)/eco1_changed.png $(PROJECT_ROOT)/doc/eco1_changed.png
 
 # Every endpoint of the final netlist proved against the patched netlist
 eco1-netlist-check: $(ECO1_LAYOUT_RESULTS)/6_final.odb
