@@ -28,7 +28,7 @@ ECO1_RESULTS     = $(FLOW_WORK)/results/asap7/leery_cata/eco1
 ECO1_SYNTH       = build/eco1/synth
 ECO1_CHECK_VARS  = FLOW_RESULTS=$(ECO1_RESULTS) CHECKS_DIR=build/eco1/checks \
   EXCERPTS=runs/excerpts/eco1 SYNTH_NETLIST=$(ECO1_SYNTH)/leery_cata.v RTL_DIR=$(ECO1_SRC)/rtl
-ECO1_HANDOFF_VARS = HANDOFF_DIR=$(CURDIR)/build/handoff_eco1 HANDOFF_COMMIT=$(CURDIR)/handoff_eco1 \
+ECO1_HANDOFF_VARS = FLOW_VARIANT=eco1 HANDOFF_DIR=$(CURDIR)/build/handoff_eco1 HANDOFF_COMMIT=$(CURDIR)/handoff_eco1 \
   HANDOFF_RUN=$(ECO1_RUN) HANDOFF_SIGNOFF=$(CURDIR)/runs/excerpts/eco1/signoff_power.json \
   HANDOFF_SIGNOFF_RUN=$(ECO1_SIGNOFF_RUN)
 
