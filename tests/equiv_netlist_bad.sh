@@ -21,37 +21,27 @@ done
 rm -rf "$work"
 mkdir -p "$work"
 
+# run GOLDEN NETLIST NAME WANTED LABEL: passes when the exit code is WANTED,
+# or any failing code where WANTED is "fail"
 run() {
     GOLDEN=$1 tools/eqcheck.sh "$2" "$work/$3" scan > "$work/$3.log" 2>&1
+    local status=$?
+    if [[ $4 == "$status" || ( $4 == fail && $status -ne 0 ) ]]; then
+        echo "ok   $5: exit $status"
+    else
+        echo "FAIL $5: exit $status, wanted $4"; failed=1
+    fi
 }
 
-run "$golden" "$final" true
-status=$?
-if [[ $status -eq 0 ]]; then
-    echo "ok   true netlist: equal"
-else
-    echo "FAIL true netlist: exit $status"; failed=1
-fi
+run "$golden" "$final" true 0 "true netlist"
 
 # First AND2 of the ECO netlist made an OR2
 gate=$(grep -m1 -oE '^ *AND2x2_ASAP7_75t_[LRS]+ +[^ ]+' "$final" | awk '{print $2}')
 sed -E "0,/^( *)AND2x2(_ASAP7_75t_[LRS]+ +)$(printf '%s' "$gate" | sed 's/[][\.$*^]/\\&/g') /s//\1OR2x2\2$gate /" \
     "$final" > "$work/damaged.v"
 cmp -s "$final" "$work/damaged.v" && { echo "equiv_netlist_bad.sh: gate $gate not changed"; exit 1; }
-run "$golden" "$work/damaged.v" damaged
-status=$?
-if [[ $status -eq 1 ]]; then
-    echo "ok   gate $gate made an OR2: a difference"
-else
-    echo "FAIL gate $gate made an OR2: exit $status"; failed=1
-fi
+run "$golden" "$work/damaged.v" damaged 1 "gate $gate made an OR2"
 
-run "$work/missing.v" "$final" missing
-status=$?
-if [[ $status -ne 0 ]]; then
-    echo "ok   missing golden: exit $status"
-else
-    echo "FAIL missing golden: the run passed"; failed=1
-fi
+run "$work/missing.v" "$final" missing fail "missing golden"
 
 exit $failed
