@@ -131,7 +131,8 @@ patched synthesis netlist against the    equal          ``make signoff-eco1``
 patched RTL (registers free)                            (``build/eco1/eq/synth``)
 E2 against the patched synthesis         equal          ``make signoff-eco1``
 netlist, register by register                           (``build/eco1/eq/final``)
-E2 against the patched RTL in one step   no answer      by hand, see below
+E2 against the patched RTL in one step   no answer      ``tools/eqcheck.sh`` with the
+                                                        patched file list, 17 min
 =======================================  =============  ========================
 
 The one-step comparison ended with no answer (exit 2): it found no relation
@@ -161,7 +162,21 @@ frozen table                           256 removed start cells, equal to the
                                        committed ``eco/eco1/frozen.toml``
 =====================================  ==========================================
 
-6 Not checked
+6 Hand-off views
+================
+
+The release 1.1 views were built from E2 by ``make eco1-handoff-update`` into
+``handoff_eco1/``. A first build read release 1.0's database, because the
+flow's own sessions take their results folder from the flow variant and
+only the headers followed the ECO layout. Its timing models differed from
+release 1.0's in their headers alone, which showed the fault. The variant is
+now passed to those sessions, and the views were built again. ``make
+eco1-handoff-check`` then passed on them: the models placed in a test top
+agree with the flat netlist within 2.2 ps, and the hand-off constraints with
+the project's within 3.5 ps, against a bound of 5 ps
+(``runs/excerpts/eco1/handoff_check.txt``).
+
+7 Not checked
 =============
 
 The buffer crossing test (``tests/eb_crossing_tb.sv``) drives release 1.0's
