@@ -22,18 +22,22 @@ every start cell locked, stitches the new flip-flops into their own domain's
 chains, joins them to their clock trees, repairs the touched nets, routes
 them again and fills.
 
-The runs are listed below. E1 and E2 are layouts, S09 is the sign-off run
-of E2.
+The runs are listed below. E1 and E2 are layouts, S09 and S10 are sign-off
+runs of E2.
 
 =====  ====================  =====================================================
 Run    Commit                Result
 =====  ====================  =====================================================
 E1     before ``71c0c8d``    GDS, 0 router violations; sign-off's ``equiv``,
                              ``rtl`` and ``gatesim`` failed on 3 registers
-E2     ``4ee3efc``           GDS, 0 router violations, every endpoint proved
+E2     ``69ce1ed``           GDS, 0 router violations, every endpoint proved
                              against the patched netlist
 S09    ``4ee3efc``           every check passed but the rows then still pending
                              (``runs/excerpts/eco1/signoff_09.txt``)
+S10    ``7b01d3c``           clean checkout, ``make signoff SIGNOFF_FLAGS=--record``:
+                             E2 rebuilt with the same DEF, SIGNOFF PASS for both
+                             releases (``runs/excerpts/eco1/signoff_10.txt``,
+                             ``runs/excerpts/signoff_10.txt``)
 =====  ====================  =====================================================
 
 2 Cause and fix of E1's mismatch

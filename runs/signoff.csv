@@ -13,3 +13,17 @@ leery_cata,setup_slack_ns,0.041044
 leery_cata,synth_cells,36995
 leery_cata,timed_endpoints,38262
 leery_cata,wire_length_um,437856
+leery_cata-eco1,bench_instants_per_10k_cycles,4370.1
+leery_cata-eco1,cell_area_um2,6762.7
+leery_cata-eco1,core_area_um2,33634.3
+leery_cata-eco1,die_area_um2,35283.6
+leery_cata-eco1,excepted_endpoints,380
+leery_cata-eco1,exceptions,8
+leery_cata-eco1,hold_slack_ns,0.004731
+leery_cata-eco1,max_delays_ns,0.6
+leery_cata-eco1,period_ns,0.8889
+leery_cata-eco1,power_mw,80.5781
+leery_cata-eco1,setup_slack_ns,0.040866
+leery_cata-eco1,synth_cells,36938
+leery_cata-eco1,timed_endpoints,38482
+leery_cata-eco1,wire_length_um,453874
