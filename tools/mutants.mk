@@ -6,7 +6,7 @@
 # Usage from the project root:
 #   make -f tools/mutants.mk mutant-kills    each killed mutant fails its run, the design passes it
 #   make -f tools/mutants.mk mutant-proofs   each proved mutant is equal to the design at its scope's ports
-#   make -f tools/mutants.mk mutant-eqcheck  the same comparisons in eqcheck, on the lane path
+#   make -f tools/mutants.mk mutant-equiv    the same comparisons in eqcheck, on the lane path
 # MUTANT_SIM=verilator runs the kills in Verilator instead of Poppy (one
 # build for each mutant, a few minutes each). NAMES="a b" limits the mutants.
 
@@ -33,7 +33,7 @@ VERILATOR_OPTS  = --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
 MUTANT_LIST     = $(shell $(PYTHON) scripts/apply_mutant.py --mutants $(MUTANTS) --list | tr ' ' ':')
 SELECTED        = $(if $(NAMES),$(filter $(addsuffix :%,$(NAMES)),$(MUTANT_LIST)),$(MUTANT_LIST))
 
-.PHONY: mutant-kills mutant-proofs mutant-eqcheck
+.PHONY: mutant-kills mutant-proofs mutant-equiv
 
 #------------------------------------------------------------------------------
 # Kills in simulation
@@ -87,7 +87,7 @@ mutant-kills:
 #------------------------------------------------------------------------------
 # eqcheck found no relation between the registers for these mutants within
 # its budget (runs/verification_r16_mutants.rst), so the proofs are made by
-# property-directed reachability on a miter; mutant-eqcheck repeats the
+# property-directed reachability on a miter; mutant-equiv repeats the
 # eqcheck attempts.
 PROOF_TIMEOUT  ?= 1800
 EQ_BUDGET_S    ?= 600
@@ -101,7 +101,7 @@ mutant-proofs:
 	    --timeout $(PROOF_TIMEOUT) || touch $(MUTANT_DIR)/failed.proof; \
 	done; test ! -e $(MUTANT_DIR)/failed.proof
 
-mutant-eqcheck:
+mutant-equiv:
 	@test -n "$(strip $(filter %:proof,$(SELECTED)))" || { echo "FAIL  no mutant to compare in $(MUTANTS)"; exit 1; }
 	@mkdir -p $(MUTANT_DIR); rm -f $(MUTANT_DIR)/failed.eqcheck
 	@for entry in $(filter %:proof,$(SELECTED)); do \
