@@ -4,7 +4,7 @@
 # Netlist against netlist equivalence on damaged netlists
 #==============================================================================
 
-# Run from the project root after make eco1-layout. The ECO netlist must
+# Run by make eco1-equiv-bad after make eco1-layout. The ECO netlist must
 # prove equal to the patched synthesis netlist, a copy with one AND gate made
 # an OR must give a difference (exit 1), and a missing golden netlist must
 # stop the run.
@@ -15,6 +15,7 @@ final=build/flow/results/asap7/leery_cata/eco1/6_final.v
 work=build/eco1/eq_bad
 failed=0
 
+[[ -n ${EQUIV_SCRIPT:-} ]] || { echo "equiv_netlist_bad.sh: EQUIV_SCRIPT is not set"; exit 1; }
 for file in "$golden" "$final"; do
     [[ -f $file ]] || { echo "equiv_netlist_bad.sh: no $file"; exit 1; }
 done
@@ -24,7 +25,7 @@ mkdir -p "$work"
 # run GOLDEN NETLIST NAME WANTED LABEL: passes when the exit code is WANTED,
 # or any failing code where WANTED is "fail"
 run() {
-    GOLDEN=$1 tools/eqcheck.sh "$2" "$work/$3" scan > "$work/$3.log" 2>&1
+    GOLDEN=$1 "$EQUIV_SCRIPT" "$2" "$work/$3" scan > "$work/$3.log" 2>&1
     local status=$?
     if [[ $4 == "$status" || ( $4 == fail && $status -ne 0 ) ]]; then
         echo "ok   $5: exit $status"
