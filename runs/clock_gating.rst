@@ -133,7 +133,8 @@ the ``SE`` pin of all 161 gates on the ``scan_en`` tree of B16.
 4 Equivalence
 =============
 
-The G1 netlist was proved equal to the RTL by ``tools/eqcheck.sh`` with the
+The G1 netlist was proved equal to the RTL by the equivalence script of
+``tools/`` with the
 G1 synthesis folder as ``SYNTH_OUT``, in 37 s. The job lists all six clocks,
 so glitches and crossings are not judged, and the macros are compared at
 their pins. As a check of the check, the enable pin of ``clockgate$_1`` was

@@ -135,14 +135,15 @@ patched synthesis netlist against the    equal          ``make signoff-eco1``
 patched RTL (registers free)                            (``build/eco1/eq/synth``)
 E2 against the patched synthesis         equal          ``make signoff-eco1``
 netlist, register by register                           (``build/eco1/eq/final``)
-E2 against the patched RTL in one step   no answer      ``tools/eqcheck.sh`` with the
-                                                        patched file list, 17 min
+E2 against the patched RTL in one step   no answer      the equivalence script of
+                                                        ``tools/`` with the patched
+                                                        file list, 17 min
 =======================================  =============  ========================
 
 The one-step comparison ended with no answer (exit 2): it found no relation
 between the registers and asked for the reset to be named. Its cause was not
 traced. The synthesis stages that guide the comparison describe the patched
-synthesis netlist, and the two-step proof goes through that netlist. ``tests/equiv_netlist_bad.sh`` runs the
+synthesis netlist, and the two-step proof goes through that netlist. ``tests/equiv_netlist_bad.sh`` (``make eco1-equiv-bad``) runs the
 register-by-register comparison on E2 (equal), on a copy with one AND2 made an
 OR2 (a difference, exit 1) and on a missing golden netlist (stopped, exit 5).
 It was run once after E2 and gave those three results.

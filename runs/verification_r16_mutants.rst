@@ -32,10 +32,10 @@ from the project root with 4 threads.
 .. code-block:: text
 
    make -f tools/sim.mk sim-bench sim-bench-fourstate sim-known-miss sim-lanes2
-   make -f tools/mutants.mk mutant-kills                      (Poppy)
+   make -f tools/mutants.mk mutant-kills                      (four-state simulator)
    make -f tools/mutants.mk mutant-kills MUTANT_SIM=verilator
    make -f tools/mutants.mk mutant-proofs
-   tools/mutant_eqcheck.sh NAME RUN_FOLDER
+   make -f tools/mutants.mk mutant-equiv NAMES=NAME
    signoff run signoff/leery_cata.toml --only lock,design,bench
    signoff run signoff/leery_cata.toml --only coverage,mutants
 
@@ -71,9 +71,9 @@ Run                     Simulator   Result                           Target
 ======================  ==========  ===============================  ==========
 ``core_stop_released``  Verilator   BENCH FAIL, 5 known-miss lines,  KNOWN MISS
                                     no other error
-``core_stop_released``  Poppy       the same                         KNOWN MISS
+``core_stop_released``  four-state  the same                         KNOWN MISS
 ``core_stop_held``      Verilator   BENCH PASS                       PASS
-``core_stop_held``      Poppy       BENCH PASS, 472, 463, 453 and    PASS
+``core_stop_held``      four-state  BENCH PASS, 472, 463, 453 and    PASS
                                     444 instants out
 ``stopped_clock``       both        BENCH PASS                       PASS
 ======================  ==========  ===============================  ==========
@@ -122,7 +122,7 @@ on the design. The results are listed below.
      - STATUS reads 00000400 one ctl edge after the W1C write of 00000f00
      - BENCH PASS
 
-The same three lines came from Poppy and from Verilator. ``mutant-kills``
+The same three lines came from the four-state simulator and from Verilator. ``mutant-kills``
 was seen to fail when the first mutant was paired with ``axi``, which has no
 such read (``design 'BENCH PASS', mutant 'BENCH PASS'``).
 
@@ -189,10 +189,10 @@ at 1 beside a nonzero read pointer, where the term then matters. Such
 resets are outside the specification. The second-edge clear, which the
 bench kills, is found by the drain-side miter at once.
 
-3.3 eqcheck attempts
---------------------
+3.3 Equivalence checker attempts
+--------------------------------
 
-The proofs were first tried with eqcheck, in mode ``reset`` after a reset of
+The proofs were first tried with the equivalence checker, in mode ``reset`` after a reset of
 both ports, comparing a word-level reference of the design with a netlist of
 the mutant. No attempt gave a proof, so SymbiYosys stands in for this step.
 The attempts are listed below.
@@ -228,7 +228,8 @@ The attempts are listed below.
      - 45 s
    * - 5
      - ``drain_read_enable_clear``
-     - ``tools/mutant_eqcheck.sh``, lane path as run 2, budget 600 s
+     - ``make -f tools/mutants.mk mutant-equiv``, lane path as run 2,
+       budget 600 s
      - no answer, exit 2
      - 494 s
 
@@ -249,7 +250,8 @@ The sign-off bench ran on the changed bench (``--only lock,design,bench``):
    PASS  bench        20 of 20 items passed, 81 s
    figures: bench_instants_per_10k_cycles=4370.1
 
-The full bench took 20 s in Verilator and 8 s in Poppy over its thirteen
+The full bench took 20 s in Verilator and 8 s in the four-state simulator
+over its thirteen
 runs, and ``workload`` and ``stalls`` passed at ``DEROT_LANES`` = 2 in both
 simulators. Coverage and mutants (``--only coverage,mutants``) passed on the
 changed bench, with the same draw as before:
