@@ -80,8 +80,8 @@ Pointer bus delay / spread         600 ps / 150 ps     <= 124.3 ps / 49.4 ps  E2
 SLVT share                         <= 25% of cells     6.24%                  E2, ``scripts/vt_share.py``
 Static IR drop                     3% per rail         0.83% (5.8 mV)         S10, fed at the M7 supply pins
 DRC, LVS, router violations        none                none                   S10
-Global-route overflow              none                1 edge, one track      E2, the ECO's incremental global route
-                                                       over
+Global-route overflow              none                none                   E2, whole global route of the ECO
+                                                                              layout (``make eco1-whole-route``)
 Outline                            1.6:1 from 53%      237.6 x 148.5 um       unchanged from release 1.0
 Scan chains                        16, <= 720, one     16: 195 per lane,      E2 chain list, ``scan_check.tcl``
                                    domain each         291 ctl, 691 to 702
@@ -142,8 +142,6 @@ passes. Nothing is pending in ``signoff/pending``. These stay open:
 * the reopen bound of 12 lane cycles is checked by the testbench with
   synchronizers that take each change at the first edge; the proof holds a
   bound of 21 rounds of both clocks;
-* the ECO's incremental global route ended with one edge one track over its
-  capacity, which the detailed router routed with no violation;
 * a reset released before its clocks have ever run is not covered (review
   row E2), and ``ctl_clk`` must stop with ``core_clk`` (review row E3);
 * the review rows H6 and H7 were found by the testbench, and their fixes

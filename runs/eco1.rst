@@ -118,9 +118,15 @@ power, TT, workload            80.45 mW     80.58 mW
 
 The output setup slack fell because ``out_valid`` is now held by the core's
 reset synchronizer (``u_rst_core.pipe2``), whose path to the port is longer
-than the flip-flop's own. Global routing left one edge one track over its
-capacity, in the south band, with three new nets among its five. The
-detailed router routed it with no violation.
+than the flip-flop's own. The first incremental global route, of the 1,092
+touched nets, left one edge one track over its capacity, in the south band,
+with three new nets among its five (``eco1_congestion.rpt``). The later
+incremental routes, after each repair, stored no congestion marker of their
+own, and the detailed router routed the area with no violation. A global
+route of the whole layout with every signal wire taken out and the flow's
+settings (``make eco1-whole-route``) ended with no overflow on E2, as on B16.
+With a reserve of 97% on every layer the same check failed on both, as it
+must.
 
 4 Equivalence
 =============

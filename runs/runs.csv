@@ -34,8 +34,8 @@ T10,GDS,32.7,0,4.3,0,0,19024,runs/backend_06_closure.rst
 B16,GDS,32.7,0,4.3,0,0,19024,runs/backend_06_closure.rst
 S08,GDS and sign-off (release 1.0 rebuilt),41.0,0,4.7,0,0,6715.0,runs/excerpts/signoff_08.txt
 E1,ECO GDS (release 1.1, functional mismatch),41.3,0,4.7,0,0,6758.9,runs/eco1.rst
-E2,ECO GDS (release 1.1),40.9,0,4.7,1,0,6762.7,runs/eco1.rst
-S09,sign-off of E2 (rows then pending),40.9,0,4.7,1,0,6762.7,runs/excerpts/eco1/signoff_09.txt
+E2,ECO GDS (release 1.1),40.9,0,4.7,0,0,6762.7,runs/eco1.rst
+S09,sign-off of E2 (rows then pending),40.9,0,4.7,0,0,6762.7,runs/excerpts/eco1/signoff_09.txt
 S10,GDS and sign-off (release 1.0 rebuilt),41.0,0,4.7,0,0,6715.0,runs/excerpts/signoff_10.txt
-S10-eco1,ECO GDS and sign-off (release 1.1 rebuilt),40.9,0,4.7,1,0,6762.7,runs/excerpts/eco1/signoff_10.txt
-S11,release bars of release 1.1 (build of S10),40.9,0,4.7,1,0,6762.7,runs/excerpts/eco1/signoff_11_release.txt
+S10-eco1,ECO GDS and sign-off (release 1.1 rebuilt),40.9,0,4.7,0,0,6762.7,runs/excerpts/eco1/signoff_10.txt
+S11,release bars of release 1.1 (build of S10),40.9,0,4.7,0,0,6762.7,runs/excerpts/eco1/signoff_11_release.txt

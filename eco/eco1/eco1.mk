@@ -87,6 +87,7 @@ signoff-eco1: eco1-layout
 	GOLDEN=$(ECO1_SYNTH)/leery_cata.v \
 	  $(call EQUIV_RUN,$(ECO1_RESULTS)/6_final.v,build/eco1/eq/final,scan) || status=1; \
 	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) eco1-whole-route || status=1; \
 	$(MAKE) eco1-proof || status=1; \
 	signoff run signoff/leery_cata_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff_eco1 || status=1; \
 	exit $$status

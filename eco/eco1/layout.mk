@@ -37,7 +37,7 @@ ECO1_SESSION        =  mkdir -p $(ECO1_LAYOUT_RESULTS) $(ECO1_LAYOUT_REPORTS) $(
   $(ECO1_ORFS) flow-script FLOW_SCRIPT=$(ECO1_LAYOUT_DIR)/$(1) > $(ECO1_LAYOUT_LOGS)/$(2) 2>&1 \
   || { tail -30 $(ECO1_LAYOUT_LOGS)/$(2); exit 1; }
 
-.PHONY: eco1-synth eco1-diff eco1-layout eco1-scan-check eco1-netlist-check eco1-picture
+.PHONY: eco1-synth eco1-diff eco1-layout eco1-scan-check eco1-netlist-check eco1-picture eco1-whole-route
 
 #------------------------------------------------------------------------------
 # Patched netlist
@@ -117,3 +117,21 @@ eco1-layout: $(ECO1_LAYOUT_RESULTS)/6_final.gds eco1-scan-check eco1-netlist-che
 	  --start-reports $(FLOW_REPORTS) --reports $(ECO1_LAYOUT_REPORTS) \
 	  --chains $(ECO1_LAYOUT_RESULTS)/scan_chains.tsv --max-chain $(ECO1_MAX_CHAIN) \
 	  --picture $(ECO1_LAYOUT_REPORTS)/eco1_changed.png --out $(ECO1_LAYOUT_REPORTS)/eco1_summary.txt
+
+#------------------------------------------------------------------------------
+# Whole global route of the start and ECO layouts
+#------------------------------------------------------------------------------
+# Passes when the final congestion report of each ends with no overflow.
+ECO1_WHOLE_ROUTE = $(ECO1_LAYOUT_REPORTS)/whole_route
+
+eco1-whole-route: $(ECO1_LAYOUT_RESULTS)/6_final.odb
+	mkdir -p $(ECO1_WHOLE_ROUTE)
+	status=0; \
+	for layout in $(ECO1_START) $(ECO1_LAYOUT_RESULTS)/6_final; do \
+	  name=$$(basename $$(dirname $$layout)); \
+	  $(ORFS) flow-script FLOW_SCRIPT=$(ECO1_LAYOUT_DIR)/whole_route.tcl WHOLE_ROUTE_DB=$$layout.odb \
+	    WHOLE_ROUTE_REPORT=$(ECO1_WHOLE_ROUTE)/$$name.rpt > $(ECO1_WHOLE_ROUTE)/$$name.log 2>&1 || status=1; \
+	  overflow=$$(sed -n '/GRT-0096/,/^Total/p' $(ECO1_WHOLE_ROUTE)/$$name.log | awk '$$1 == "Total" {print $$NF}'); \
+	  if [ "$$overflow" = 0 ]; then echo "WHOLE ROUTE PASS $$name: no overflow"; \
+	  else echo "WHOLE ROUTE FAIL $$name: overflow '$$overflow'"; status=1; fi; \
+	done; exit $$status
