@@ -37,11 +37,17 @@ Clear and handshake    each fall applied by the third edge of each side, no
 Buffer                 no stale read, no overwrite (at most 64 words), even
                        index holds the first word, read and write pointer
                        views in order
-Bounded reopen         both sides open 21 rounds after both ports are high,
+Bounded reopen         both sides open 22 rounds after both ports are high,
                        a round being an edge of each clock
 =====================  =========================================================
 
-The bound of 21 rounds is the smallest that abc pdr proves; 20 fails.
+The bound of 22 rounds is the smallest that abc pdr proves; with 21 the
+control task fails ``reopen_core`` at step 36 (8 s). The model gave 21 rounds
+until both core-side synchronizers were built with the stretch of seven
+edges that the patched top gives them. Before, ``u_rst_core`` had six and
+``u_rst_rx0_core`` none, which the review of rows H6 and H7 found (row V1 of
+the design review). The data task's invariants now fix the stretch chain of
+``u_rst_rx0_core`` as well as that of ``u_rst_core``.
 
 3 Runs
 ------
@@ -64,18 +70,18 @@ beside the proof.
 =============  ===========================  ===============
 Task           Result                       Time
 =============  ===========================  ===============
-control        PASS                         18 s
-data           PASS, k-induction depth 1    722 s
-release10      FAIL of reopen_core (R16)    45 s
+control        PASS                         37 s
+data           PASS, k-induction depth 1    575 s
+release10      FAIL of reopen_core (R16)    28 s
 =============  ===========================  ===============
 
 The data task has a time-out of 1,500 s, and a time-out fails the target.
-Neither proof runs in CI, since the data task alone takes over ten minutes.
+Neither proof runs in CI, since the data task alone takes nearly ten minutes.
 ``make signoff`` runs both.
 
 4 Open points
 -------------
 
-The bound of 21 rounds is what the model proves, and it is larger than the
+The bound of 22 rounds is what the model proves, and it is larger than the
 12 lane cycles that the specification derives. The read pipeline,
 ``out_stage`` and the register block are outside the model.

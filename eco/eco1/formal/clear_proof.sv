@@ -14,7 +14,7 @@ module clear_proof #(
   parameter bit CORE_CLOCK_FREE    = 1'b1,
   parameter bit LANE_CLOCK_FREE    = 1'b1,
   parameter bit LANE_PORT_FREE     = 1'b1,
-  parameter int REOPEN_ROUNDS      = 21
+  parameter int REOPEN_ROUNDS      = 22
 ) (
   input logic gclk,
   input logic core_run,

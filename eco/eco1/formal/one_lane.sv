@@ -80,7 +80,7 @@ module one_lane (
   // Resets
   // ---------------------------------------------------------------------------
   reset_sync #(
-    .STRETCH (6)
+    .STRETCH (7)
   ) u_rst_core (
     .clk       (core_clk),
     .arst_n    (rst_core_n),
@@ -105,7 +105,9 @@ module one_lane (
     .hold      (core_hold_lane)
   );
 
-  reset_sync u_rst_rx0_core (
+  reset_sync #(
+    .STRETCH (7)
+  ) u_rst_rx0_core (
     .clk       (core_clk),
     .arst_n    (rst_rx_n),
     .test_mode (1'b0),
@@ -194,11 +196,12 @@ module one_lane (
                                 && ((u_rst_rx0.u_stage1.released == u_rst_rx0.u_stage2.released) && (!u_rst_rx0.u_stage1.released || (!u_rst_rx0.stage1_qn && u_rst_rx0.stage2_qn)) && (u_rst_rx0.stage1_qn || u_rst_rx0.stage2_qn))
                                 && ((u_rst_core_rx0.u_stage1.released == u_rst_core_rx0.u_stage2.released) && (!u_rst_core_rx0.u_stage1.released || (!u_rst_core_rx0.stage1_qn && u_rst_core_rx0.stage2_qn)) && (u_rst_core_rx0.stage1_qn || u_rst_core_rx0.stage2_qn))
                                 && ((u_rst_rx0_core.u_stage1.released == u_rst_rx0_core.u_stage2.released) && (!u_rst_rx0_core.u_stage1.released || (!u_rst_rx0_core.stage1_qn && u_rst_rx0_core.stage2_qn)) && (u_rst_rx0_core.stage1_qn || u_rst_rx0_core.stage2_qn));
-  assign stretch_formed       = u_rst_core.pipe2 || (u_rst_core.g_stretch.stretch == '0);
+  assign stretch_formed       = (u_rst_core.pipe2 || (u_rst_core.g_stretch.stretch == '0)) && (u_rst_rx0_core.pipe2 || (u_rst_rx0_core.g_stretch.stretch == '0));
   assign core_resets_idle     = u_rst_core.stage1_qn && !u_rst_core.stage2_qn && !u_rst_core.pipe1 && !u_rst_core.pipe2
                                 && (u_rst_core.g_stretch.stretch == '0) && !u_rst_core.u_stage1.released && !u_rst_core.u_stage2.released
                                 && u_rst_rx0_core.stage1_qn && !u_rst_rx0_core.stage2_qn && !u_rst_rx0_core.pipe1 && !u_rst_rx0_core.pipe2
-                                && !u_rst_rx0_core.u_stage1.released && !u_rst_rx0_core.u_stage2.released;
+                                && !u_rst_rx0_core.u_stage1.released && !u_rst_rx0_core.u_stage2.released
+                                && (u_rst_rx0_core.g_stretch.stretch == '0);
   assign lane_resets_idle     = u_rst_rx0.stage1_qn && !u_rst_rx0.stage2_qn && !u_rst_rx0.pipe1 && !u_rst_rx0.pipe2
                                 && !u_rst_rx0.u_stage1.released && !u_rst_rx0.u_stage2.released
                                 && u_rst_core_rx0.stage1_qn && !u_rst_core_rx0.stage2_qn && !u_rst_core_rx0.pipe1 && !u_rst_core_rx0.pipe2
