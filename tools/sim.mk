@@ -10,6 +10,8 @@
 #   make -f tools/sim.mk sim-lanes2       workload and stalls at DEROT_LANES = 2, both simulators
 #   make -f tools/sim.mk sim-vectors      regenerate tests/cases from the model
 #   make -f tools/sim.mk sim-eco1         release 1.1 runs from the patched copy, both simulators
+#   make -f tools/sim.mk sim-eco1-late-sync  release 1.1 reset runs with late synchronizer takes
+#   make -f tools/sim.mk sim-eco1-late-sync-fourstate  the same in Poppy (four-state)
 #   make -f tools/sim.mk sim-random-start sign-off runs in Verilator from random register values
 # RUNS="axi loops" limits the runs, SEED=N sets the stimulus seed, and
 # SIM_SRC=folder takes rtl/ and tb/ from a copy instead of the checkout.
@@ -191,6 +193,130 @@ ECO1_RUNS     ?= $(RUNS) core_stop_released
 sim-eco1:
 	$(MAKE) -k -f tools/sim.mk sim-bench sim-bench-fourstate SIM_SRC=$(ECO1_SRC) SIM_DIR=$(ECO1_SIM_DIR) \
 	  RUNS="$(ECO1_RUNS)" $(if $(SEED),SEED=$(SEED))
+
+#------------------------------------------------------------------------------
+# Release 1.1 with late synchronizer takes, Verilator or Poppy
+#------------------------------------------------------------------------------
+
+# The bench of release 1.1 runs with bench models in place of sync_bit,
+# sync_bus and the reset synchronizer cell (tb/late_sync). A crossing bit or
+# a reset release reaches its first stage over a wire, and the first stage
+# takes the change at the first edge after it arrives or, with LATE_PERCENT
+# chance, LATE_EDGES edges later, but only where the change arrived less than
+# the late window before that first edge. The checker of tb/late_sync
+# measures every clear of every buffer in lane edges and fails past
+# REOPEN_BOUND. A run passes with BENCH PASS, REOPEN PASS, no ERROR line,
+# exit 0 and at least one late take.
+#
+# Crossing models, as wire (ns) and late window (ns):
+#   first    no wire, any change within 0.6 ns of the edge may be taken late
+#   wire     0 to 0.6 ns of wire (pointer bits within 0.15 ns of each other),
+#            late takes only for arrivals within 0.1 ns of the edge
+#   literal  0 to 0.6 ns of wire and a 0.6 ns late window; a request can then
+#            pass two core edges after the answer sent with it, which no flip-flop
+#            does, and buffers stay closed at some seeds
+LATE_WIRE_first    := 0
+LATE_WINDOW_first  := 0.6
+LATE_WIRE_wire     := 0.6
+LATE_WINDOW_wire   := 0.1
+LATE_WIRE_literal  := 0.6
+LATE_WINDOW_literal := 0.6
+
+LATE_DIR      ?= build/eco1/tb_late
+LATE_SRC      ?= $(LATE_DIR)/src
+LATE_LOG_DIR  ?= $(LATE_DIR)/logs
+LATE_CONFIGS  ?= first wire
+LATE_RUNS     ?= resets_min stopped_clock resets_alone core_stop_released core_stop_held loops \
+                 lane_reset_marker word_phase
+LATE_SEEDS    ?= 1 2 3 4 5 6 7 8
+LATE_JOBS     ?= 4
+LATE_PERCENT  ?= 50
+LATE_EDGES    ?= 1
+REOPEN_BOUND  ?= 12
+
+LATE_SIM      ?= verilator
+LATE_TOP      := late_sync_top
+LATE_BIN      := $(LATE_DIR)/verilator/V$(LATE_TOP)
+LATE_MODELS   := tb/late_sync/late_sync_pkg.sv tb/late_sync/sync_bit.sv tb/late_sync/sync_bus.sv \
+                 tb/late_sync/reset_cell.sv
+LATE_CHECKER  := tb/late_sync/reopen_check.sv tb/late_sync/late_sync_top.sv
+LATE_RTL      := $(filter-out %/sync_bit.sv %/sync_bus.sv,$(addprefix $(LATE_SRC)/,$(shell cat rtl/files.f)))
+LATE_CELLS    := $(LATE_DIR)/clock_gate_cell.v
+LATE_BENCH    := $(LATE_SRC)/tb/leery_tb_pkg.sv $(LATE_SRC)/tb/leery_cata_tb.sv
+LATE_LOGS     := $(foreach config,$(LATE_CONFIGS),$(foreach seed,$(LATE_SEEDS),$(foreach run,$(LATE_RUNS),\
+                   $(LATE_LOG_DIR)/$(config)/$(run).$(seed).log)))
+
+.PHONY: sim-eco1-late-sync sim-eco1-late-sync-fourstate late-sync-logs
+
+$(LATE_SRC)/files.f: $(wildcard rtl/*.sv rtl/files.f tb/*.sv) eco/eco1/rtl.patch eco/eco1/tb.patch
+	$(MAKE) -f eco/eco1/eco1.mk eco1-src ECO1_SRC=$(LATE_SRC)
+
+# The reset synchronizer cell is replaced, so only the clock gate is taken
+# from the cell models.
+$(LATE_CELLS): macros/asap7_cells.v
+	@mkdir -p $(@D)
+	awk '/^module ICGx1_ASAP7_75t_R/,/^endmodule/' $< > $@
+	grep -q '^module ICGx1_ASAP7_75t_R' $@
+	! grep -q DFFASRHQNx1 $@
+
+$(LATE_BIN): $(LATE_SRC)/files.f $(LATE_MODELS) $(LATE_CHECKER) $(LATE_CELLS) $(MACRO_MODELS)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD \
+	  -Wno-MULTIDRIVEN -j $(SIM_THREADS) --top-module $(LATE_TOP) -Mdir $(LATE_DIR)/verilator \
+	  $(LATE_MODELS) $(LATE_RTL) $(LATE_CELLS) macros/fakeram_256x128.v macros/fakeregfile_64x64.v \
+	  $(LATE_BENCH) $(LATE_CHECKER) > $(LATE_DIR)/verilator.build.log 2>&1 \
+	  || (tail -n 30 $(LATE_DIR)/verilator.build.log; exit 1)
+
+# Poppy compiles each run on its own, with a cache of its own per run.
+ifeq ($(LATE_SIM),poppy)
+LATE_READY    := $(LATE_SRC)/files.f $(LATE_MODELS) $(LATE_CHECKER) $(LATE_CELLS) $(MACRO_MODELS)
+LATE_COMMAND   = $(POPPY) sim --threads 1 --cache $@.cache $(LATE_MODELS) $(LATE_RTL) $(LATE_CELLS) \
+                 macros/fakeram_256x128.v macros/fakeregfile_64x64.v $(LATE_BENCH) $(LATE_CHECKER) --top $(LATE_TOP)
+else
+LATE_READY    := $(LATE_BIN)
+LATE_COMMAND   = $(LATE_BIN)
+endif
+
+# Logs are CONFIG/RUN.SEED.log; the stimulus and the late choices share the seed.
+$(LATE_LOG_DIR)/%.log: $(LATE_READY) $(VECTORS)
+	@mkdir -p $(@D)
+	@config=$(notdir $(@D)); name=$(basename $(notdir $*)); seed=$(subst .,,$(suffix $*)); \
+	$(LATE_COMMAND) +test=$$name +seed=$$seed +late_seed=$$seed +period_ns=$(CORE_PERIOD) \
+	  +late_percent=$(LATE_PERCENT) +late_edges=$(LATE_EDGES) +reopen_bound=$(REOPEN_BOUND) \
+	  +wire_ns=$(LATE_WIRE_$(notdir $(@D))) +window_ns=$(LATE_WINDOW_$(notdir $(@D))) \
+	  > $@.part 2>&1; echo $$? > $@.rc; mv $@.part $@; rm -rf $@.cache
+
+late-sync-logs: $(LATE_LOGS)
+
+sim-eco1-late-sync-fourstate:
+	$(MAKE) --no-print-directory -f tools/sim.mk sim-eco1-late-sync LATE_SIM=poppy LATE_LOG_DIR=$(LATE_DIR)/poppy/logs
+
+sim-eco1-late-sync: $(LATE_READY) $(VECTORS)
+	@rm -rf $(LATE_LOG_DIR)
+	@$(MAKE) --no-print-directory -f tools/sim.mk -j $(LATE_JOBS) late-sync-logs
+	@mkdir -p $(LATE_LOG_DIR); status=0; \
+	for config in $(LATE_CONFIGS); do \
+	  worst=0; worst_ns=0; worst_run=; takes_all=0; \
+	  for seed in $(LATE_SEEDS); do for run in $(LATE_RUNS); do \
+	    log=$(LATE_LOG_DIR)/$$config/$$run.$$seed.log; \
+	    last=$$(grep -Ev '^(- |REOPEN|LATE_SYNC|FIGURE reopen)' $$log | tail -n 1); \
+	    cycles=$$(sed -n 's/^FIGURE reopen_lane_cycles_max //p' $$log); \
+	    ns=$$(sed -n 's/^FIGURE reopen_ns_max //p' $$log); \
+	    late=$$(sed -n 's/^LATE_SYNC late takes: bit \([0-9]*\) of [0-9]* changes, bus \([0-9]*\) of [0-9]* bit changes, reset release \([0-9]*\) of [0-9]*$$/\1 \2 \3/p' $$log); \
+	    takes=$$(echo $$late | awk '{print $$1 + $$2 + $$3}'); \
+	    summary="reopen $${cycles:-none} lane cycles ($${ns:-none} ns), late takes bit/bus/reset $${late:-none}"; \
+	    if [ "$$last" = "BENCH PASS" ] && [ "$$(cat $$log.rc)" = "0" ] && ! grep -q '^ERROR' $$log \
+	       && grep -q '^REOPEN PASS' $$log && [ -n "$$cycles" ] \
+	       && { [ "$(LATE_PERCENT)" = "0" ] || [ "$${takes:-0}" -gt 0 ]; }; then \
+	      echo "PASS  $$config $$run seed $$seed: $$summary"; \
+	    else \
+	      echo "FAIL  $$config $$run seed $$seed: $$summary; $$(grep -m 1 -E '^ERROR|^REOPEN FAIL|%Error' $$log)"; \
+	      status=1; \
+	    fi; \
+	    takes_all=$$((takes_all + $${takes:-0})); \
+	    if [ -n "$$cycles" ] && [ "$$cycles" -gt "$$worst" ]; then worst=$$cycles; worst_ns=$$ns; worst_run="$$run seed $$seed"; fi; \
+	  done; done; \
+	  echo "FIGURE reopen_lane_cycles_max $$worst ($$config: $$worst_ns ns, $$worst_run; $$takes_all late takes; bound $(REOPEN_BOUND))"; \
+	done; exit $$status
 
 #------------------------------------------------------------------------------
 # Random start, Verilator
