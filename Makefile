@@ -23,6 +23,7 @@ include flow/handoff.mk
 include eco/eco1/eco1.mk
 include eco/eco1/layout.mk
 include eco/eco1/formal.mk
+include flow/compact/compact.mk
 
 PLACED     := $(FLOW_RESULTS)/3_place
 FINAL      := $(FLOW_RESULTS)/6_final
@@ -99,7 +100,7 @@ vt-share: placed-views
 # Continuous integration and sign-off
 #==============================================================================
 ci: bench mutants known-miss mutant-answers eb-crossing ci-place check-floorplan early \
-  eq-placed vt-share eco1-bench eco1-proof-1v0
+  eq-placed vt-share eco1-bench eco1-proof-1v0 compact-ci
 
 # Review row R16's failing run must fail exactly as listed, in both simulators
 known-miss:
@@ -136,6 +137,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) signoff-compact || status=1; \
 	exit $$status
 
 signoff-base: eq-synth final-views

@@ -190,7 +190,8 @@ def main():
             banks[(carrier, index)] = macro
             expected = "FN" if index == 0 else "N"
         else:
-            expected = "N"
+            lane = int(BUFFER_NAME.match(unescape(name)).group(1))
+            expected = "FN" if str(lane) in settings.get("MIRRORED_BUFFERS", "").split() else "N"
         if macro["orient"] != expected:
             misses.add("orientation", f"{name} is {macro['orient']}, expected {expected}")
         if abs(macro["y"] / 0.048 - round(macro["y"] / 0.048)) > 1e-6:

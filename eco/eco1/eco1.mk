@@ -76,7 +76,8 @@ eco1-checks:
 # netlist is proved equal to the patched RTL in two steps: the patched
 # synthesis netlist against the RTL, and the ECO netlist against that netlist
 # register by register. The ECO netlist against the RTL in one step ended
-# with no answer (runs/eco1.rst).
+# with no answer (runs/eco1.rst). The reopen bound is checked by the bench
+# runs with late synchronizer takes.
 signoff-eco1: eco1-layout
 	status=0; \
 	$(MAKE) eco1-frozen-check || status=1; \
@@ -89,5 +90,6 @@ signoff-eco1: eco1-layout
 	$(MAKE) eco1-checks || status=1; \
 	$(MAKE) eco1-whole-route || status=1; \
 	$(MAKE) eco1-proof || status=1; \
+	$(MAKE) -f tools/sim.mk sim-eco1-late-sync || status=1; \
 	signoff run signoff/leery_cata_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff_eco1 || status=1; \
 	exit $$status
