@@ -268,9 +268,14 @@ written, and rows E1 to E4 keep that result. The specification of release 1.1
 (Leery-CATA block specification, section 15) was then reviewed before its RTL
 was written, by working stop and reset sequences through it edge by edge,
 and rows H1 to H5 keep that result. Rows H6 and H7 were found afterwards by the
-testbench, and their fixes, the level handshake of section 15.3 and the hold
-on its outputs, were not reviewed again; the proof and the bench runs cover
-them.
+testbench. Their fixes, the level handshake of section 15.3 and the AND with
+the inverse of ``hold`` on its outputs, were reviewed once more, by one
+reviewer working from the specification, the patched RTL, the constraints
+and the proof model, with short proof runs of its own. Rows V1 to V9 keep
+that result. Both fixes were found sound. The one fault was in the proof
+model (row V1). The reviewer did not run the bench, and did not examine the
+read pipeline, ``out_stage``, the register block, the marker handshake or the
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -409,3 +414,239 @@ them.
        with its clock stopped (section 15.3).
      - ``resets_min`` at seeds 36 and 37, which failed before the fix; the
        proof
+   * - V1
+     - The proof model built ``u_rst_core`` with a stretch of six edges and
+       ``u_rst_rx0_core`` with none, while the patched top gives both seven,
+       so section 15.8's "synchronizers as built" did not hold. With both at
+       seven the control task fails ``reopen_core`` at 21 rounds.
+     - moderate
+     - The model takes seven on both, and the data task's invariants fix
+       the stretch chain of ``u_rst_rx0_core`` too. The proved bound is 22
+       rounds (section 15.8 and the proof notes).
+     - ``make eco1-proof``: control 37 s, data 575 s, both pass at 22
+       rounds; the control task fails at 21 rounds (step 36, 8 s);
+       ``make eco1-proof-1v0`` still fails as it must
+   * - V2
+     - A side raises its request at an edge while its reset port falls
+       within the AND's delay, or one port's fall reaches the two domains'
+       synchronizers up to 0.6 ns apart. The AND then sends a short pulse
+       into the other side's first stage, which may catch it or go
+       metastable.
+     - none
+     - Every port fall holds both sides, and the receiving side stays held
+       for at least two of its own edges after such a pulse can sit in its
+       synchronizer, which clears request, answer, ``armed`` and ``open``.
+     - the reviewer's extended model, with early falls and an AND late by
+       one step, passes at 22 rounds; without the AND it fails
+       ``reopen_lane``
+   * - V3
+     - The path from a port through the stage's clear arc, two ORs and the
+       AND is not timed. If the core's AND lagged its hold by three core
+       periods, the H7 deadlock would return.
+     - minor
+     - A lag of that size needs the core's old level to sit in the lane's
+       synchronizer as the lane leaves its hold, which a 70 ns pulse or two
+       lane edges after a late restart excludes; any placed path is far
+       shorter. The reason is stated with the exception (section 15.7).
+     - the reviewer's late-AND model runs
+   * - V4
+     - Section 15.3 says the request, answer, ``armed`` and ``open`` are 0
+       while ``hold`` is 1. The registers clear only at an edge, so with the
+       clock stopped they keep their values, and only the levels through
+       the AND read 0. An open side does drop its answer when the request
+       falls, after a pulse that already held it.
+     - minor
+     - Section 15.3 is worded as the RTL behaves: cleared at every edge
+       while ``hold`` is 1, the levels leave as 0 from the fall of the
+       port, and an open side never raises a new answer.
+     - text only
+   * - V5
+     - Removing the rule that a side raises its request only once the other
+       side's answer is 0, or the ``~hold_previous`` term of ``armed``,
+       still passes every control property.
+     - none
+     - Both stay as second guards. The wait rule acts in the late-AND case
+       of row V3. Such mutants are equal in the model, so no test follows.
+     - the reviewer's runs
+   * - V6
+     - The lane launches request and answer at one edge and they may reach
+       the core up to 0.6 ns apart.
+     - none
+     - The core arms one edge after the answer and opens one edge later
+       only if no request waits. With 600 ps of path and 80 ps of skew at
+       each end against an 889 ps core period, a late first stage keeps
+       the two within one edge.
+     - sign-off timing and the clock report of each layout
+   * - V7
+     - The new paths through the AND, and the fall of ``hold`` from the
+       synchronizers' plain stages, cross clocks.
+     - none
+     - They are covered by the 600 ps crossing bound and the listed reset
+       crossing. Only the clear arc from the port is untimed (row V3).
+     - sign-off timing; the reviewer did not read path reports
+   * - V8
+     - One synchronizer's second plain stage falls while another port falls
+       near the same edge, so the OR of ``hold`` can dip.
+     - none
+     - Request and answer are already 0 at that edge, so nothing crosses,
+       and ``open`` is 0, so nothing is accepted.
+     - reasoning only
+   * - V9
+     - In test mode ``hold`` follows the port, and the scan constraints hold
+       the ports at 1, so scan patterns cannot reach the function-mode hold
+       terms.
+     - none
+     - Inherent to the reset bypass, as in release 1.0. The function-mode
+       bench runs cover the hold.
+     - ``resets_min``, ``stopped_clock``
+
+Release 2.0
+===========
+
+The plan's section on the compact derivative was reviewed before design
+work, and rows C1 to C6 keep that result with the run or check that answers
+each. The floorplan of release 2.0 (Leery-CATA block specification,
+section 16) was then reviewed once, before its first full run, by one
+reviewer who had the requirements, the specification and the plan, and the
+placement-stage results of the first trial (F1) and of the candidate (F10):
+floorplan budgets, pictures, trial global routes with their congestion maps,
+slow-corner timing and the track counts at the elastic buffers, and F10
+carried through global routing. Rows D1 to D11 keep that result. The
+reviewer did not read the flow scripts or the run records, and had no IR,
+DRC, LVS, scan or pointer-bus figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - C1
+     - Channels of 17.3 um at 27,000 um2 leave rows below the 14 um minimum,
+       and the north band's cells would fill them while they serve 534 M4
+       pins, the clock trunk and two 128-bit buses.
+     - serious
+     - The outline is 27,891 um2, with 18.198 um channels and 14.2 um of
+       rows. Each carrier's loops join its channel and ``delay_calc``
+       joins channel 2; the rest of the north band's units stay north.
+     - channel budget in ``runs/compact_01_floorplan.rst`` (55 to 70% in
+       C1's final DEF); floorplan check on the compact layout
+   * - C2
+     - The south band can be at most about 41 um, and release 1.0
+       overflowed with a 40 um band above lane 3's buffer.
+     - serious
+     - The tracks at each buffer were counted against the nets that cross
+       it (``scripts/south_tracks.py``), lane 3's buffer is mirrored so that
+       its own bus leaves east, and a corridor over the clusters is kept
+       free of cells. No restructuring of the RTL was needed.
+     - track count and the trials' global routes in
+       ``runs/compact_01_floorplan.rst``: 49% of the tracks at lane 3's
+       buffer in C1 against 76% in F1; four single-track edges stay
+       (row D1)
+   * - C3
+     - A start near 70% breaks the 53% starting utilization and the
+       floorplan check's 50 to 62% range.
+     - serious
+     - The outline replaces the 53% start for this release (specification
+       section 16.1), and the floorplan check takes 62 to 74%.
+     - ``make compact-floorplan-check`` passes at 71.2%;
+       ``tests/check_floorplan_compact_bad.sh`` fails on release 1.0's
+       outline (55.9%)
+   * - C4
+     - The pin step rounds to the M5 grid at 0.48 um.
+     - minor
+     - Stated as 0.48 um.
+     - pin placement report: 400 south pins at 0.480 um, x = 9.852 to
+       201.372 um
+   * - C5
+     - ``bank_sched`` had no place, although its grant must reach every
+       bank's enables and addresses in one cycle.
+     - minor
+     - It stays in the north band over the banks' north ends, where the
+       placer puts it. A region of its own there was too small (row D3).
+     - setup at SS in sign-off run S12 (+21.8 ps over every path)
+   * - C6
+     - The outline was fixed for the job, yet the fallback needs others.
+     - minor
+     - Each attempt fixes its outline first. All attempts kept 27,891 um2.
+     - ``runs/compact_01_floorplan.rst``
+   * - D1
+     - After the route-stage repair of F10 one edge stays over capacity at
+       channel 2's south mouth, where carrier 2's read data, lane 2's bus
+       and channel 2's cells meet; channel 2 holds ``delay_calc`` and is
+       71% full against 56% for the others, before hold buffers.
+     - serious
+     - ``delay_calc`` was taken out of channel 2 in F11 and C2. The core
+       then missed setup by up to 44.8 ps after the trees and the overflow
+       did not fall (28 and 20 edges), so it stays. C1 ends with four
+       single-track edges at two buffer pin edges and channel 2's north
+       end, and the detailed route has no violation.
+     - ``make compact-whole-route``: four edges on C1, an open item
+   * - D2
+     - Every placement overflow of F10 lies over a buffer, and lane 2's bus
+       crosses two buffers back to back after lane 3's is mirrored.
+     - moderate
+     - Mirroring lanes 1 and 2 too was tried (F6, 52 edges against 17) and
+       not kept. Trials are compared at one reserve in the run record.
+     - trial table in ``runs/compact_01_floorplan.rst``
+   * - D3
+     - The north band (5.93 um) is about 82% full with ``axil_regs`` and
+       ``bank_sched``, and ``bank_sched`` is stretched along it.
+     - moderate
+     - A region for ``bank_sched`` over banks 3 and 4 stopped global
+       placement (217.8 um2 in 155.9 um2 of rows). The grant paths close.
+     - sign-off run S12: setup +21.8 ps and hold +2.3 ps over every path
+   * - D4
+     - The flow's stage report printed no skew or insertion.
+     - moderate
+     - The project's clock report measures every tree over every register
+       and macro clock pin at both corners.
+     - ``runs/excerpts/compact/clock_report_6_final.txt``: core skew
+       50.7 ps, insertion 290.1 ps
+   * - D5
+     - Mode, OCV, SLVT share and the pointer-bus figures were not shown.
+     - moderate
+     - All are measured on the routed layout.
+     - S12 (both modes, OCV); SLVT 8.32%; bus report at most 123.6 ps and
+       52.8 ps of spread
+   * - D6
+     - IR drop was not examined, and the channels' rails feed more cells.
+     - moderate
+     - The grid keeps release 1.0's layers and pitches (specification
+       section 16.4, which now says so).
+     - S12 ``ir``: 0.94% (6.6 mV)
+   * - D7
+     - Section 16's synthesis areas add up to more than the netlist,
+       because shared gates count once per unit.
+     - minor
+     - The region table gives the placed and final areas of run C1.
+     - specification section 16.2
+   * - D8
+     - The floorplan output lists each lane cluster region twice.
+     - minor
+     - The compact script destroys release 1.0's cluster regions before it
+       makes the narrower ones, so the database holds one box each.
+     - the floorplan check reads one region per cluster
+   * - D9
+     - Lane 2's and lane 3's buffer halos left a 0.06 um row sliver.
+     - minor
+     - Lane 3's mirrored buffer now stands on the site at its cluster's
+       edge, so the halos abut.
+     - C1's DEF: buffers at 90.666 and 103.032 um
+   * - D10
+     - Soft blockages hold back global placement only, and cells stand in
+       the mouths and the corridor.
+     - minor
+     - The specification says the strips are kept mostly free.
+     - text only
+   * - D11
+     - Section 16 gave the loops' place in the channels a wrong reason, and
+       the ``out_ready`` path was not shown.
+     - minor
+     - The reason given is room. ``out_ready`` enters at the north edge's
+       east end, as in release 1.0, and its path is within the core's
+       setup slack.
+     - S12 setup over every path

@@ -787,3 +787,54 @@ adjusted capacity. The following items are open.
 * The views of B16 passed ``make handoff-check`` within 2.1 ps
   (``runs/handoff_views.rst``). No view has been read by a top-level flow,
   and no top has been routed over the M7 supply pins or checked for DRC.
+
+
+10 Release 2.0
+==============
+
+Release 2.0 is the function of release 1.1 in a smaller outline, for the
+modem's next floorplan. Ports, pin order, clocks, modes, constraints and the
+integration rules of sections 2 to 6 are those of release 1.1. The
+differences for the top are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - die
+     - 237.6 x 148.5 um (35,284 um2)
+     - 211.25 x 132.03 um (27,891 um2)
+   * - core
+     - 233.28 x 144.18 um
+     - 206.93 x 127.71 um
+   * - south pins
+     - 400 at 0.576 um, x = 3.900 to 233.724 um
+     - 400 at 0.480 um, x = 9.852 to 201.372 um
+   * - north pins
+     - 193 at 1.200 um, x = 3.612 to 234.012 um
+     - 193 at 1.056 um, x = 4.236 to 206.988 um
+   * - views
+     - ``handoff_eco1/``
+     - ``handoff_compact/``
+   * - layout run
+     - E2 (ECO on B16)
+     - C1 (laid out afresh)
+
+The pin order of sections 5.2 and 5.3 and the orientation rule of section
+5.1 hold unchanged. The supply pins are M7 straps at the pitch of section
+6.1 over the smaller core. ``out_ready`` stays at the east end of the north
+edge. Inside the block, lane 3's elastic buffer is mirrored, which the top
+does not see.
+
+The figures of release 2.0 are those of flow run C1 and sign-off run S12
+(``runs/excerpts/compact``): setup +21.8 ps at SS and hold +2.3 ps at FF over
+both modes, core clock skew 50.7 ps and insertion 290.1 ps at SS, pointer
+buses at most 123.6 ps with 52.8 ps of spread, static drop 0.94%, and
+80.9 mW at the typical corner with the macro assumptions of section 6.2. The
+hold margin inside the block is smaller than release 1.1's +4.7 ps, so a top
+that times the block flat keeps its own hold margin on the block's inputs.
+The global route of C1 leaves four gcell edges one track over capacity,
+while the detailed route has no violation (``signoff/pending``).

@@ -107,11 +107,17 @@ The verification of release 1.1 is listed below.
 =====================================  ==========================================
 Item                                   Result and run
 =====================================  ==========================================
-clear handshake and buffer safety      proved (``make eco1-proof``: abc pdr 18 s,
-                                       z3 k-induction of depth 1, 722 s)
-bounded reopen                         proved at 21 rounds of both clocks; the
-                                       specification's 12 lane cycles checked by
-                                       the testbench only
+clear handshake and buffer safety      proved (``make eco1-proof``: abc pdr 37 s,
+                                       z3 k-induction of depth 1, 575 s)
+bounded reopen                         proved at 22 rounds of both clocks, with
+                                       the model's reset synchronizers as built
+                                       (review row V1); the specification's 12
+                                       lane cycles checked by simulation: every
+                                       clear reopens by lane edge 10 (37.3 ns)
+                                       with first stages that take a change one
+                                       edge late at random (``make -f
+                                       tools/sim.mk sim-eco1-late-sync``, 128
+                                       runs, and 448 more at seeds 9 to 40)
 release 1.0 against the same proof     fails with the R16 case, as it must
                                        (``make eco1-proof-1v0``, in CI)
 bench, every release 1.0 run and the   pass in both simulators; seeds 1 to 80 of
@@ -139,13 +145,23 @@ Review row R16 is closed by the RTL: a ``core_clk`` stop during a core reset
 no longer leaves a buffer closed, and the bench run ``core_stop_released``
 passes. Nothing is pending in ``signoff/pending``. These stay open:
 
-* the reopen bound of 12 lane cycles is checked by the testbench with
-  synchronizers that take each change at the first edge; the proof holds a
-  bound of 21 rounds of both clocks;
+* the reopen bound of 12 lane cycles is checked by simulation, with first
+  stages that take a change one edge late at random, not by proof; the proof
+  holds a bound of 22 rounds of both clocks. Earlier versions of this
+  document gave 21 rounds, from a model whose core-side reset synchronizers
+  had a shorter stretch than the RTL (review row V1);
+* with a crossing model in which a level may be taken one edge late even
+  when it arrives up to 0.6 ns before the edge, 18 of 280 bench runs left a
+  buffer closed: a request launched with its answer reached the core two
+  core edges after the answer. A flip-flop takes a change late only inside
+  its setup window, and the 0.6 ns bound with the 80 ps skew limit keep the
+  two within one core edge (review row V6), so section 15.5 now states the
+  late take that way. The case rests on that reasoning and on the
+  constraints, not on a proof;
 * a reset released before its clocks have ever run is not covered (review
   row E2), and ``ctl_clk`` must stop with ``core_clk`` (review row E3);
-* the review rows H6 and H7 were found by the testbench, and their fixes
-  were not reviewed again;
+* the fixes of review rows H6 and H7 were reviewed once (rows V1 to V9);
+  both were found sound, and the review did not run the bench;
 * the proof of the ECO netlist against the RTL in one step gave no answer,
   so it is made in two steps;
 * paths through the SRAM macros, power and IR drop rest on the macros'

@@ -1,0 +1,110 @@
+..
+   =============================================================================
+   release_2.0.rst
+   Leery-CATA release 2.0 contents and figures
+   =============================================================================
+
+==========================
+Leery-CATA release 2.0
+==========================
+
+1 Release
+=========
+
+Release 2.0 of Leery-CATA is the function of release 1.1 laid out afresh in
+the outline that the modem's next floorplan leaves each aligner: 211.25 by
+132.03 um (27,891 um2, 1.6:1), against 35,284 um2 for releases 1.0 and 1.1
+(Leery-CATA block specification, section 16). Ports, pin order, clocks,
+modes, constraints and every other target of the specification are those of
+release 1.1.
+
+The RTL is release 1.1's, the locked release 1.0 RTL with the ECO 1 patch,
+synthesized afresh from the patched copy. No restructuring was needed. The
+layout is flow variant ``compact`` (``flow/compact/``), run C1, from that
+netlist through floorplan, placement, scan, clock trees, routing, repair and
+GDS. Its floorplan trials and the attempts that went to GDS are recorded in
+``runs/compact_01_floorplan.rst``, and its reviews in the design review
+table (rows C1 to C6 and D1 to D11).
+
+2 Floorplan
+===========
+
+The banks stand in one band as in release 1.0, with 18.2 um channels. Each
+carrier's timing and frequency loops moved from the north band into that
+carrier's channel, ``delay_calc`` into channel 2, and the north band is
+5.93 um high, for ``axil_regs``, ``bank_sched``, the north port buffers and
+the clock entry. The south band is 37.78 um high. The lane clusters are
+22 um wide, lane 3's elastic buffer is mirrored to the west end of its
+cluster, and a soft blockage keeps the strip over the clusters for the buses
+that cross the south band. The picture ``doc/compact_routed.png`` shows the
+routed layout of C1.
+
+3 Targets
+=========
+
+The targets of the block specification are listed below with the figure of
+this release and the run that gave it. C1 figures come from the project's
+own scripts on the routed layout, S12 figures from the sign-off command.
+
+=================================  ==================  =====================  ==========================================
+Target                             Limit               Measured               Run
+=================================  ==================  =====================  ==========================================
+Outline                            <= 28,000 um2,      211.25 x 132.03 um,    S12, ``goals``
+                                   1.6:1               27,891 um2
+Utilization                        62 to 74%           71.2% placed, 72.0%    C1 floorplan check; S12
+                                                       final
+Output rate, workload              >= 4,369 per 10k    4,370.1 per 10k        S12, bench run ``test=workload``
+                                   core cycles         core cycles
+Setup, SS, 5% OCV, func            >= 0                +21.8 ps               S12
+Hold, FF, func and scan            >= 0                +2.3 ps, +2.3 ps       S12
+Setup, SS, scan (100 MHz)          >= 0                +4,424 ps              S12
+core_clk skew / insertion, SS      80 ps / 350 ps      50.7 ps / 290.1 ps     C1, ``scripts/clock_report.py``
+Lane clock skew / insertion, SS    80 ps / 350 ps      <= 35.0 ps / 104.4 ps  C1, ``scripts/clock_report.py``
+Pointer bus delay / spread         600 ps / 150 ps     <= 123.6 ps / 52.8 ps  C1, ``scripts/bus_report.py``, SS
+                                                       (FF: 60.0 / 24.2)
+SLVT share                         <= 25% of cells     8.32%                  C1, ``scripts/vt_share.py``
+Static IR drop                     3% per rail         0.94% (6.6 mV)         S12, fed at the M7 supply pins
+DRC, LVS, router violations        none                none                   S12; C1 detailed route
+Global-route overflow              none                4 edges, one track     C1, whole global route (``make
+                                                       each (open)            compact-whole-route``)
+Scan chains                        16, <= 720, one     16: 195 per lane,      C1 chain list, ``scan_check.tcl``
+                                   domain each         291 ctl, 694 to 707
+                                                       core
+Every flip-flop scanned            all                 8,757 of 8,757         C1, ``scan_check.tcl`` and scan shift
+Clock gating, groups of 8 bits     all that hold       72.1% of flip-flops    C1, ``scripts/gating_report.py``
+                                                       by 161 gates, 5
+                                                       groups listed
+Hold buffers                       a few percent       1,322 (3.0%)           C1, ``scripts/hold_report.py``
+Final netlist against the RTL      equal               equal, in one step     C1, equivalence of ``6_final.v`` with
+                                                                              the patched RTL (37 s)
+=================================  ==================  =====================  ==========================================
+
+Power is 80.9 mW at the typical corner (S12), of which 69.4 mW are the
+macros' assumed power. Paths through the SRAM macros, power and IR drop rest
+on the macros' typical-only views and the specification's macro powers.
+
+4 Hand-off views
+================
+
+The views of C1 are in ``handoff_compact/``, built by ``make
+compact-handoff`` and listed under ``[[rebuilt]]`` in
+``signoff/leery_cata_compact.toml``: the LEF, the Liberty models of both
+modes at SS, FF and TT, the self-contained constraints, the pointer-bus
+report and the manifest. The views of releases 1.0 and 1.1 stay in
+``handoff/`` and ``handoff_eco1/``. The integration notes
+(``doc/integration.rst``, section 10) give the new outline and pin
+positions.
+
+5 Closed and open
+=================
+
+The open item of release 2.0 is in ``signoff/pending``: the global route of
+C1, made again in whole on the final layout, leaves four gcell edges one
+track over capacity, at the pin edges of the buffers of lanes 1 and 3 and at
+channel 2's north end. The detailed router finished with no violation, and
+sign-off's routing, DRC and LVS checks pass. Three layouts that went to GDS
+missed the target (C1 with 4 edges, C2 with 20, C3 with 7), and C1 is
+released as the best.
+
+The open items of release 1.1 carry over, since release 2.0 ships the same
+function (``doc/release_1.1.rst``, section 5).

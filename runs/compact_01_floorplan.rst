@@ -1,0 +1,151 @@
+..
+   ==========================================================================
+   compact_01_floorplan.rst
+   Floorplan trials of the compact derivative in 27,891 um2
+   ==========================================================================
+
+==========================================
+Release 2.0: floorplan in 211.25 x 132.03 um
+==========================================
+
+1 Outline and budgets
+=====================
+
+Every trial below uses the outline of the plan: a die of 489 rows
+(211.25 by 132.03 um, 27,891 um2) and a core of 206.93 by 127.71 um. The
+netlist is the patched synthesis of release 1.1 (36,950 cells, 5,566 um2 of
+cells and 12,172 um2 of macros), so the core starts at 67.1%. The eight
+banks take 84 um of the core height and leave 43.71 um for the south and
+north bands, and the four channels come out at 18.198 um with 14.2 um of rows
+between the 2 um halos.
+
+Before the first trial the rows were counted against the cells that each
+region must hold. Release 1.0's channels held about 206 um2 each, hold
+buffers included, in 2,080 um2 of rows; release 1.0's north band held
+1,874 um2 and its south band outside the clusters 3,229 um2 (flow run B16,
+final DEF). Those figures set the three questions of the trials: where the
+timing and frequency loops go, how the south band's cells fit beside the
+lane clusters, and whether the south band carries its buses past the
+elastic buffers.
+
+The channel budget of flow run C1 (the floorplan script's own count at
+synthesis, and the final DEF) is given below. Each channel has 1,194 um2 of
+rows.
+
+=========  =======================  ====================  ===============
+Channel    Contents                 At synthesis (um2)    C1 final (um2)
+=========  =======================  ====================  ===============
+0, 1, 3    ``dl_channel``, loops    667 to 669 (56%)      656 to 658 (55%)
+2          as above, ``delay_calc`` 850 (71%)             832 (70%)
+=========  =======================  ====================  ===============
+
+The track count at each elastic buffer is made by ``scripts/south_tracks.py``
+on the placed DEF. It counts the nets whose box crosses the buffer's middle
+and lies wholly in the south band, against the horizontal tracks there: M2
+and M4 beside the buffer, M6 over it, after the router's reserve (0.25, and
+0.20 on M6) and the M6 supply straps. Lane 3's buffer is the one that the
+read buses of carriers 0 and 1 and lane 2's bus to channel 2 must pass.
+
+========================  ===========  =========  ==========  ======
+Layout                    Band (um)    Nets       Tracks      Use
+========================  ===========  =========  ==========  ======
+B16, release 1.0, lane 3  44.02        432        1,061       41%
+F1, lane 3                38.30        605        791         76%
+C1, lane 3                37.78        372        765         49%
+C1, worst (lane 2)        37.78        389        765         51%
+========================  ===========  =========  ==========  ======
+
+2 Trials
+========
+
+Each trial was judged at placement (a trial global route with the
+platform's reserve of 0.25 on every layer), and the later ones through the
+clock trees and the flow's global route with its repair (reserve 0.20 on
+M6). Runs C1 to C3 went on to GDS, and each final layout was routed
+globally again with every signal wire taken out (``make
+compact-whole-route``, the script of the ECO's check).
+
+=====  ========================================================  ========  =======  ========  ===========  =======
+Run    Change, on top of the run before unless named             Placed    GRT      After     Setup SS at  Whole
+                                                                 overflow  overflow repair    GRT (ps)     route
+=====  ========================================================  ========  =======  ========  ===========  =======
+F1     north band 5.40 um, clusters 26.41 um, loops' registers   2,465     not run  not run   not run      not run
+       in their channels, ``bank_sched`` in channel 1,
+       ``delay_calc`` in channel 2
+F2     clusters 22 um, loops' gates follow their registers,      182       not run  not run   not run      not run
+       ``axil_regs`` in channel 1, ``bank_sched`` north
+F3     F2 with a 6.48 um north band, ``axil_regs`` north         57        38       14        -2.5         not run
+F5     F3, lane 3's buffer mirrored at its cluster's west end    17        25       4         +6.3         not run
+F6     F5, lanes 1 and 2 mirrored too                            52        not run  not run   not run      not run
+F7     F5, clusters 24 um                                        29        21       9         +9.6         not run
+F8     F5, north band 5.94 um                                    77        30       5         -1.8         not run
+F9     F5, corridor blockage over the clusters                   not run   31       5         +6.0         not run
+F10    F5 with corridor and 5.94 um north band                   31        16       1         +23.6        not run
+F11    F10, ``delay_calc`` left free                             not run   28       4         -1.3         not run
+C1     F10, lane 3's buffer on the site of its cluster's edge    not run   38       4         +12.9        4
+C2     C1, clusters 24 um, ``delay_calc`` left free              not run   22       7         +7.3         20
+C3     C1, clusters 24 um                                        not run   16       3         +3.3         7
+=====  ========================================================  ========  =======  ========  ===========  =======
+
+Placed overflow is the total of the trial global route's congestion report,
+GRT overflow that of the flow's first global route after the clock trees,
+and "after repair" the count of gcell edges left over capacity after the
+route-stage repair and its incremental route. Each such edge was one track
+over. Two trials started with ``MIN_ROW_LENGTH`` lowered to narrow the
+clusters were stopped at the floorplan, because that setting also narrows
+the channels. A north-band region for ``bank_sched`` between channels 1 and
+2 stopped global placement (217.8 um2 of cells in 155.9 um2 of rows) and was
+not kept.
+
+3 Causes and fixes
+==================
+
+**Loops in the channels.** F1 left the loops' synthesized gates free, and
+the placer spread them between the channels and the south band: the total
+wire length rose to 759 mm at placement against 469 mm for B16, and the
+south band outside the clusters was 80 to 90% full east of lane 3. The
+floorplan script now adds each gate of a per-carrier loop to the channel of
+the cells it drives (F2 onwards), and the wire length fell to 529 mm.
+
+**South band density.** F1's clusters kept release 1.0's width of 26.41 um,
+the buffer with its halos and a 14 um row, for about 200 um2 of lane logic
+each. At 22 um they keep 9.7 um of rows beside the buffer (62% full) and
+give the south units 18 um more of the band.
+
+**Lane 3's buffer.** In F3 the overflow sat over lane 3's buffer, where the
+read buses of carriers 0 and 1, lane 2's bus to channel 2 and lane 3's own
+bus to channel 3 all crossed it. Mirroring lane 3's buffer to the west end
+of its cluster, with its pins facing east, takes lane 3's bus off it (F5).
+Mirroring lanes 1 and 2 as well put two buffers' pins against each other
+and was worse (F6).
+
+**Corridor.** The strip between the clusters' tops and the banks' halos is
+where M2 and M4 run beside M6 over the buffers. A soft blockage keeps it
+free of cells (F9, F10).
+
+**Channel 2 and the north band.** The design review of the floorplan (rows
+D1 and D3) asked for ``delay_calc`` out of channel 2, where the last edge of
+F10 lay, and for a compact place for ``bank_sched``. With ``delay_calc``
+free, the core missed setup by 44.8 ps after the clock trees in C2 and by
+1.3 ps at global route in F11, because its paths to the channels and the
+scheduler grew, and the overflow did not fall. It stays in channel 2.
+
+4 Result of C1
+==============
+
+C1 routed with no violation in the detailed router, and the flow's final
+report gives core_clk setup +16.6 ps at SS and hold +4.6 ps at FF. Its
+global route left four single-track edges after the repair, and the whole
+route of the final layout four: at the west pin edge of lane 1's buffer, at
+the east pin edge of lane 3's buffer and at channel 2's north end. C1 was
+started as a full run although F10, its start, had left one such edge. C3,
+with wider clusters to ease the pin edges, left three edges after the repair
+but seven in the whole route, all at buffer pin edges, and ended 1.4 ps short
+of setup in the flow's final report. C1 is kept, and its four edges stand
+against the target of no global-route overflow as an open item.
+
+5 Not done
+==========
+
+A placement of the north units by region other than the one above was not
+tried. The M6 supply straps over the elastic buffers were not thinned.
