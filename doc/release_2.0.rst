@@ -98,13 +98,28 @@ positions.
 5 Closed and open
 =================
 
-The open item of release 2.0 is in ``signoff/pending``: the global route of
+Two open items of release 2.0 are in ``signoff/pending``. First, the global route of
 C1, made again in whole on the final layout, leaves four gcell edges one
 track over capacity, at the pin edges of the buffers of lanes 1 and 3 and at
 channel 2's north end. The detailed router finished with no violation, and
 sign-off's routing, DRC and LVS checks pass. Three layouts that went to GDS
 missed the target (C1 with 4 edges, C2 with 20, C3 with 7), and C1 is
 released as the best.
+
+The abstract check of the views (``make compact-handoff-check``,
+``runs/excerpts/compact/handoff_check.txt``) passes in function mode within
+1.6 ps, but fails in scan mode: the hand-off constraints differ from the
+project's by up to 8.0 ps at the AXI, error and reset ports, and the scan
+model's hold at ``s_axi_bready`` by 5.9 ps, against a bound of 5 ps. In
+sign-off's timer the project's scan constraints take other reference
+registers for the mean clock arrival than in function mode (late arrival
+5.9 ps later for ``core_clk`` and 8.0 ps earlier for ``ctl_clk`` at SS, read
+in a session of that timer on C1's hand-off netlist), while the hand-off scan
+constraints keep the numbers that the flow's timer gives in function mode.
+The hand-off script is shared with releases 1.0 and 1.1, whose views passed
+within 3.5 ps, and was not changed. The item is open in ``signoff/pending``. Scan mode runs at 100 MHz, where these ports have more
+than 4.5 ns of setup slack, but the hold figures at the top should be taken
+from the flat netlist until this is answered.
 
 The open items of release 1.1 carry over, since release 2.0 ships the same
 function (``doc/release_1.1.rst``, section 5).

@@ -4,9 +4,9 @@
    Floorplan trials of the compact derivative in 27,891 um2
    ==========================================================================
 
-==========================================
+============================================
 Release 2.0: floorplan in 211.25 x 132.03 um
-==========================================
+============================================
 
 1 Outline and budgets
 =====================
@@ -32,12 +32,12 @@ The channel budget of flow run C1 (the floorplan script's own count at
 synthesis, and the final DEF) is given below. Each channel has 1,194 um2 of
 rows.
 
-=========  =======================  ====================  ===============
-Channel    Contents                 At synthesis (um2)    C1 final (um2)
-=========  =======================  ====================  ===============
-0, 1, 3    ``dl_channel``, loops    667 to 669 (56%)      656 to 658 (55%)
-2          as above, ``delay_calc`` 850 (71%)             832 (70%)
-=========  =======================  ====================  ===============
+=========  ==========================  ====================  ================
+Channel    Contents                    At synthesis (um2)    C1 final (um2)
+=========  ==========================  ====================  ================
+0, 1, 3    ``dl_channel``, loops       667 to 669 (56%)      656 to 658 (55%)
+2          as above, ``delay_calc``    850 (71%)             832 (70%)
+=========  ==========================  ====================  ================
 
 The track count at each elastic buffer is made by ``scripts/south_tracks.py``
 on the placed DEF. It counts the nets whose box crosses the buffer's middle
@@ -65,27 +65,27 @@ M6). Runs C1 to C3 went on to GDS, and each final layout was routed
 globally again with every signal wire taken out (``make
 compact-whole-route``, the script of the ECO's check).
 
-=====  ========================================================  ========  =======  ========  ===========  =======
-Run    Change, on top of the run before unless named             Placed    GRT      After     Setup SS at  Whole
-                                                                 overflow  overflow repair    GRT (ps)     route
-=====  ========================================================  ========  =======  ========  ===========  =======
-F1     north band 5.40 um, clusters 26.41 um, loops' registers   2,465     not run  not run   not run      not run
+=====  ========================================================  ========  ========  ========  ===========  =======
+Run    Change, on top of the run before unless named             Placed    GRT       After     Setup SS at  Whole
+                                                                 overflow  overflow  repair    GRT (ps)     route
+=====  ========================================================  ========  ========  ========  ===========  =======
+F1     north band 5.40 um, clusters 26.41 um, loops' registers   2,465     not run   not run   not run      not run
        in their channels, ``bank_sched`` in channel 1,
        ``delay_calc`` in channel 2
-F2     clusters 22 um, loops' gates follow their registers,      182       not run  not run   not run      not run
+F2     clusters 22 um, loops' gates follow their registers,      182       not run   not run   not run      not run
        ``axil_regs`` in channel 1, ``bank_sched`` north
-F3     F2 with a 6.48 um north band, ``axil_regs`` north         57        38       14        -2.5         not run
-F5     F3, lane 3's buffer mirrored at its cluster's west end    17        25       4         +6.3         not run
-F6     F5, lanes 1 and 2 mirrored too                            52        not run  not run   not run      not run
-F7     F5, clusters 24 um                                        29        21       9         +9.6         not run
-F8     F5, north band 5.94 um                                    77        30       5         -1.8         not run
-F9     F5, corridor blockage over the clusters                   not run   31       5         +6.0         not run
-F10    F5 with corridor and 5.94 um north band                   31        16       1         +23.6        not run
-F11    F10, ``delay_calc`` left free                             not run   28       4         -1.3         not run
-C1     F10, lane 3's buffer on the site of its cluster's edge    not run   38       4         +12.9        4
-C2     C1, clusters 24 um, ``delay_calc`` left free              not run   22       7         +7.3         20
-C3     C1, clusters 24 um                                        not run   16       3         +3.3         7
-=====  ========================================================  ========  =======  ========  ===========  =======
+F3     F2 with a 6.48 um north band, ``axil_regs`` north         57        38        14        -2.5         not run
+F5     F3, lane 3's buffer mirrored at its cluster's west end    17        25        4         +6.3         not run
+F6     F5, lanes 1 and 2 mirrored too                            52        not run   not run   not run      not run
+F7     F5, clusters 24 um                                        29        21        9         +9.6         not run
+F8     F5, north band 5.94 um                                    77        30        5         -1.8         not run
+F9     F5, corridor blockage over the clusters                   not run   31        5         +6.0         not run
+F10    F5 with corridor and 5.94 um north band                   31        16        1         +23.6        not run
+F11    F10, ``delay_calc`` left free                             not run   28        4         -1.3         not run
+C1     F10, lane 3's buffer on the site of its cluster's edge    not run   38        4         +12.9        4
+C2     C1, clusters 24 um, ``delay_calc`` left free              not run   22        7         +7.3         20
+C3     C1, clusters 24 um                                        not run   16        3         +3.3         7
+=====  ========================================================  ========  ========  ========  ===========  =======
 
 Placed overflow is the total of the trial global route's congestion report,
 GRT overflow that of the flow's first global route after the clock trees,
