@@ -8,26 +8,14 @@ import argparse
 import re
 import sys
 
+from check_floorplan import read_lef_sizes
+
 BUFFER_NAME = re.compile(r"^u_eb_ram([0-3])[./]u_ram$")
 BANK_NAME = re.compile(r"^u_dl_channel[0-3][./]u_bank[01][./]u_ram$")
 
 # Horizontal layers with their pitch; the macros block M1 to M4
 PITCH = {"M2": 0.036, "M4": 0.048, "M6": 0.064}
 MACRO_LAYERS = {"M2", "M4"}
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def section(text, name):
