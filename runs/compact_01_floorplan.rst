@@ -87,6 +87,12 @@ C2     C1, clusters 24 um, ``delay_calc`` left free              not run   22   
 C3     C1, clusters 24 um                                        not run   16        3         +3.3         7
 =====  ========================================================  ========  ========  ========  ===========  =======
 
+In the run table (``runs/runs.csv``) the trials' slack is that of the
+placement repair or of the global route stage, their overflow is the
+placed trial route's total for placement-only trials and the edges left
+after repair otherwise, and the area of C1 to C3 is the flow's design area
+less the macros (sign-off counts 6,750.9 um2 for C1 without taps and fill).
+
 Placed overflow is the total of the trial global route's congestion report,
 GRT overflow that of the flow's first global route after the clock trees,
 and "after repair" the count of gcell edges left over capacity after the

@@ -39,3 +39,17 @@ S09,sign-off of E2 (rows then pending),40.9,0,4.7,0,0,6762.7,runs/excerpts/eco1/
 S10,GDS and sign-off (release 1.0 rebuilt),41.0,0,4.7,0,0,6715.0,runs/excerpts/signoff_10.txt
 S10-eco1,ECO GDS and sign-off (release 1.1 rebuilt),40.9,0,4.7,0,0,6762.7,runs/excerpts/eco1/signoff_10.txt
 S11,release bars of release 1.1 (build of S10),40.9,0,4.7,0,0,6762.7,runs/excerpts/eco1/signoff_11_release.txt
+F1,placement (compact trial),-7.0,-14.1,not timed,2465,not run,6660.3,runs/compact_01_floorplan.rst
+F2,placement (compact trial),22.5,0,not timed,182,not run,not measured,runs/compact_01_floorplan.rst
+F3,global route (compact trial),-2.5,-2.5,7.9,14,not run,not measured,runs/compact_01_floorplan.rst
+F5,global route (compact trial),6.3,0,7.0,4,not run,not measured,runs/compact_01_floorplan.rst
+F6,placement (compact trial),37.4,0,not timed,52,not run,not measured,runs/compact_01_floorplan.rst
+F7,global route (compact trial),9.6,0,7.0,9,not run,not measured,runs/compact_01_floorplan.rst
+F8,global route (compact trial),-1.8,-2.7,6.2,5,not run,not measured,runs/compact_01_floorplan.rst
+F9,global route (compact trial),6.0,0,7.5,5,not run,not measured,runs/compact_01_floorplan.rst
+F10,global route (compact trial),23.6,0,8.0,1,not run,not measured,runs/compact_01_floorplan.rst
+F11,global route (compact trial),-1.3,-1.9,7.5,4,not run,not measured,runs/compact_01_floorplan.rst
+C1,GDS (release 2.0),16.6,0,4.6,4,0,6866,runs/compact_01_floorplan.rst
+C2,GDS (compact attempt),13.6,0,4.3,7,0,6916,runs/compact_01_floorplan.rst
+C3,GDS (compact attempt),-1.4,-1.4,5.5,3,0,6923,runs/compact_01_floorplan.rst
+S12,sign-off of C1 (views not yet committed),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_12.txt
