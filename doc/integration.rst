@@ -838,3 +838,11 @@ hold margin inside the block is smaller than release 1.1's +4.7 ps, so a top
 that times the block flat keeps its own hold margin on the block's inputs.
 The global route of C1 leaves four gcell edges one track over capacity,
 while the detailed route has no violation (``signoff/pending``).
+
+``make compact-handoff-check`` holds the views of C1 to the flat netlist
+within 1.6 ps in function mode. In scan mode the hand-off constraints differ
+from the project's by up to 8.0 ps at the AXI, error and reset ports, over
+the 5 ps bound, because sign-off's timer takes other reference registers for
+the mean clock arrival in that mode (``doc/release_2.0.rst``, section 5).
+Until that is answered, a top that times scan hold at those ports should
+use the flat netlist and the SPEF of release 2.0.
