@@ -121,5 +121,10 @@ within 3.5 ps, and was not changed. The item is open in ``signoff/pending``. Sca
 than 4.5 ns of setup slack, but the hold figures at the top should be taken
 from the flat netlist until this is answered.
 
+Sign-off's ``rtl`` check passes but is not a full proof, as in releases
+1.0 and 1.1: 1,042 of 28,132 compare points, all in the derotator, rest on
+random cycles (S12). The final netlist was proved equal to the patched RTL
+in one step by the project's equivalence run.
+
 The open items of release 1.1 carry over, since release 2.0 ships the same
 function (``doc/release_1.1.rst``, section 5).
