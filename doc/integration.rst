@@ -840,9 +840,8 @@ The global route of C1 leaves four gcell edges one track over capacity,
 while the detailed route has no violation (``signoff/pending``).
 
 ``make compact-handoff-check`` holds the views of C1 to the flat netlist
-within 1.6 ps in function mode. In scan mode the hand-off constraints differ
-from the project's by up to 8.0 ps at the AXI, error and reset ports, over
-the 5 ps bound, because sign-off's timer takes other reference registers for
-the mean clock arrival in that mode (``doc/release_2.0.rst``, section 5).
-Until that is answered, a top that times scan hold at those ports should
-use the flat netlist and the SPEF of release 2.0.
+within 2.72 ps at every port of both modes but one: the scan model at SS
+gives ``s_axi_bready`` 5.90 ps less hold slack than the flat netlist (86.55
+against 92.45 ps), which errs on the safe side. The hand-off constraints
+of release 2.0 are made in sign-off's timer and match the project's within
+0.01 ps (``doc/release_2.0.rst``, section 5).

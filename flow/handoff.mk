@@ -32,6 +32,12 @@ HANDOFF_SDC_func    ?= $(PROJECT_ROOT)/constraints/leery_cata.sdc
 HANDOFF_SDC_scan    ?= $(PROJECT_ROOT)/constraints/scan.sdc
 HANDOFF_CORNERS     ?= SS FF TT
 
+# The constraints step's script, the timer that runs it (empty for the flow's
+# own) and what it reads besides the layout
+HANDOFF_CONSTRAINTS_SCRIPT ?= handoff_views.tcl
+HANDOFF_CONSTRAINTS_EXE    ?=
+HANDOFF_CONSTRAINTS_NEEDS  ?=
+
 HANDOFF_RAW          = $(HANDOFF_DIR)/raw
 HANDOFF_LOGS         = $(HANDOFF_DIR)/logs
 HANDOFF_DATABASE     = $(FLOW_RESULTS)/$(HANDOFF_STAGE)
@@ -75,11 +81,13 @@ $(HANDOFF_PHYSICAL) &: $(HANDOFF_DATABASE).odb $(PROJECT_ROOT)/scripts/handoff_v
 
 # Stems are MODE_CORNER, one session each
 $(HANDOFF_RAW)/leery_cata_%.sdc: $(HANDOFF_DATABASE).odb $(HANDOFF_DATABASE).spef \
-  $(HANDOFF_SDC_func) $(HANDOFF_SDC_scan) $(PROJECT_ROOT)/scripts/handoff_views.tcl
-	@$(call HANDOFF_SESSION,handoff_views.tcl,$(HANDOFF_LOGS)/constraints_$*.log,\
+  $(HANDOFF_SDC_func) $(HANDOFF_SDC_scan) $(PROJECT_ROOT)/scripts/handoff_views.tcl \
+  $(PROJECT_ROOT)/scripts/$(HANDOFF_CONSTRAINTS_SCRIPT) $(HANDOFF_CONSTRAINTS_NEEDS)
+	@$(call HANDOFF_SESSION,$(HANDOFF_CONSTRAINTS_SCRIPT),$(HANDOFF_LOGS)/constraints_$*.log,\
 	  HANDOFF_STEP=constraints HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
 	  HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SDC=$(HANDOFF_SDC_$(word 1,$(subst _, ,$*))) \
-	  HANDOFF_WORK=$(HANDOFF_RAW) HANDOFF_STAGE=$(HANDOFF_STAGE))
+	  HANDOFF_WORK=$(HANDOFF_RAW) HANDOFF_STAGE=$(HANDOFF_STAGE),\
+	  $(if $(HANDOFF_CONSTRAINTS_EXE),OPENROAD_EXE=$(HANDOFF_CONSTRAINTS_EXE)))
 
 $(HANDOFF_RAW)/leery_cata_%.lib: $(HANDOFF_RAW)/leery_cata_%.sdc
 	@$(call HANDOFF_SESSION,handoff_views.tcl,$(HANDOFF_LOGS)/model_$*.log,\

@@ -141,7 +141,9 @@ COMPACT_CHECK_VARS   = FLOW_RESULTS=$(COMPACT_RESULTS) CHECKS_DIR=build/compact/
 COMPACT_HANDOFF_VARS = FLOW_VARIANT=compact HANDOFF_DIR=$(PROJECT_ROOT)/build/handoff_compact \
   HANDOFF_COMMIT=$(PROJECT_ROOT)/handoff_compact HANDOFF_RUN=$(COMPACT_RUN) \
   HANDOFF_SIGNOFF=$(PROJECT_ROOT)/runs/excerpts/compact/signoff_power.json \
-  HANDOFF_SIGNOFF_RUN=$(COMPACT_SIGNOFF_RUN)
+  HANDOFF_SIGNOFF_RUN=$(COMPACT_SIGNOFF_RUN) \
+  HANDOFF_CONSTRAINTS_SCRIPT=handoff_constraints_netlist.tcl HANDOFF_CONSTRAINTS_EXE=$(OPENROAD) \
+  HANDOFF_CONSTRAINTS_NEEDS=$(PROJECT_ROOT)/build/handoff_compact/raw/leery_cata.v
 COMPACT_CHECKS       = bus-report clock-report scan-shift xcheck gating-report hold-report
 
 # With FLOW_RESULTS pointing at the compact results, release 1.0's rules
