@@ -102,24 +102,36 @@ Two open items of release 2.0 are in ``signoff/pending``. First, the global rout
 C1, made again in whole on the final layout, leaves four gcell edges one
 track over capacity, at the pin edges of the buffers of lanes 1 and 3 and at
 channel 2's north end. The detailed router finished with no violation, and
-sign-off's routing, DRC and LVS checks pass. Three layouts that went to GDS
-missed the target (C1 with 4 edges, C2 with 20, C3 with 7), and C1 is
-released as the best.
+sign-off's routing, DRC and LVS checks pass. Three layouts in the outline
+that went to GDS missed the target (C1 with 4 edges, C2 with 20, C3 with 7),
+and so did C1's floorplan in an outline of 28,464 um2 (C4, 3 edges, at the
+pin edges of lanes 0 and 1). Probes on C1's database with the M6 straps cut
+over the buffers, or with the buffers moved on the gcell grid, left 3 to 8.
+The edges follow the buffers' pin edges, where the pins take every second
+M4 track (``runs/compact_01_floorplan.rst``, section 3). Since a larger
+outline missed the target as well, C1 is released in the 28,000 um2 outline
+as the best, with the item open, rather than a larger outline that would
+also miss it.
 
 The abstract check of the views (``make compact-handoff-check``,
-``runs/excerpts/compact/handoff_check.txt``) passes in function mode within
-1.6 ps, but fails in scan mode: the hand-off constraints differ from the
-project's by up to 8.0 ps at the AXI, error and reset ports, and the scan
-model's hold at ``s_axi_bready`` by 5.9 ps, against a bound of 5 ps. In
-sign-off's timer the project's scan constraints take other reference
-registers for the mean clock arrival than in function mode (late arrival
-5.9 ps later for ``core_clk`` and 8.0 ps earlier for ``ctl_clk`` at SS, read
-in a session of that timer on C1's hand-off netlist), while the hand-off scan
-constraints keep the numbers that the flow's timer gives in function mode.
-The hand-off script is shared with releases 1.0 and 1.1, whose views passed
-within 3.5 ps, and was not changed. The item is open in ``signoff/pending``. Scan mode runs at 100 MHz, where these ports have more
-than 4.5 ns of setup slack, but the hold figures at the top should be taken
-from the flat netlist until this is answered.
+``runs/excerpts/compact/handoff_check.txt``) fails at one port. The scan
+model at SS gives ``s_axi_bready`` a hold slack of 86.55 ps, where the flat
+netlist gives 92.45 ps (-5.90 ps against a bound of 5 ps): the model is the
+more pessimistic, and both time the same single path, to
+``u_axil_regs.write_response``. Every other port of both modes is within
+2.72 ps. The item is open in ``signoff/pending``.
+
+The hand-off constraints of C1 were first made in the flow's timer, as for
+releases 1.0 and 1.1, and differed from the project's by up to 8.0 ps in
+scan mode: the port-budget helper that the constraints source takes the
+mean arrival over the rising-edge registers alone in that timer, and over
+every register with its active edge under the mode's case values in
+sign-off's timer, so the two picked other reference registers. Release
+2.0's constraints are now made in sign-off's timer on the hand-off netlist
+(``scripts/handoff_constraints_netlist.tcl``, set in
+``flow/compact/compact.mk``), and are within 0.01 ps of the project's in
+both modes. The timing models are still written by the flow's timer. The
+hand-off scripts of releases 1.0 and 1.1 are unchanged.
 
 Sign-off's ``rtl`` check passes but is not a full proof, as in releases
 1.0 and 1.1: 1,042 of 28,132 compare points, all in the derotator, rest on

@@ -11,7 +11,7 @@ Release 2.0: floorplan in 211.25 x 132.03 um
 1 Outline and budgets
 =====================
 
-Every trial below uses the outline of the plan: a die of 489 rows
+Every trial below but C4 uses the outline of the plan: a die of 489 rows
 (211.25 by 132.03 um, 27,891 um2) and a core of 206.93 by 127.71 um. The
 netlist is the patched synthesis of release 1.1 (36,950 cells, 5,566 um2 of
 cells and 12,172 um2 of macros), so the core starts at 67.1%. The eight
@@ -85,6 +85,8 @@ F11    F10, ``delay_calc`` left free                             not run   28   
 C1     F10, lane 3's buffer on the site of its cluster's edge    not run   38        4         +12.9        4
 C2     C1, clusters 24 um, ``delay_calc`` left free              not run   22        7         +7.3         20
 C3     C1, clusters 24 um                                        not run   16        3         +3.3         7
+C4     C1 in a die of 494 rows (213.41 by 133.38 um, 28,464      not run   25        4         +8.9         3
+       um2)
 =====  ========================================================  ========  ========  ========  ===========  =======
 
 In the run table (``runs/runs.csv``) the trials' slack is that of the
@@ -92,6 +94,11 @@ placement repair or of the global route stage, their overflow is the
 placed trial route's total for placement-only trials and the edges left
 after repair otherwise, and the area of C1 to C3 is the flow's design area
 less the macros (sign-off counts 6,750.9 um2 for C1 without taps and fill).
+
+C4 is C1's floorplan in a larger outline, made with ``make compact-finish
+compact-whole-route FLOW_WORK=FOLDER FROZEN_DIE="213.408 133.380"``; its
+final report gives core_clk setup +21.5 ps at SS and hold +5.6 ps at FF, and
+the detailed router left no violation.
 
 Placed overflow is the total of the trial global route's congestion report,
 GRT overflow that of the flow's first global route after the clock trees,
@@ -136,6 +143,34 @@ free, the core missed setup by 44.8 ps after the clock trees in C2 and by
 1.3 ps at global route in F11, because its paths to the channels and the
 scheduler grew, and the overflow did not fall. It stays in channel 2.
 
+**Pin edges of the buffers.** Every edge left over capacity beside a
+buffer, in C1 to C4, is a horizontal edge of the gcell column that holds
+the buffer's pin edge or of the column next to it. The buffer's pins sit on
+M4 at 0.096 um, on every second M4 track along that edge, over the buffer
+M6 is the only horizontal layer, and the router keeps a quarter of M4 and a
+fifth of M6 in reserve. Five probes on C1's final database each made one
+change in memory and routed the whole layout again as the check does
+(``make compact-route-probe``, ``flow/compact/route_probe.tcl``):
+
+======================================================  =======
+Change on C1's final database                           Edges
+======================================================  =======
+None (``make compact-whole-route``)                     4
+M6 supply straps cut where they cross a buffer          8
+Buffers moved by whole sites, pin edge 0 of a gcell in  7
+The same, 0.25 of a gcell in                            5
+The same, 0.5 of a gcell in                             7
+The same, 0.75 of a gcell in                            3
+======================================================  =======
+
+The moved buffers keep the cells beside them, so these probe the grid and
+not a layout. The edges move from buffer to buffer and to channel 2's north
+end, and their number stays between 3 and 8: neither the straps nor the
+buffers' place on the grid accounts for them. C4, with 573 um2 more of
+outline and a south band 1.35 um higher, left 3, at the pin edges of lanes 0
+and 1. The overflow follows the buffers' pin edges at this density, and a
+larger outline within the 1.6:1 shape does not remove it either.
+
 4 Result of C1
 ==============
 
@@ -154,4 +189,6 @@ against the target of no global-route overflow as an open item.
 ==========
 
 A placement of the north units by region other than the one above was not
-tried. The M6 supply straps over the elastic buffers were not thinned.
+tried. The M6 supply straps over the elastic buffers were cut only in the
+probe above, not in a layout. The buffer's pins are the platform's and were
+not moved. Outlines larger than C4's were not tried.

@@ -52,4 +52,5 @@ F11,global route (compact trial),-1.3,-1.9,7.5,4,not run,not measured,runs/compa
 C1,GDS (release 2.0),16.6,0,4.6,4,0,6866,runs/compact_01_floorplan.rst
 C2,GDS (compact attempt),13.6,0,4.3,7,0,6916,runs/compact_01_floorplan.rst
 C3,GDS (compact attempt),-1.4,-1.4,5.5,3,0,6923,runs/compact_01_floorplan.rst
+C4,GDS (compact attempt in 28464 um2),21.5,0,5.6,4,0,6902,runs/compact_01_floorplan.rst
 S12,sign-off of C1 (views not yet committed),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_12.txt

@@ -129,6 +129,21 @@ compact-whole-route:
 	  if [ $$status -eq 0 ] && [ "$$overflow" = 0 ]; then echo "WHOLE ROUTE PASS compact: no overflow"; \
 	  else echo "WHOLE ROUTE FAIL compact: overflow '$$overflow'"; exit 1; fi
 
+# The same route with one change made in memory (flow/compact/route_probe.tcl),
+# for instance make compact-route-probe ROUTE_PROBE=shift ROUTE_PROBE_ALIGN=0.5.
+# It prints the overflow and passes whenever the route ran.
+ROUTE_PROBE_NAME = route_probe_$(ROUTE_PROBE)$(ROUTE_PROBE_ALIGN)
+compact-route-probe:
+	mkdir -p $(COMPACT_REPORTS)
+	$(COMPACT_ORFS) flow-script FLOW_SCRIPT=$(COMPACT_DIR)/route_probe.tcl \
+	  WHOLE_ROUTE_SCRIPT=$(ECO1_LAYOUT_DIR)/whole_route.tcl WHOLE_ROUTE_DB=$(COMPACT_RESULTS)/6_final.odb \
+	  WHOLE_ROUTE_REPORT=$(COMPACT_REPORTS)/$(ROUTE_PROBE_NAME).rpt \
+	  > $(COMPACT_REPORTS)/$(ROUTE_PROBE_NAME).log 2>&1 || { tail -5 $(COMPACT_REPORTS)/$(ROUTE_PROBE_NAME).log; exit 1; }
+	@overflow=$$(sed -n '/GRT-0096/,/^Total/p' $(COMPACT_REPORTS)/$(ROUTE_PROBE_NAME).log | awk '$$1 == "Total" {print $$NF}'); \
+	  [ -n "$$overflow" ] || { echo "ROUTE PROBE: no congestion report"; exit 1; }; \
+	  grep 'FLW-115[01]' $(COMPACT_REPORTS)/$(ROUTE_PROBE_NAME).log | sed 's/.*route_probe: /  /'; \
+	  echo "ROUTE PROBE $(ROUTE_PROBE) $(ROUTE_PROBE_ALIGN): overflow $$overflow on the whole route"
+
 #------------------------------------------------------------------------------
 # Checks, hand-off views and sign-off of release 2.0
 #------------------------------------------------------------------------------
@@ -155,7 +170,7 @@ COMPACT_KEEP         = -o $(COMPACT_RESULTS)/6_final.odb -o $(COMPACT_RESULTS)/1
 COMPACT_FRESH_VIEWS  = if [ $(PROJECT_ROOT)/build/handoff_compact/raw/leery_cata.lef -ot $(COMPACT_RESULTS)/6_final.odb ]; \
   then rm -rf $(PROJECT_ROOT)/build/handoff_compact/raw; fi
 
-.PHONY: compact-whole-route compact-layout compact-checks compact-handoff compact-handoff-update compact-handoff-check \
+.PHONY: compact-whole-route compact-route-probe compact-layout compact-checks compact-handoff compact-handoff-update compact-handoff-check \
   compact-floorplan-check signoff-compact
 
 compact-checks: compact-finish
