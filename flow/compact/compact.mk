@@ -190,7 +190,7 @@ compact-handoff-check:
 # Outline, utilization, macros, regions, pins, layers and scan of the
 # placed compact layout, with its excerpt
 compact-floorplan-check:
-	mkdir -p runs/excerpts/compact
+	mkdir -p runs/excerpts/compact build/compact
 	$(MAKE) compact-check-floorplan > build/compact/floorplan_check.log 2>&1; status=$$?; \
 	  { echo "Written by scripts/check_floorplan.py on the placed compact layout (make compact-check-floorplan)"; \
 	    grep -E '^(Die|Scan|MISS|FLOORPLAN)' build/compact/floorplan_check.log; } \
