@@ -36,4 +36,33 @@ proc read_db { path } {
 }
 set ::handoff_netlist $netlist
 
+# The committed views are compared with each build's, so the file carries no
+# date, as the flow's timer writes it, and the macros' derate lines, which
+# this timer writes in an order that changes from run to run, are sorted
+# within their run of lines (each names other cells, so their order has no
+# meaning).
+rename write_sdc ::handoff_write_sdc
+proc write_sdc { args } {
+  ::handoff_write_sdc -no_timestamp {*}$args
+  set path [lindex $args end]
+  set file [open $path]
+  set lines [split [read -nonewline $file] "\n"]
+  close $file
+  set sorted {}
+  set derates {}
+  foreach line [concat $lines [list ""]] {
+    if { [string match {set_timing_derate -cell_delay *get_lib_cells*} $line] } {
+      lappend derates $line
+      continue
+    }
+    lappend sorted {*}[lsort $derates]
+    set derates {}
+    lappend sorted $line
+  }
+  set file [open $path w]
+  puts -nonewline $file [join [lrange $sorted 0 end-1] "\n"]
+  puts $file ""
+  close $file
+}
+
 source [file join [file dirname [info script]] handoff_views.tcl]
