@@ -44,27 +44,28 @@ routed layout of C1.
 
 The targets of the block specification are listed below with the figure of
 this release and the run that gave it. C1 figures come from the project's
-own scripts on the routed layout, S12 figures from the sign-off command.
+own scripts on the routed layout, S14 figures from the sign-off command
+(the recorded clean run; the first whole run S12 gave the same figures).
 
 =================================  ==================  =====================  ==========================================
 Target                             Limit               Measured               Run
 =================================  ==================  =====================  ==========================================
-Outline                            <= 28,000 um2,      211.25 x 132.03 um,    S12, ``goals``
+Outline                            <= 28,000 um2,      211.25 x 132.03 um,    S14, ``goals``
                                    1.6:1               27,891 um2
-Utilization                        62 to 74%           71.2% placed, 72.0%    C1 floorplan check; S12
+Utilization                        62 to 74%           71.2% placed, 72.0%    C1 floorplan check; S14
                                                        final
-Output rate, workload              >= 4,369 per 10k    4,370.1 per 10k        S12, bench run ``test=workload``
+Output rate, workload              >= 4,369 per 10k    4,370.1 per 10k        S14, bench run ``test=workload``
                                    core cycles         core cycles
-Setup, SS, 5% OCV, func            >= 0                +21.8 ps               S12
-Hold, FF, func and scan            >= 0                +2.3 ps, +2.3 ps       S12
-Setup, SS, scan (100 MHz)          >= 0                +4,424 ps              S12
+Setup, SS, 5% OCV, func            >= 0                +21.8 ps               S14
+Hold, FF, func and scan            >= 0                +2.3 ps, +2.3 ps       S14
+Setup, SS, scan (100 MHz)          >= 0                +4,424 ps              S14
 core_clk skew / insertion, SS      80 ps / 350 ps      50.7 ps / 290.1 ps     C1, ``scripts/clock_report.py``
 Lane clock skew / insertion, SS    80 ps / 350 ps      <= 35.0 ps / 104.4 ps  C1, ``scripts/clock_report.py``
 Pointer bus delay / spread         600 ps / 150 ps     <= 123.6 ps / 52.8 ps  C1, ``scripts/bus_report.py``, SS
                                                        (FF: 60.0 / 24.2)
 SLVT share                         <= 25% of cells     8.32%                  C1, ``scripts/vt_share.py``
-Static IR drop                     3% per rail         0.94% (6.6 mV)         S12, fed at the M7 supply pins
-DRC, LVS, router violations        none                none                   S12; C1 detailed route
+Static IR drop                     3% per rail         0.94% (6.6 mV)         S14, fed at the M7 supply pins
+DRC, LVS, router violations        none                none                   S14; C1 detailed route
 Global-route overflow              none                4 edges, one track     C1, whole global route (``make
                                                        each (open)            compact-whole-route``)
 Scan chains                        16, <= 720, one     16: 195 per lane,      C1 chain list, ``scan_check.tcl``
@@ -79,7 +80,7 @@ Final netlist against the RTL      equal               equal, in one step     C1
                                                                               the patched RTL (37 s)
 =================================  ==================  =====================  ==========================================
 
-Power is 80.9 mW at the typical corner (S12), of which 69.4 mW are the
+Power is 80.9 mW at the typical corner (S12 and S14), of which 69.4 mW are the
 macros' assumed power. Paths through the SRAM macros, power and IR drop rest
 on the macros' typical-only views and the specification's macro powers.
 
@@ -140,3 +141,20 @@ in one step by the project's equivalence run.
 
 The open items of release 1.1 carry over, since release 2.0 ships the same
 function (``doc/release_1.1.rst``, section 5).
+
+6 Sign-off runs
+===============
+
+From a clean checkout of commit 74425a7 with an empty build folder and the
+locked files beside it, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt
+releases 1.0, 1.1 and 2.0, and C1's final DEF came out unchanged (run S14).
+It gave SIGNOFF PASS for all three releases (29, 30 and 29 checks), with
+the figures of 1.0 and 1.1 unchanged and the rows of 2.0 written to
+``runs/signoff.csv``. On the build of S14, ``signoff run
+signoff/leery_cata_compact.toml --release`` gave SIGNOFF PASS with 30
+checks (run S15). Sign-off's bars leave the two open items of section 5
+out, since they are the project's own checks. The runs and
+their excerpts are listed in ``runs/compact_02_signoff.rst``. The clean run
+S13, at commit 2976ac5, failed sign-off's ``rebuilt`` check on the
+hand-off constraints, which sign-off's timer had stamped with the date, and
+its floorplan check found no build folder; both were mended before S14.

@@ -56,3 +56,4 @@ C4,GDS (compact attempt in 28464 um2),21.5,0,5.6,4,0,6902,runs/compact_01_floorp
 S12,sign-off of C1 (views not yet committed),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_12.txt
 S13,clean sign-off of all three releases (2.0 rebuilt failed on dated constraints),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_13.txt
 S14,clean recorded sign-off of all three releases,21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_14.txt
+S15,release bars of release 2.0 (build of S14),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_15_release.txt
