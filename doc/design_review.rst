@@ -567,12 +567,15 @@ DRC, LVS, scan or pointer-bus figures.
      - minor
      - It stays in the north band over the banks' north ends, where the
        placer puts it. A region of its own there was too small (row D3).
-     - setup at SS in sign-off run S12 (+21.8 ps over every path)
+     - setup at SS in sign-off runs S12 and S14 (+21.8 ps over every path)
    * - C6
      - The outline was fixed for the job, yet the fallback needs others.
      - minor
-     - Each attempt fixes its outline first. All attempts kept 27,891 um2.
-     - ``runs/compact_01_floorplan.rst``
+     - Each attempt fixes its outline first. C1 to C3 kept 27,891 um2; C4
+       took 28,464 um2 to see whether a larger outline clears the
+       global-route edges, and it left three.
+     - ``runs/compact_01_floorplan.rst`` (C4, ``FROZEN_DIE`` on the make
+       command line)
    * - D1
      - After the route-stage repair of F10 one edge stays over capacity at
        channel 2's south mouth, where carrier 2's read data, lane 2's bus
