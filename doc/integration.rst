@@ -822,6 +822,9 @@ differences for the top are listed below.
    * - layout run
      - E2 (ECO on B16)
      - C1 (laid out afresh)
+   * - scan-mode models
+     - ``scan_en`` held at 1
+     - ``scan_en`` left free, with its checks; the top holds it
 
 The pin order of sections 5.2 and 5.3 and the orientation rule of section
 5.1 hold unchanged. The supply pins are M7 straps at the pitch of section
@@ -829,8 +832,8 @@ The pin order of sections 5.2 and 5.3 and the orientation rule of section
 edge. Inside the block, lane 3's elastic buffer is mirrored, which the top
 does not see.
 
-The figures of release 2.0 are those of flow run C1 and sign-off run S12
-(``runs/excerpts/compact``): setup +21.8 ps at SS and hold +2.3 ps at FF over
+The figures of release 2.0 are those of flow run C1 and sign-off runs S12
+and S14 (``runs/excerpts/compact``): setup +21.8 ps at SS and hold +2.3 ps at FF over
 both modes, core clock skew 50.7 ps and insertion 290.1 ps at SS, pointer
 buses at most 123.6 ps with 52.8 ps of spread, static drop 0.94%, and
 80.9 mW at the typical corner with the macro assumptions of section 6.2. The
@@ -840,8 +843,12 @@ The global route of C1 leaves four gcell edges one track over capacity,
 while the detailed route has no violation (``signoff/pending``).
 
 ``make compact-handoff-check`` holds the views of C1 to the flat netlist
-within 2.72 ps at every port of both modes but one: the scan model at SS
-gives ``s_axi_bready`` 5.90 ps less hold slack than the flat netlist (86.55
-against 92.45 ps), which errs on the safe side. The hand-off constraints
-of release 2.0 are made in sign-off's timer and match the project's within
-0.01 ps (``doc/release_2.0.rst``, section 5).
+within 1.55 ps in setup and 1.29 ps in hold at every port of both modes, at
+SS and FF. The scan-mode models of release 2.0 leave ``scan_en`` free,
+because the model writer gave one port's hold check 6.2 ps over the flat
+netlist's while the port was held at 1; a top that reads them holds
+``scan_en`` at 1 for shift, as the scan constraints do. The checks that the
+models carry on ``scan_en`` itself were not compared with the flat
+netlist. The hand-off constraints of release 2.0 are made in
+sign-off's timer and match the project's within 0.01 ps
+(``doc/release_2.0.rst``, section 5).

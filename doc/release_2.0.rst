@@ -91,7 +91,8 @@ The views of C1 are in ``handoff_compact/``, built by ``make
 compact-handoff`` and listed under ``[[rebuilt]]`` in
 ``signoff/leery_cata_compact.toml``: the LEF, the Liberty models of both
 modes at SS, FF and TT, the self-contained constraints, the pointer-bus
-report and the manifest. The views of releases 1.0 and 1.1 stay in
+report and the manifest. The scan-mode models leave ``scan_en`` free and
+carry its checks (section 5); the scan constraints hold it at 1. The views of releases 1.0 and 1.1 stay in
 ``handoff/`` and ``handoff_eco1/``. The integration notes
 (``doc/integration.rst``, section 10) give the new outline and pin
 positions.
@@ -99,7 +100,7 @@ positions.
 5 Closed and open
 =================
 
-Two open items of release 2.0 are in ``signoff/pending``. First, the global route of
+One open item of release 2.0 is in ``signoff/pending``: the global route of
 C1, made again in whole on the final layout, leaves four gcell edges one
 track over capacity, at the pin edges of the buffers of lanes 1 and 3 and at
 channel 2's north end. The detailed router finished with no violation, and
@@ -109,18 +110,24 @@ and so did C1's floorplan in an outline of 28,464 um2 (C4, 3 edges, at the
 pin edges of lanes 0 and 1). Probes on C1's database with the M6 straps cut
 over the buffers, or with the buffers moved on the gcell grid, left 3 to 8.
 The edges follow the buffers' pin edges, where the pins take every second
-M4 track (``runs/compact_01_floorplan.rst``, section 3). Since a larger
-outline missed the target as well, C1 is released in the 28,000 um2 outline
-as the best, with the item open, rather than a larger outline that would
-also miss it.
+M4 track (``runs/compact_01_floorplan.rst``, section 3). At lane 1's
+buffer they also carry wires of the derotator's cells in the gaps between
+the lane clusters; two trials that held the south units east of the
+clusters (F12, F13) lengthened the wires and overflowed the first global
+route with 268 and 4,329 edges. Since a larger outline missed the target as
+well, C1 is released in the 28,000 um2 outline as the best, with the item
+open, rather than a larger outline that would also miss it.
 
-The abstract check of the views (``make compact-handoff-check``,
-``runs/excerpts/compact/handoff_check.txt``) fails at one port. The scan
-model at SS gives ``s_axi_bready`` a hold slack of 86.55 ps, where the flat
-netlist gives 92.45 ps (-5.90 ps against a bound of 5 ps): the model is the
-more pessimistic, and both time the same single path, to
-``u_axil_regs.write_response``. Every other port of both modes is within
-2.72 ps. The item is open in ``signoff/pending``.
+The abstract check of the views (``make compact-handoff-check``, now part
+of ``make signoff-compact``, ``runs/excerpts/compact/handoff_check.txt``)
+passes: every port of both modes at SS and FF is within 1.55 ps in setup
+and 1.29 ps in hold of the flat netlist. On the views of S14 it failed at
+one port, where the scan model at SS gave ``s_axi_bready`` 5.90 ps less
+hold slack than the flat netlist. ``make compact-model-probe`` showed that
+the flow's model writer departs from the flat figure only while
+``scan_en`` is held at 1 (``runs/compact_02_signoff.rst``, section 3), so
+release 2.0's scan models are written with ``scan_en`` left free; their
+headers say so, and the top holds the port as the hand-off constraints do.
 
 The hand-off constraints of C1 were first made in the flow's timer, as for
 releases 1.0 and 1.1, and differed from the project's by up to 8.0 ps in
@@ -132,7 +139,8 @@ sign-off's timer, so the two picked other reference registers. Release
 (``scripts/handoff_constraints_netlist.tcl``, set in
 ``flow/compact/compact.mk``), and are within 0.01 ps of the project's in
 both modes. The timing models are still written by the flow's timer. The
-hand-off scripts of releases 1.0 and 1.1 are unchanged.
+views of releases 1.0 and 1.1 are unchanged: the new settings of the
+hand-off scripts are empty for them.
 
 Sign-off's ``rtl`` check passes but is not a full proof, as in releases
 1.0 and 1.1: 1,042 of 28,132 compare points, all in the derotator, rest on

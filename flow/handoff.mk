@@ -32,6 +32,11 @@ HANDOFF_SDC_func    ?= $(PROJECT_ROOT)/constraints/leery_cata.sdc
 HANDOFF_SDC_scan    ?= $(PROJECT_ROOT)/constraints/scan.sdc
 HANDOFF_CORNERS     ?= SS FF TT
 
+# Ports whose case value the timing model of a mode leaves free (none by
+# default), named in each model's header
+HANDOFF_MODEL_FREE_func    ?=
+HANDOFF_MODEL_FREE_scan    ?=
+
 # The constraints step's script, the timer that runs it (empty for the flow's
 # own) and what it reads besides the layout
 HANDOFF_CONSTRAINTS_SCRIPT ?= handoff_views.tcl
@@ -66,7 +71,9 @@ handoff: handoff-views
 	  --stage $(HANDOFF_STAGE) --run $(HANDOFF_RUN) --signoff-report $(HANDOFF_SIGNOFF) \
 	  --signoff-run $(HANDOFF_SIGNOFF_RUN) --corners $(HANDOFF_CORNERS) \
 	  --bus $(HANDOFF_DIR)/bus/pointer_buses.txt \
-	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_SDC_$(mode)))
+	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_SDC_$(mode))) \
+	  $(foreach mode,$(HANDOFF_MODES),$(if $(strip $(HANDOFF_MODEL_FREE_$(mode))),\
+	    --model-free "$(mode)=$(strip $(HANDOFF_MODEL_FREE_$(mode)))"))
 
 # The committed text views are renewed only on request, so that sign-off's
 # rebuilt check compares them with what a build makes.
@@ -93,6 +100,7 @@ $(HANDOFF_RAW)/leery_cata_%.lib: $(HANDOFF_RAW)/leery_cata_%.sdc
 	@$(call HANDOFF_SESSION,handoff_views.tcl,$(HANDOFF_LOGS)/model_$*.log,\
 	  HANDOFF_STEP=model HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
 	  HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+	  HANDOFF_MODEL_FREE="$(strip $(HANDOFF_MODEL_FREE_$(word 1,$(subst _, ,$*))))" \
 	  HANDOFF_WORK=$(HANDOFF_RAW) HANDOFF_STAGE=$(HANDOFF_STAGE))
 
 #------------------------------------------------------------------------------

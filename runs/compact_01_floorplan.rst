@@ -87,6 +87,9 @@ C2     C1, clusters 24 um, ``delay_calc`` left free              not run   22   
 C3     C1, clusters 24 um                                        not run   16        3         +3.3         7
 C4     C1 in a die of 494 rows (213.41 by 133.38 um, 28,464      not run   25        4         +8.9         3
        um2)
+F12    C1, ``derotator``, ``out_stage`` and ``read_select`` held  not run   268       failed    -9.9 after   not run
+       east of lane 3's cluster                                                                hold repair
+F13    C1, ``derotator`` alone held there                        not run   4,329     failed    not run      not run
 =====  ========================================================  ========  ========  ========  ===========  =======
 
 In the run table (``runs/runs.csv``) the trials' slack is that of the
@@ -171,6 +174,29 @@ outline and a south band 1.35 um higher, left 3, at the pin edges of lanes 0
 and 1. The overflow follows the buffers' pin edges at this density, and a
 larger outline within the 1.6:1 shape does not remove it either.
 
+**South units between the clusters.** The whole route's edges at lane 1's
+buffer carry the derotator's and the other south units' wires: cells at 37
+to 46 um (between clusters 0 and 1) driven from 69 to 71 um (between
+clusters 1 and 2), over the buffer on M6. In C1's final layout about 140 of
+the derotator's 990 registers in the south band stand in the two gaps
+between clusters 0 to 2, and about 90 west of lane 0's cluster (counted in
+6 um columns). F12 and F13
+held the south units to the band east of lane 3's cluster, 3,250 um2 of
+rows from the core's south edge to the banks (``COMPACT_EAST_UNITS``,
+``make compact-finish compact-whole-route FLOW_WORK=FOLDER
+COMPACT_EAST_UNITS="derotator out_stage read_select"``, four threads).
+Placement's wire length rose from 404 mm (C1) to 457 mm (F12) and 426 mm
+(F13). The first global route after the clock trees left 268 and 4,329
+edges over capacity, against 38 for C1, and both runs stopped in the route
+stage's repair (GRT-0232, 17,140 and 50,140). In F13 the freed gaps filled
+with ``out_stage`` and ``read_select`` (about 790 and 140 of their
+registers after placement). The units' cells in the gaps serve
+the read buses from channels 0 and 1 and the frequency words from every
+channel, so holding them east lengthens those wires more than it takes off
+the buffers. The setting stays empty for C1, whose DEF it leaves unchanged
+(a rebuild with the script in its new form gave the same DEF,
+``443e79c5``).
+
 4 Result of C1
 ==============
 
@@ -189,6 +215,7 @@ against the target of no global-route overflow as an open item.
 ==========
 
 A placement of the north units by region other than the one above was not
-tried. The M6 supply straps over the elastic buffers were cut only in the
+tried. A region for only part of the south units, or one that leaves the
+read buses' first registers near the channel mouths, was not tried. The M6 supply straps over the elastic buffers were cut only in the
 probe above, not in a layout. The buffer's pins are the platform's and were
 not moved. Outlines larger than C4's were not tried.

@@ -55,6 +55,59 @@ S14 the failing step is ``make compact-whole-route``, the global route of
 C1's final layout made again in whole, which leaves four gcell edges one
 track over capacity: the open item ``compact_global_route_overflow`` of
 ``signoff/pending`` (``runs/compact_01_floorplan.rst``). The abstract check
-of the views (``make compact-handoff-check``) is not part of ``make
-signoff``; its one miss is the open item ``compact_handoff_check``
-(``runs/excerpts/compact/handoff_check.txt``).
+of the views (``make compact-handoff-check``) was not part of ``make
+signoff`` in S14; its one miss there was the item ``compact_handoff_check``,
+closed as section 3 tells, and the check now runs in ``make
+signoff-compact``.
+
+3 The scan models' hold check at ``s_axi_bready``
+=================================================
+
+On the views of S14 the abstract check failed at one port: the scan model
+at SS gave ``s_axi_bready`` a hold slack of 86.55 ps, the flat netlist
+92.45 ps (-5.90 ps against the bound of 5 ps), and at FF -2.72 ps. Both
+time one path, through four gates and a hold buffer to
+``u_axil_regs.write_response``; with that buffer's arcs disabled in a
+scratch session the model had no hold check at the port at all. On that
+path two gates take a constant from ``test_mode`` in scan mode, and the
+flat netlist's delay through them is up to 4.5 ps longer than in function
+mode.
+
+``make compact-model-probe`` (``scripts/model_probe.tcl``) times the flat
+hand-off netlist at SS under the scan constraints less
+``set_driving_cell``, with the test ports' case values varied, writes the
+model in the same session and prints, for each edge of the port, the hold
+constraint that the flat netlist implies beside the model's table entry at
+zero transition, which is the same figure. On the views of S14 (ps):
+
+====================================  ==========  ===========  ==========  ===========
+Case values                           rise flat   rise model   fall flat   fall model
+====================================  ==========  ===========  ==========  ===========
+constraints' own (both at 1)          132.94      138.91       119.06      125.26
+``scan_en`` 0, ``test_mode`` 1        132.94      132.94       119.06      119.06
+``scan_en`` 1, ``test_mode`` 0        137.45      137.45       121.28      121.28
+both at 0                             137.45      137.45       121.28      121.28
+``scan_en`` 1, ``test_mode`` free     137.45      144.56       121.28      139.99
+``scan_en`` free, ``test_mode`` 1     132.94      132.94       119.06      119.06
+====================================  ==========  ===========  ==========  ===========
+
+The model writer departs from the flat figure only with ``scan_en`` held
+at 1 and ``test_mode`` not held at 0: by 6.0 ps (rise) and 6.2 ps (fall)
+with both at 1, and by 7.1 and 18.7 ps with ``test_mode`` free. In scratch
+sessions, holding only the register's own SE pin at 1, with the port free,
+did not bring the difference, and holding that pin at 0, or moving the
+port's case value to the pin behind the port, did not take it away. Where
+in the writer it arises was not found. With ``scan_en`` free the model gives
+the flat figure of the constraints' own cases.
+
+The scan models of release 2.0 are therefore written with the case value
+on ``scan_en`` left out of the model's constraints
+(``HANDOFF_MODEL_FREE_scan`` in ``flow/compact/compact.mk``, read by
+``scripts/handoff_views.tcl``; each model's header says so). The model then
+carries ``scan_en``'s own checks, and the top holds the port at 1 in shift
+as the hand-off constraints do. The constraints, the function models and
+the views of releases 1.0 and 1.1 are unchanged. On the renewed views the
+abstract check passed (``runs/excerpts/compact/handoff_check.txt``): every
+port of both modes at SS and FF is within 1.55 ps in setup and 1.29 ps in
+hold of the flat netlist, and the hand-off constraints within 0.01 ps of
+the project's. The probe was seen failing on a port without an input delay.

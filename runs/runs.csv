@@ -53,6 +53,8 @@ C1,GDS (release 2.0),16.6,0,4.6,4,0,6866,runs/compact_01_floorplan.rst
 C2,GDS (compact attempt),13.6,0,4.3,7,0,6916,runs/compact_01_floorplan.rst
 C3,GDS (compact attempt),-1.4,-1.4,5.5,3,0,6923,runs/compact_01_floorplan.rst
 C4,GDS (compact attempt in 28464 um2),21.5,0,5.6,4,0,6902,runs/compact_01_floorplan.rst
+F12,global route failed (compact trial),-9.9,not measured,not measured,268 at first global route,not run,not measured,runs/compact_01_floorplan.rst
+F13,global route failed (compact trial),not measured,not measured,not measured,4329 at first global route,not run,not measured,runs/compact_01_floorplan.rst
 S12,sign-off of C1 (views not yet committed),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_12.txt
 S13,clean sign-off of all three releases (2.0 rebuilt failed on dated constraints),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_13.txt
 S14,clean recorded sign-off of all three releases,21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_14.txt

@@ -299,6 +299,13 @@ def write_model(args, facts, mode, corner):
              "session. The top adds its own port drivers. Arcs include the block's",
              "clock tree, and the early times stand in the timing groups that carry",
              "an sdf_cond."]
+    free = args.model_free.get(mode, "").split()
+    if free:
+        extra += ["",
+                  f"The case value on {', '.join(free)} is left out as well, so the",
+                  "model leaves that port free and the top holds it. With it held,",
+                  "the model writer gave one port's hold check 6.2 ps over the",
+                  "flat netlist's (make compact-model-probe)."]
     extra += power_lines(facts, args)
     head = header_lines(f"{name}.lib", f"Timing model of {DESIGN}, {mode} mode, {corner}",
                         args, facts, extra)
@@ -395,8 +402,11 @@ def main():
     parser.add_argument("--sdc", action="append", default=[], help="MODE=FILE")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--bus", required=True, help="bus report excerpt")
+    parser.add_argument("--model-free", action="append", default=[],
+                        help="MODE=PORTS whose case value the mode's models leave free")
     args = parser.parse_args()
     args.sdc = dict(item.split("=", 1) for item in args.sdc)
+    args.model_free = dict(item.split("=", 1) for item in args.model_free)
 
     try:
         if not args.sdc:

@@ -171,8 +171,16 @@ if { $step == "constraints" } {
 #------------------------------------------------------------------------------
 # Read from the hand-off constraints without set_driving_cell, because the
 # model would otherwise carry the clock driver's delay in every arc, and the
-# top adds its own driver.
+# top adds its own driver. The ports in HANDOFF_MODEL_FREE (none unless set)
+# also lose their case value, so that the model leaves them free: with
+# scan_en held at 1 the model writer gave one port's hold check 6.2 ps over
+# the flat netlist's (scripts/model_probe.tcl).
 if { $step == "model" } {
+  set free {}
+  if { [info exists ::env(HANDOFF_MODEL_FREE)] } {
+    set free $::env(HANDOFF_MODEL_FREE)
+  }
+  set freed {}
   set source [open $work/$name.sdc]
   set model_sdc [open $work/${name}_model.sdc w]
   set dropped 0
@@ -181,12 +189,22 @@ if { $step == "model" } {
       incr dropped
       continue
     }
+    if { [regexp {^set_case_analysis [01] \[get_ports \{([^\}]+)\}\]$} $line -> port] &&
+         $port in $free } {
+      lappend freed $port
+      continue
+    }
     puts $model_sdc $line
   }
   close $source
   close $model_sdc
   if { $dropped == 0 } {
     error "handoff_views: $name.sdc has no set_driving_cell to leave out"
+  }
+  foreach port $free {
+    if { $port ni $freed } {
+      error "handoff_views: $name.sdc holds no case value on $port to leave out"
+    }
   }
 
   read_sdc $work/${name}_model.sdc

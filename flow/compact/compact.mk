@@ -158,7 +158,8 @@ COMPACT_HANDOFF_VARS = FLOW_VARIANT=compact HANDOFF_DIR=$(PROJECT_ROOT)/build/ha
   HANDOFF_SIGNOFF=$(PROJECT_ROOT)/runs/excerpts/compact/signoff_power.json \
   HANDOFF_SIGNOFF_RUN=$(COMPACT_SIGNOFF_RUN) \
   HANDOFF_CONSTRAINTS_SCRIPT=handoff_constraints_netlist.tcl HANDOFF_CONSTRAINTS_EXE=$(OPENROAD) \
-  HANDOFF_CONSTRAINTS_NEEDS=$(PROJECT_ROOT)/build/handoff_compact/raw/leery_cata.v
+  HANDOFF_CONSTRAINTS_NEEDS=$(PROJECT_ROOT)/build/handoff_compact/raw/leery_cata.v \
+  HANDOFF_MODEL_FREE_scan=scan_en
 COMPACT_CHECKS       = bus-report clock-report scan-shift xcheck gating-report hold-report
 
 # With FLOW_RESULTS pointing at the compact results, release 1.0's rules
@@ -170,7 +171,7 @@ COMPACT_KEEP         = -o $(COMPACT_RESULTS)/6_final.odb -o $(COMPACT_RESULTS)/1
 COMPACT_FRESH_VIEWS  = if [ $(PROJECT_ROOT)/build/handoff_compact/raw/leery_cata.lef -ot $(COMPACT_RESULTS)/6_final.odb ]; \
   then rm -rf $(PROJECT_ROOT)/build/handoff_compact/raw; fi
 
-.PHONY: compact-whole-route compact-route-probe compact-layout compact-checks compact-handoff compact-handoff-update compact-handoff-check \
+.PHONY: compact-whole-route compact-route-probe compact-model-probe compact-layout compact-checks compact-handoff compact-handoff-update compact-handoff-check \
   compact-floorplan-check signoff-compact
 
 compact-checks: compact-finish
@@ -184,8 +185,43 @@ compact-handoff-update: compact-finish
 	$(COMPACT_FRESH_VIEWS)
 	$(MAKE) $(COMPACT_KEEP) handoff-update $(COMPACT_CHECK_VARS) $(COMPACT_HANDOFF_VARS)
 
+# The check's report goes to runs/excerpts/compact/handoff_check.txt, pass
+# or fail.
 compact-handoff-check:
-	$(MAKE) $(COMPACT_KEEP) handoff-check $(COMPACT_CHECK_VARS) $(COMPACT_HANDOFF_VARS)
+	mkdir -p runs/excerpts/compact
+	rm -f build/handoff_compact/check/report.txt
+	$(MAKE) $(COMPACT_KEEP) handoff-check $(COMPACT_CHECK_VARS) $(COMPACT_HANDOFF_VARS); status=$$?; \
+	  { echo "Written by make compact-handoff-check (scripts/check_abstract.py compare) on the views of flow run $(COMPACT_RUN)"; \
+	    cat build/handoff_compact/check/report.txt; } > runs/excerpts/compact/handoff_check.txt || status=1; \
+	  exit $$status
+
+# The scan SS model's hold at one port, against the flat netlist's, with the
+# test ports' case values varied (scripts/model_probe.tcl): make
+# compact-model-probe after make compact-handoff. It found why the scan
+# models leave scan_en free (HANDOFF_MODEL_FREE_scan above).
+# Each variant is a list of port:value pairs joined by commas, "-" for a
+# port left free; "file" keeps the constraints' own values. It prints one
+# line a variant and fails if a session fails.
+MODEL_PROBE_PORT     ?= s_axi_bready
+MODEL_PROBE_VARIANTS ?= file scan_en:0,test_mode:1 scan_en:1,test_mode:0 scan_en:0,test_mode:0 \
+  scan_en:1,test_mode:- scan_en:-,test_mode:1
+MODEL_PROBE_DIR       = $(PROJECT_ROOT)/build/handoff_compact/model_probe
+compact-model-probe:
+	mkdir -p $(MODEL_PROBE_DIR)
+	@for variant in $(MODEL_PROBE_VARIANTS); do \
+	  cases=$$(echo $$variant | sed 's/^file$$//; s/,/ /g'); \
+	  $(COMPACT_ORFS) flow-script FLOW_SCRIPT=$(PROJECT_ROOT)/scripts/model_probe.tcl NUM_CORES=4 \
+	    MODEL_PROBE_PORT=$(MODEL_PROBE_PORT) MODEL_PROBE_CASES="$$cases" \
+	    MODEL_PROBE_SDC=$(PROJECT_ROOT)/build/handoff_compact/raw/leery_cata_scan_SS.sdc \
+	    MODEL_PROBE_NETLIST=$(PROJECT_ROOT)/build/handoff_compact/leery_cata.v \
+	    MODEL_PROBE_SPEF=$(PROJECT_ROOT)/build/handoff_compact/leery_cata.spef \
+	    MODEL_PROBE_WORK=$(MODEL_PROBE_DIR)/$$variant > $(MODEL_PROBE_DIR)/$$variant.log 2>&1 & \
+	done; wait
+	@status=0; echo "Scan SS, $(MODEL_PROBE_PORT), hold constraint in ps at zero transition:"; \
+	for variant in $(MODEL_PROBE_VARIANTS); do \
+	  grep -q '^PROBE-DONE' $(MODEL_PROBE_DIR)/$$variant.log && grep '^MODEL-PROBE' $(MODEL_PROBE_DIR)/$$variant.log \
+	  || { echo "MODEL PROBE FAIL $$variant:"; tail -3 $(MODEL_PROBE_DIR)/$$variant.log; status=1; }; \
+	done; exit $$status
 
 # Outline, utilization, macros, regions, pins, layers and scan of the
 # placed compact layout, with its excerpt
@@ -203,6 +239,7 @@ signoff-compact: compact-layout
 	status=0; \
 	$(MAKE) compact-floorplan-check || status=1; \
 	$(MAKE) compact-handoff || status=1; \
+	$(MAKE) compact-handoff-check || status=1; \
 	$(PYTHON) scripts/vt_share.py $(COMPACT_RESULTS)/6_final.def || status=1; \
 	RTL_LIST=$(ECO1_SRC)/files.f SYNTH_OUT=$(ECO1_SYNTH) \
 	  $(call EQUIV_RUN,$(COMPACT_RESULTS)/6_final.v,build/compact/eq/final,scan) || status=1; \

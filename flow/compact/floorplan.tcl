@@ -71,6 +71,28 @@ if { [info exists ::env(COMPACT_CORRIDOR)] && $::env(COMPACT_CORRIDOR) } {
 }
 
 #------------------------------------------------------------------------------
+# South units east of the lane clusters
+#------------------------------------------------------------------------------
+# Left free, the placer spread the derotator's adders into the gaps between
+# the lane clusters, and their wires crossed the elastic buffers on M6 next
+# to the pins (flow run C1). The units named in COMPACT_EAST_UNITS are held
+# to the south band east of lane 3's cluster, from the core's south edge to
+# the banks.
+if { [info exists ::env(COMPACT_EAST_UNITS)] && $::env(COMPACT_EAST_UNITS) ne "" } {
+  set east_names {}
+  foreach unit $::env(COMPACT_EAST_UNITS) {
+    if { ![dict exists $members $unit] } {
+      utl::error FLW 1160 "Unit $unit has no cells"
+    }
+    lappend east_names {*}[dict get $members $unit]
+  }
+  set east_x0 [lindex [dict get $clusters 3] 1]
+  make_region south_east $east_x0 $core_y0 $core_x1 $bank_y0 $east_names
+  puts [format "South-east region: %.1f um2 of cells in %.1f um2 of rows" \
+    [cell_area $east_names] [expr {($core_x1 - $east_x0) * ($bank_y0 - $core_y0)}]]
+}
+
+#------------------------------------------------------------------------------
 # Units in the channels
 #------------------------------------------------------------------------------
 # Named cells of a per-carrier unit carry their carrier's digit. A gate that
