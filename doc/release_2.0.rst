@@ -45,7 +45,8 @@ routed layout of C1.
 The targets of the block specification are listed below with the figure of
 this release and the run that gave it. C1 figures come from the project's
 own scripts on the routed layout, S14 figures from the sign-off command
-(the recorded clean run; the first whole run S12 gave the same figures).
+(a recorded clean run; the first whole run S12 and the later recorded clean
+run S16 gave the same figures).
 
 =================================  ==================  =====================  ==========================================
 Target                             Limit               Measured               Run
@@ -153,16 +154,20 @@ function (``doc/release_1.1.rst``, section 5).
 6 Sign-off runs
 ===============
 
-From a clean checkout of commit 74425a7 with an empty build folder and the
+From a clean checkout of commit 72061a5 with an empty build folder and the
 locked files beside it, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt
-releases 1.0, 1.1 and 2.0, and C1's final DEF came out unchanged (run S14).
+releases 1.0, 1.1 and 2.0, and C1's final DEF came out unchanged (run S16).
 It gave SIGNOFF PASS for all three releases (29, 30 and 29 checks), with
-the figures of 1.0 and 1.1 unchanged and the rows of 2.0 written to
-``runs/signoff.csv``. On the build of S14, ``signoff run
-signoff/leery_cata_compact.toml --release`` gave SIGNOFF PASS with 30
-checks (run S15). Sign-off's bars leave the two open items of section 5
-out, since they are the project's own checks. The runs and
-their excerpts are listed in ``runs/compact_02_signoff.rst``. The clean run
-S13, at commit 2976ac5, failed sign-off's ``rebuilt`` check on the
-hand-off constraints, which sign-off's timer had stamped with the date, and
-its floorplan check found no build folder; both were mended before S14.
+``rebuilt`` passing on the renewed scan models, the abstract check passing
+in ``make signoff-compact``, and every figure and record row equal to those
+of S14. On the build of S16, ``signoff run signoff/leery_cata_compact.toml
+--release`` gave SIGNOFF PASS with 30 checks (run S17). Sign-off's bars
+leave the open item of section 5 out, since it is the project's own check,
+and ``make signoff`` ends with a failure from its whole-route step. The
+runs and their excerpts are listed in ``runs/compact_02_signoff.rst``.
+
+The earlier clean run S14 and its release run S15, at commit 74425a7, gave
+the same results with the earlier scan models. The clean run S13, at commit
+2976ac5, failed sign-off's ``rebuilt`` check on the hand-off constraints,
+which sign-off's timer had stamped with the date, and its floorplan check
+found no build folder; both were mended before S14.

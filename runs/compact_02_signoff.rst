@@ -41,6 +41,19 @@ S15    ``74425a7``  ``signoff run signoff/leery_cata_compact.toml --release``
                     on the build of S14: SIGNOFF PASS, 30 checks, ``record``
                     compared with the rows of S14
                     (``runs/excerpts/compact/signoff_15_release.txt``)
+S16    ``72061a5``  clean checkout, ``make signoff SIGNOFF_FLAGS=--record``,
+                    with the scan models that leave ``scan_en`` free
+                    (section 3): C1's DEF unchanged, SIGNOFF PASS for 1.0
+                    (29 checks), 1.1 (30) and 2.0 (29), ``rebuilt`` 14 of 14
+                    in each, the abstract check passed in
+                    ``signoff-compact``, and every figure and record row equal
+                    to S14's (``runs/excerpts/compact/signoff_16.txt``,
+                    ``runs/excerpts/eco1/signoff_16.txt``,
+                    ``runs/excerpts/signoff_16.txt``)
+S17    ``72061a5``  ``signoff run signoff/leery_cata_compact.toml --release``
+                    on the build of S16: SIGNOFF PASS, 30 checks, ``record``
+                    compared with the rows of S16
+                    (``runs/excerpts/compact/signoff_17_release.txt``)
 =====  ===========  ===========================================================
 
 Between S13 and S14 a third build of the hand-off views, on S13's build with
@@ -51,14 +64,14 @@ the working tree gave equal constraint files.
 ====================================
 
 ``make signoff`` ends with a failure whenever one of its steps fails. In
-S14 the failing step is ``make compact-whole-route``, the global route of
+S14 and S16 the failing step is ``make compact-whole-route``, the global route of
 C1's final layout made again in whole, which leaves four gcell edges one
 track over capacity: the open item ``compact_global_route_overflow`` of
 ``signoff/pending`` (``runs/compact_01_floorplan.rst``). The abstract check
 of the views (``make compact-handoff-check``) was not part of ``make
 signoff`` in S14; its one miss there was the item ``compact_handoff_check``,
 closed as section 3 tells, and the check now runs in ``make
-signoff-compact``.
+signoff-compact``, where it passed in S16.
 
 3 The scan models' hold check at ``s_axi_bready``
 =================================================

@@ -59,3 +59,5 @@ S12,sign-off of C1 (views not yet committed),21.8,0,2.3,4,0,6750.9,runs/excerpts
 S13,clean sign-off of all three releases (2.0 rebuilt failed on dated constraints),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_13.txt
 S14,clean recorded sign-off of all three releases,21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_14.txt
 S15,release bars of release 2.0 (build of S14),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_15_release.txt
+S16,clean recorded sign-off of all three releases (scan models with scan_en free),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_16.txt
+S17,release bars of release 2.0 (build of S16),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_17_release.txt
