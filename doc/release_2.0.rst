@@ -115,9 +115,14 @@ M4 track (``runs/compact_01_floorplan.rst``, section 3). At lane 1's
 buffer they also carry wires of the derotator's cells in the gaps between
 the lane clusters; two trials that held the south units east of the
 clusters (F12, F13) lengthened the wires and overflowed the first global
-route with 268 and 4,329 edges. Since a larger outline missed the target as
-well, C1 is released in the 28,000 um2 outline as the best, with the item
-open, rather than a larger outline that would also miss it.
+route with 268 and 4,329 edges. Four layouts with more buffers mirrored,
+so that the lanes' buses to their channels no longer cross their own
+buffers (C5 to C8), left 2 to 7 edges; the best, C7 with the buffers of
+lanes 1 to 3 mirrored, left two and gave +39.0 ps of setup in the flow's
+final report, but was not taken on to sign-off. Since a larger outline
+missed the target as well, C1 is released in the 28,000 um2 outline as the
+best signed-off layout, with the item open, rather than a larger outline
+that would also miss it.
 
 The abstract check of the views (``make compact-handoff-check``, now part
 of ``make signoff-compact``, ``runs/excerpts/compact/handoff_check.txt``)

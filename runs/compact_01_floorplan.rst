@@ -61,7 +61,7 @@ C1, worst (lane 2)        37.78        389        765         51%
 Each trial was judged at placement (a trial global route with the
 platform's reserve of 0.25 on every layer), and the later ones through the
 clock trees and the flow's global route with its repair (reserve 0.20 on
-M6). Runs C1 to C3 went on to GDS, and each final layout was routed
+M6). Runs C1 to C8 went on to GDS, and each final layout was routed
 globally again with every signal wire taken out (``make
 compact-whole-route``, the script of the ECO's check).
 
@@ -90,12 +90,16 @@ C4     C1 in a die of 494 rows (213.41 by 133.38 um, 28,464      not run   25   
 F12    C1, ``derotator``, ``out_stage`` and ``read_select`` held  not run   268       failed    -9.9 after   not run
        east of lane 3's cluster                                                                hold repair
 F13    C1, ``derotator`` alone held there                        not run   4,329     failed    not run      not run
+C5     C1, lane 1's buffer mirrored too (lanes 1 and 3)          not run   0         1         +9.8         4
+C6     C1, lanes 0 and 1 mirrored too (lanes 0, 1 and 3)         not run   8         1         +11.6        2
+C7     C1, lanes 1 and 2 mirrored too (lanes 1, 2 and 3)         not run   5         1         +21.7        2
+C8     C1, every buffer mirrored                                 not run   0         1         -5.0         7
 =====  ========================================================  ========  ========  ========  ===========  =======
 
 In the run table (``runs/runs.csv``) the trials' slack is that of the
 placement repair or of the global route stage, their overflow is the
 placed trial route's total for placement-only trials and the edges left
-after repair otherwise, and the area of C1 to C3 is the flow's design area
+after repair otherwise, and the area of C1 to C8 is the flow's design area
 less the macros (sign-off counts 6,750.9 um2 for C1 without taps and fill).
 
 C4 is C1's floorplan in a larger outline, made with ``make compact-finish
@@ -197,6 +201,37 @@ the buffers. The setting stays empty for C1, whose DEF it leaves unchanged
 (a rebuild with the script in its new form gave the same DEF,
 ``443e79c5``).
 
+**Lanes' buses over their own buffers.** A lane's bus to its channel
+leaves the lane logic, which stands on the buffer's pin side. With the pins
+of lanes 1 and 2 facing west, their buses to channels 1 and 2, both east of
+the clusters, cross their own buffers on M6, and lane 2's crosses lane 3's
+as well. C5 to C8 mirror more buffers, each with the rest of C1 unchanged
+(``make compact-finish compact-whole-route FLOW_WORK=FOLDER
+MIRRORED_BUFFERS="1 2 3"``; C5 and C7 on eight threads as C1, C6 and C8 on
+seven). Each went to GDS with no violation in the detailed router:
+
+=====  =================  ==============  ==============  =================================
+Run    Buffers mirrored   Final setup SS  Final hold FF   Whole route's edges
+=====  =================  ==============  ==============  =================================
+C1     3                  +16.6 ps        +4.6 ps         4: lanes 1 and 3, channel 2 north
+C5     1, 3               +21.0 ps        +1.2 ps         4: lane 2's pin edge, three at
+                                                          channel 2's south end
+C6     0, 1, 3            +18.8 ps        +5.0 ps         2: pin edges of lanes 1 and 3
+C7     1, 2, 3            +39.0 ps        +4.5 ps         2: west edge of lane 3's buffer,
+                                                          pin edge of lane 0
+C8     0, 1, 2, 3         +7.0 ps         -0.2 ps         7
+=====  =================  ==============  ==============  =================================
+
+The figures are the flow's final report, the worst over the clocks. F6,
+which mirrored lanes 1 and 2 on F5's floorplan, was judged at placement
+only. C7 halves C1's edges and gains 22 ps of setup. Its two edges carry
+lane 2's bus to channel 2, which now crosses only lane 3's buffer, on M6
+beside the buffer's west edge, and at lane 0's pin edge the buffer's own
+pins with wires of south-unit cells in the gaps west and east of lane 0's
+cluster. None of the four reached no overflow, and C1 stays the released
+layout: C7 came too late in the session for the sign-off, views and clean
+run that a new layout needs.
+
 4 Result of C1
 ==============
 
@@ -216,6 +251,7 @@ against the target of no global-route overflow as an open item.
 
 A placement of the north units by region other than the one above was not
 tried. A region for only part of the south units, or one that leaves the
-read buses' first registers near the channel mouths, was not tried. The M6 supply straps over the elastic buffers were cut only in the
+read buses' first registers near the channel mouths, was not tried. C7 was
+not taken on to sign-off. The M6 supply straps over the elastic buffers were cut only in the
 probe above, not in a layout. The buffer's pins are the platform's and were
 not moved. Outlines larger than C4's were not tried.
