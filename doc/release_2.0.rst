@@ -119,7 +119,9 @@ route with 268 and 4,329 edges. Four layouts with more buffers mirrored,
 so that the lanes' buses to their channels no longer cross their own
 buffers (C5 to C8), left 2 to 7 edges; the best, C7 with the buffers of
 lanes 1 to 3 mirrored, left two and gave +39.0 ps of setup in the flow's
-final report, but was not taken on to sign-off. Since a larger outline
+final report, but its final database fails the project's scan check,
+where the repair rebuilt two of the multiplexers that ``scan_en`` selects,
+and it was not taken on to sign-off. Since a larger outline
 missed the target as well, C1 is released in the 28,000 um2 outline as the
 best signed-off layout, with the item open, rather than a larger outline
 that would also miss it.

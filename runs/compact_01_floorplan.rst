@@ -229,8 +229,16 @@ lane 2's bus to channel 2, which now crosses only lane 3's buffer, on M6
 beside the buffer's west edge, and at lane 0's pin edge the buffer's own
 pins with wires of south-unit cells in the gaps west and east of lane 0's
 cluster. None of the four reached no overflow, and C1 stays the released
-layout: C7 came too late in the session for the sign-off, views and clean
-run that a new layout needs.
+layout. C7 was laid out again in the working tree with ``MIRRORED_BUFFERS
+?= 1 2 3`` (``make compact-layout``, the same DEF as the trial), and the
+project's scan check of its final database failed with 10 faults: the
+repair had rebuilt two of the multiplexers on which ``scan_en`` selects
+(cells ``remap17589`` and ``remap17590``, 52 of the 56 selects left), and
+chains 6 and 7 could no longer be traced past the first stages of the
+reset synchronizers ``u_rst_rx0_core`` and ``u_rst_core`` (8,132 of 8,757
+flip-flops traced). Taking C7 on needs those multiplexers kept from the
+repair's rebuilding, then its sign-off, views and clean run; none of that
+was done.
 
 4 Result of C1
 ==============
@@ -252,6 +260,6 @@ against the target of no global-route overflow as an open item.
 A placement of the north units by region other than the one above was not
 tried. A region for only part of the south units, or one that leaves the
 read buses' first registers near the channel mouths, was not tried. C7 was
-not taken on to sign-off. The M6 supply straps over the elastic buffers were cut only in the
+not taken on to sign-off, and its scan-check faults were not answered. The M6 supply straps over the elastic buffers were cut only in the
 probe above, not in a layout. The buffer's pins are the platform's and were
 not moved. Outlines larger than C4's were not tried.
