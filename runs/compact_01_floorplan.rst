@@ -232,13 +232,15 @@ cluster. None of the four reached no overflow, and C1 stays the released
 layout. C7 was laid out again in the working tree with ``MIRRORED_BUFFERS
 ?= 1 2 3`` (``make compact-layout``, the same DEF as the trial), and the
 project's scan check of its final database failed with 10 faults: the
-repair had rebuilt two of the multiplexers on which ``scan_en`` selects
-(cells ``remap17589`` and ``remap17590``, 52 of the 56 selects left), and
+timing repair after the clock trees had rebuilt two of the multiplexers on
+which ``scan_en`` selects (cells ``remap17589`` and ``remap17590``; the
+trial's databases hold 28 scan multiplexers after placement and 26 after
+the clock trees, and 52 of the 56 selects were left), and
 chains 6 and 7 could no longer be traced past the first stages of the
 reset synchronizers ``u_rst_rx0_core`` and ``u_rst_core`` (8,132 of 8,757
-flip-flops traced). Taking C7 on needs those multiplexers kept from the
-repair's rebuilding, then its sign-off, views and clean run; none of that
-was done.
+flip-flops traced). Taking C7 on needs those multiplexers kept from that
+repair's rebuilding, by a setting that leaves releases 1.0 and 1.1 as they
+are, then its sign-off, views and clean run; none of that was done.
 
 4 Result of C1
 ==============
