@@ -120,8 +120,11 @@ so that the lanes' buses to their channels no longer cross their own
 buffers (C5 to C8), left 2 to 7 edges; the best, C7 with the buffers of
 lanes 1 to 3 mirrored, left two and gave +39.0 ps of setup in the flow's
 final report, but its final database fails the project's scan check,
-where the repair rebuilt two of the multiplexers that ``scan_en`` selects,
-and it was not taken on to sign-off. Since a larger outline
+where the repair rebuilt two of the multiplexers that ``scan_en`` selects.
+C9, C7 with those multiplexers kept from the repair, passes the scan check
+and leaves two edges, at the west edge of lane 3's buffer (+22.8 ps of
+setup and +5.9 ps of hold in the flow's final report). Neither was taken on
+to sign-off. Since a larger outline
 missed the target as well, C1 is released in the 28,000 um2 outline as the
 best signed-off layout, with the item open, rather than a larger outline
 that would also miss it.

@@ -61,7 +61,7 @@ C1, worst (lane 2)        37.78        389        765         51%
 Each trial was judged at placement (a trial global route with the
 platform's reserve of 0.25 on every layer), and the later ones through the
 clock trees and the flow's global route with its repair (reserve 0.20 on
-M6). Runs C1 to C8 went on to GDS, and each final layout was routed
+M6). Runs C1 to C9 went on to GDS, and each final layout was routed
 globally again with every signal wire taken out (``make
 compact-whole-route``, the script of the ECO's check).
 
@@ -94,12 +94,14 @@ C5     C1, lane 1's buffer mirrored too (lanes 1 and 3)          not run   0    
 C6     C1, lanes 0 and 1 mirrored too (lanes 0, 1 and 3)         not run   8         1         +11.6        2
 C7     C1, lanes 1 and 2 mirrored too (lanes 1, 2 and 3)         not run   5         1         +21.7        2
 C8     C1, every buffer mirrored                                 not run   0         1         -5.0         7
+C9     C7, the scan multiplexers kept from the repair after the  not run   15        5         +15.1        2
+       clock trees
 =====  ========================================================  ========  ========  ========  ===========  =======
 
 In the run table (``runs/runs.csv``) the trials' slack is that of the
 placement repair or of the global route stage, their overflow is the
 placed trial route's total for placement-only trials and the edges left
-after repair otherwise, and the area of C1 to C8 is the flow's design area
+after repair otherwise, and the area of C1 to C9 is the flow's design area
 less the macros (sign-off counts 6,750.9 um2 for C1 without taps and fill).
 
 C4 is C1's floorplan in a larger outline, made with ``make compact-finish
@@ -220,6 +222,7 @@ C6     0, 1, 3            +18.8 ps        +5.0 ps         2: pin edges of lanes 
 C7     1, 2, 3            +39.0 ps        +4.5 ps         2: west edge of lane 3's buffer,
                                                           pin edge of lane 0
 C8     0, 1, 2, 3         +7.0 ps         -0.2 ps         7
+C9     1, 2, 3            +22.8 ps        +5.9 ps         2: west edge of lane 3's buffer
 =====  =================  ==============  ==============  =================================
 
 The figures are the flow's final report, the worst over the clocks. F6,
@@ -238,9 +241,16 @@ trial's databases hold 28 scan multiplexers after placement and 26 after
 the clock trees, and 52 of the 56 selects were left), and
 chains 6 and 7 could no longer be traced past the first stages of the
 reset synchronizers ``u_rst_rx0_core`` and ``u_rst_core`` (8,132 of 8,757
-flip-flops traced). Taking C7 on needs those multiplexers kept from that
-repair's rebuilding, by a setting that leaves releases 1.0 and 1.1 as they
-are, then its sign-off, views and clean run; none of that was done.
+flip-flops traced). C9 is C7 with the reset stages' 28 scan multiplexers
+kept from the repair after the clock trees (``make -k compact-layout
+compact-whole-route FLOW_WORK=FOLDER MIRRORED_BUFFERS="1 2 3"
+KEEP_SCAN_MUXES=1``; the setting is read by ``flow/cts_repair.tcl`` and
+empty for every released layout; eight threads). Its scan check passed (16 chains, 8,757 flip-flops traced), the
+detailed router left no violation, and the flow's final report gives
++22.8 ps of setup at SS and +5.9 ps of hold at FF. Its global route left 15
+edges over capacity before the repair and 5 after, and the whole route 2,
+both at the west edge of lane 3's buffer, where lane 2's bus to channel 2
+crosses it. C9 was not taken on to sign-off, views and a clean run.
 
 4 Result of C1
 ==============
@@ -261,7 +271,8 @@ against the target of no global-route overflow as an open item.
 
 A placement of the north units by region other than the one above was not
 tried. A region for only part of the south units, or one that leaves the
-read buses' first registers near the channel mouths, was not tried. C7 was
-not taken on to sign-off, and its scan-check faults were not answered. The M6 supply straps over the elastic buffers were cut only in the
-probe above, not in a layout. The buffer's pins are the platform's and were
-not moved. Outlines larger than C4's were not tried.
+read buses' first registers near the channel mouths, was not tried. C7 and
+C9 were not taken on to sign-off. The M6 supply straps over the elastic
+buffers were cut only in the probe above, not in a layout. The buffer's
+pins are the platform's and were not moved. Outlines larger than C4's were
+not tried.

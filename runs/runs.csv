@@ -59,6 +59,7 @@ C5,GDS (compact attempt),21.0,0,1.2,1,0,6849,runs/compact_01_floorplan.rst
 C6,GDS (compact attempt),18.8,0,5.0,1,0,6870,runs/compact_01_floorplan.rst
 C7,GDS (compact attempt),39.0,0,4.5,1,0,6889,runs/compact_01_floorplan.rst
 C8,GDS (compact attempt),7.0,0,-0.2,1,0,6903,runs/compact_01_floorplan.rst
+C9,GDS (compact attempt),22.8,0,5.9,5,0,6882,runs/compact_01_floorplan.rst
 S12,sign-off of C1 (views not yet committed),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_12.txt
 S13,clean sign-off of all three releases (2.0 rebuilt failed on dated constraints),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_13.txt
 S14,clean recorded sign-off of all three releases,21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_14.txt
