@@ -122,9 +122,10 @@ lanes 1 to 3 mirrored, left two and gave +39.0 ps of setup in the flow's
 final report, but its final database fails the project's scan check,
 where the repair rebuilt two of the multiplexers that ``scan_en`` selects.
 C9, C7 with those multiplexers kept from the repair, passes the scan check
-and leaves two edges, at the west edge of lane 3's buffer (+22.8 ps of
-setup and +5.9 ps of hold in the flow's final report). Neither was taken on
-to sign-off. Since a larger outline
+and leaves two edges, at the west edge of lane 3's buffer. Sign-off run
+S18 on C9 in the working tree passed with +30.1 ps of setup and +5.5 ps of
+hold, but C9 has no hand-off views, abstract check or clean run of its own,
+and is not released. Since a larger outline
 missed the target as well, C1 is released in the 28,000 um2 outline as the
 best signed-off layout, with the item open, rather than a larger outline
 that would also miss it.

@@ -250,7 +250,12 @@ detailed router left no violation, and the flow's final report gives
 +22.8 ps of setup at SS and +5.9 ps of hold at FF. Its global route left 15
 edges over capacity before the repair and 5 after, and the whole route 2,
 both at the west edge of lane 3's buffer, where lane 2's bus to channel 2
-crosses it. C9 was not taken on to sign-off, views and a clean run.
+crosses it. Sign-off run S18 on C9, in the working tree, passed with
++30.1 ps of setup at SS and +5.5 ps of hold at FF (C1: +21.8 and +2.3 ps in
+S16), 468.5 mm of wire and 80.96 mW (``runs/compact_02_signoff.rst``). The
+hand-off views, their abstract check, the project's own checks other than
+the scan check, and a clean run were not made for C9, and C1 stays the
+released layout.
 
 4 Result of C1
 ==============
@@ -271,8 +276,8 @@ against the target of no global-route overflow as an open item.
 
 A placement of the north units by region other than the one above was not
 tried. A region for only part of the south units, or one that leaves the
-read buses' first registers near the channel mouths, was not tried. C7 and
-C9 were not taken on to sign-off. The M6 supply straps over the elastic
+read buses' first registers near the channel mouths, was not tried. C7 was
+not taken on to sign-off, and C9 only to the sign-off run S18. The M6 supply straps over the elastic
 buffers were cut only in the probe above, not in a layout. The buffer's
 pins are the platform's and were not moved. Outlines larger than C4's were
 not tried.

@@ -54,6 +54,13 @@ S17    ``72061a5``  ``signoff run signoff/leery_cata_compact.toml --release``
                     on the build of S16: SIGNOFF PASS, 30 checks, ``record``
                     compared with the rows of S16
                     (``runs/excerpts/compact/signoff_17_release.txt``)
+S18    ``16f9228``  ``signoff run signoff/leery_cata_compact.toml`` on layout
+                    C9 in the working tree (``make compact-layout
+                    MIRRORED_BUFFERS="1 2 3" KEEP_SCAN_MUXES=1``): SIGNOFF
+                    PASS, 30 checks, setup +30.1 ps at SS, hold +5.5 ps at
+                    FF; the hand-off views in the build were still C1's, so
+                    ``rebuilt`` compared C1's views and says nothing of C9's
+                    (``runs/excerpts/compact/signoff_18_c9.txt``)
 =====  ===========  ===========================================================
 
 Between S13 and S14 a third build of the hand-off views, on S13's build with

@@ -66,3 +66,4 @@ S14,clean recorded sign-off of all three releases,21.8,0,2.3,4,0,6750.9,runs/exc
 S15,release bars of release 2.0 (build of S14),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_15_release.txt
 S16,clean recorded sign-off of all three releases (scan models with scan_en free),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_16.txt
 S17,release bars of release 2.0 (build of S16),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_17_release.txt
+S18,sign-off of C9 in the working tree (views of C1 in the build),30.1,0,5.5,5,0,6760.5,runs/excerpts/compact/signoff_18_c9.txt
