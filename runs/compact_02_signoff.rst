@@ -56,7 +56,10 @@ S17    ``72061a5``  ``signoff run signoff/leery_cata_compact.toml --release``
                     (``runs/excerpts/compact/signoff_17_release.txt``)
 S18    ``16f9228``  ``signoff run signoff/leery_cata_compact.toml`` on layout
                     C9 in the working tree (``make compact-layout
-                    MIRRORED_BUFFERS="1 2 3" KEEP_SCAN_MUXES=1``): SIGNOFF
+                    MIRRORED_BUFFERS="1 2 3" KEEP_SCAN_MUXES=1`` with the
+                    compact stage results taken out first, since the stage
+                    rules do not follow settings given on the command
+                    line; the same DEF as the trial): SIGNOFF
                     PASS, 30 checks, setup +30.1 ps at SS, hold +5.5 ps at
                     FF; the hand-off views in the build were still C1's, so
                     ``rebuilt`` compared C1's views and says nothing of C9's
