@@ -4,6 +4,7 @@
 #==============================================================================
 
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] scan_keep.tcl]
 
 set block [ord::get_db_block]
 
@@ -197,19 +198,7 @@ report_worst_slack -min -digits 1
 #------------------------------------------------------------------------------
 # Setup and hold repair
 #------------------------------------------------------------------------------
-# With KEEP_SCAN_MUXES set (empty for releases 1.0 and 1.1), the reset
-# stages' scan multiplexers are kept from the repair, which rebuilt two of
-# them in flow run C7 and broke the scan check's trace of the chains.
-if { [env_var_exists_and_non_empty KEEP_SCAN_MUXES] } {
-  set kept 0
-  foreach inst [$block getInsts] {
-    if { [string match *_scan_mux [$inst getName]] } {
-      $inst setDoNotTouch 1
-      incr kept
-    }
-  }
-  utl::info FLW 1161 "$kept scan multiplexers kept from the repair"
-}
+keep_scan_muxes cts
 repair_timing_helper
 
 set_placement_padding -global \

@@ -18,7 +18,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # Setup only: hold is repaired once the clock trees are built.
+source [file join [file dirname [info script]] scan_keep.tcl]
+keep_scan_muxes place
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
+keep_scan_muxes place 0
 
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

@@ -13,9 +13,10 @@ $(RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(PRE_FLOORPLAN_TCL) \
 
 $(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/config.mk $(POST_GLOBAL_PLACE_TCL)
 
-$(RESULTS_DIR)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
+$(RESULTS_DIR)/3_4_place_resized.odb: $(POST_RESIZE_TCL) $(FLOW_DIR)/scan_keep.tcl
 
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SCAN_MODE_SDC) $(FLOW_DIR)/regions.tcl \
+  $(FLOW_DIR)/scan_keep.tcl \
   $(FLOW_DIR)/scan_reorder.tcl \
   $(FLOW_DIR)/stage_report.tcl $(wildcard $(TOOL_HOOKS)/cts_*.tcl) $(wildcard $(TOOL_HOOKS)/repair_*.tcl)
 

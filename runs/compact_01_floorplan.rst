@@ -257,6 +257,108 @@ hand-off views, their abstract check, the project's own checks other than
 the scan check, and a clean run were not made for C9, and C1 stays the
 released layout.
 
+**Traffic over lane 3's buffer in C9.** The two edges of C9 carry, at
+rows 10.8 and 25.7 um, wires of lane 2's reset synchronizers (placed at 123
+to 137 um and driving lane 2's logic at 100 um), repair buffers of the south
+units in the gaps between the clusters (69 to 78 um) with loads at 123 to
+184 um, a gated clock tree's root and scan links. A count of the nets whose
+pins lie on both sides of a buffer, below its top, gave 533 for lane 3's
+buffer in C9 against 470 in C1 (``/var/cache`` probe scripts, not
+committed). 81 of C9's 533 were nets of lane 2's data inputs (7 of C1's
+470): the flow buffers
+the ports just before global placement, the new buffers belong to no
+region, and with lane 2's elastic buffer at the west end of its cluster the
+placer put lane 2's 64 input buffers at 123 to 127 um, east of lane 3's
+cluster, so that each data bit crossed lane 3's buffer twice. Runs C10 to
+C24 answered these causes, each with C9's settings unless named (``make -k
+compact-layout compact-whole-route FLOW_WORK=FOLDER`` with the settings
+below on the command line, and ``KEEP_SCAN_MUXES="place cts"`` from C10 on;
+eight threads, or seven where marked):
+
+=====  ==========================================================  =======  ======  ======  ========
+Run    Change                                                      GRT      Setup   Hold    Whole
+                                                                   first    SS      FF      route
+=====  ==========================================================  =======  ======  ======  ========
+C10    port buffers join the region of their loads                 38       -10.5   +4.4    15, scan
+       (``PORT_BUFFER_REGIONS=1``)                                                          check fails
+C11    C1 with ``PORT_BUFFER_REGIONS=1`` (seven threads)           34       +19.0   +5.8    27
+C12    each lane's reset synchronizers in its cluster              12       +9.9    +3.1    6
+       (``COMPACT_CLUSTER_RESETS=1``)
+C13    C12 and C10 together (seven threads)                        44       -2.3    +5.5    26
+C14    lane 3's cluster at the core's east edge, its buffer not    14       +28.7   +5.1    9
+       mirrored (``COMPACT_EAST_CLUSTER=3``, ``MIRRORED_BUFFERS="1
+       2"``)
+C15    C14 with lane 3's buffer mirrored (seven threads)           5        +15.6   +6.8    3
+C16    C14 with lane 2's cluster abutting lane 1's                 8        +22.9   +7.0    2
+       (``CLUSTERS_ABUTTING=2``)
+C17    C16 and C12 together (seven threads)                        30       +16.5   +0.9    4
+C18    C16 with the derotator held between clusters 2 and 3        stopped  -       -       -
+       (``COMPACT_EAST_UNITS=derotator``)
+C19    C16 with the derotator, ``out_stage``, ``read_select`` and  173      -0.9    +5.5    171
+       ``nco_sincos`` held there (seven threads)
+C20    C9 with the inputs not buffered (``BUFFER_PORTS_ARGS``      14       +21.4   +3.7    5, scan
+       with ``-outputs``)                                                                   check fails
+C21    C16 with the inputs not buffered                            16       +15.6   +2.7    1, scan
+                                                                                            check fails
+C22    C9 with lanes 1 and 2's port buffers in their clusters      14       +21.8   +4.4    5, scan
+       (``PORT_BUFFER_REGIONS="lane_cluster1 lane_cluster2"``)                              check fails
+C23    C16 with lane 1's port buffers in its cluster (seven        31       +13.3   +4.7    2
+       threads)
+C24    C9 with lane 3's cluster over its pins, not abutting lane   16       +27.6   +3.2    19
+       2's (``CLUSTERS_ABUTTING=``, seven threads)
+=====  ==========================================================  =======  ======  ======  ========
+
+Setup and hold are the worst over the clocks in the flow's final report
+(ps); the flow's worst slack over every path group was -75.7 ps in C15 (a
+recovery path from ``rst_rx3_n`` to lane 3's reset synchronizer in the core
+clock, 80 um away) and -190.9 ps in C20. C21 ran on seven and on eight
+threads with the same figures. C18 stopped in global placement (GPL-0301):
+with the derotator's region over every row between the clusters, the
+other free cells had 114% of the rows left to them.
+
+What was found:
+
+- C10, C11, C13: the joined port buffers crowd each cluster at its pin
+  edge and beside lane 3's buffer (C10: eight edges at lane 3's west edge
+  and six at its east edge). The placement repair also removed one of the
+  reset stages' scan multiplexers in C10's first try, which stopped the
+  clock-tree stage (FLW-0971), so the setting ``KEEP_SCAN_MUXES`` now names
+  the stages whose repair keeps them: ``cts`` for C9 (as before), ``place
+  cts`` from C10 on. C10's scan check then failed on chain 4, like C20's
+  and C21's (below).
+- C12: the reset synchronizers in the clusters did not lower the traffic;
+  the edges stayed at lane 3's west edge (6).
+- C14 to C16: with lane 3's cluster at the east edge, lane 2's bus to
+  channel 2 crosses no buffer, and the edges moved to lane 2's buffer (C14:
+  the read buses of carriers 0 and 1 on their way to ``read_select``) and,
+  with lane 2's cluster beside lane 1's (C16), to the west edge of lane 1's
+  buffer, where the derotator's cells in the gap between clusters 0 and 1
+  (36.7 to 46.9 um) reach the rest of the derotator at 91 to 100 um. C16
+  used 26.50% of the global route's resources against 27.96% for C9.
+- C18, C19: holding the south units between the clusters, as F12 and F13
+  did, overfills that area.
+- C22, C23: a mirrored lane's input buffers stand on the buffer's side of
+  the cluster (lane 1's at 46 um, west of its buffer at 48.9 um, in C9 and
+  C16), so their wires cross the lane's own buffer. Held in the clusters of
+  the mirrored lanes alone, they still left 5 and 2 edges at lane 3's and
+  lane 1's buffers.
+- C24: with a gap between clusters 2 and 3, south-unit cells stand in it
+  and the edges rose to 19, at lane 2's cluster edge and lane 3's buffer.
+- C20, C21: without input buffers the data pins drive the capture
+  registers directly. C21 left one edge, at the pin edge of channel 2's
+  west bank, 4.5 um above the banks' south edge. In C20 and C21 (and C10)
+  chain 4 or 15 ends on a register whose QN also reaches a functional
+  output through inverters and buffers (chain 4: ``u_axil_regs``'s
+  ``s_axi_rdata[22]`` register), and the project's scan check, which wants
+  exactly one port at a chain's end, fails there. Whether the chain still
+  shifts was not checked.
+
+None of C10 to C24 reached no overflow. C16 equals C9's two edges with
+shorter wires, and C21's one edge comes with a failed scan check, unbuffered
+inputs and lane 3's cluster 50 to 80 um east of its pins. C9, whose sign-off
+run S18 passed, is taken as the layout of release 2.0 (below); its DEF was
+made again in the build with the settings in ``flow/compact/config.mk``.
+
 4 Result of C1
 ==============
 

@@ -67,3 +67,18 @@ S15,release bars of release 2.0 (build of S14),21.8,0,2.3,4,0,6750.9,runs/excerp
 S16,clean recorded sign-off of all three releases (scan models with scan_en free),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_16.txt
 S17,release bars of release 2.0 (build of S16),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_17_release.txt
 S18,sign-off of C9 in the working tree (views of C1 in the build),30.1,0,5.5,5,0,6760.5,runs/excerpts/compact/signoff_18_c9.txt
+C10,GDS (compact attempt),-10.5,-51.6,4.4,5,0,6980,runs/compact_01_floorplan.rst
+C11,GDS (compact attempt),19.0,0.0,5.8,4,0,6905,runs/compact_01_floorplan.rst
+C12,GDS (compact attempt),9.9,0.0,3.1,2,0,6884,runs/compact_01_floorplan.rst
+C13,GDS (compact attempt),-2.3,-2.3,5.5,5,0,6931,runs/compact_01_floorplan.rst
+C14,GDS (compact attempt),28.7,0.0,5.1,10,0,6857,runs/compact_01_floorplan.rst
+C15,GDS (compact attempt),15.6,0.0,6.8,3,0,6856,runs/compact_01_floorplan.rst
+C16,GDS (compact attempt),22.9,0.0,7.0,6,0,6850,runs/compact_01_floorplan.rst
+C17,GDS (compact attempt),16.5,0.0,0.9,2,0,6894,runs/compact_01_floorplan.rst
+C18,global placement (stopped GPL-0301),not run,not run,not run,not run,not run,not run,runs/compact_01_floorplan.rst
+C19,GDS (compact attempt),-0.9,-0.9,5.5,64,0,6984,runs/compact_01_floorplan.rst
+C20,GDS (compact attempt),21.4,0.0,3.7,4,0,6858,runs/compact_01_floorplan.rst
+C21,GDS (compact attempt),15.6,0.0,2.7,1,0,6904,runs/compact_01_floorplan.rst
+C22,GDS (compact attempt),21.8,0.0,4.4,1,0,6897,runs/compact_01_floorplan.rst
+C23,GDS (compact attempt),13.3,0.0,4.7,4,0,6885,runs/compact_01_floorplan.rst
+C24,GDS (compact attempt),27.6,0.0,3.2,8,0,6874,runs/compact_01_floorplan.rst

@@ -30,11 +30,31 @@ export COMPACT_CHANNEL_UNITS   ?= timing_loop freq_loop delay_calc:2
 # Lane cluster width, the buffer with its halos and rows for the lane logic
 export COMPACT_CLUSTER_WIDTH   ?= 22
 
-# Lanes whose buffer is mirrored, pins facing east
-export MIRRORED_BUFFERS        ?= 3
+# Lanes whose buffer is mirrored, pins facing east: lanes 1 to 3, so that no
+# lane's bus to its channel crosses its own buffer (flow run C9)
+export MIRRORED_BUFFERS        ?= 1 2 3
+
+# Stages whose timing repair keeps the reset stages' scan multiplexers
+# (flow/scan_keep.tcl): with lanes 1 to 3 mirrored, the repair after the
+# clock trees rebuilt two of them and broke the chains (flow runs C7, C9)
+export KEEP_SCAN_MUXES         ?= cts
+
+# Lanes whose cluster stands at the core's east edge; empty keeps every
+# cluster over its pins (flow runs C14 to C21 tried lane 3 there)
+export COMPACT_EAST_CLUSTER    ?=
 
 # Soft blockage between the clusters' tops and the banks
 export COMPACT_CORRIDOR        ?= 1
+
+# Regions (names or patterns) that port buffers join when the cells that
+# they serve stand there, before global placement (flow/port_regions.tcl);
+# empty leaves them free
+export PORT_BUFFER_REGIONS     ?=
+export PRE_GLOBAL_PLACE_TCL     = $(FLOW_DIR)/port_regions.tcl
+
+# Each lane's reset synchronizers join its cluster; empty or 0 leaves them
+# free (flow runs C12, C13 and C17 tried it)
+export COMPACT_CLUSTER_RESETS  ?=
 
 #------------------------------------------------------------------------------
 # Placed-design checks

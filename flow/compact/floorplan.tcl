@@ -15,19 +15,37 @@ source [file join [file dirname [info script]] .. floorplan.tcl]
 # its lane logic, which the release 1.0 width of a tapped row beside the
 # buffer exceeds. Each cluster keeps its centre over its pins, or its west
 # neighbour's east end, and its buffer at one end.
+# With COMPACT_CLUSTER_RESETS = 1, each lane's three reset synchronizers
+# (lane reset, core reset in the lane clock, lane reset in the core clock)
+# join its cluster, where all their loads stand. Left free, lane 2's stood
+# east of lane 3's cluster, and their wires crossed lane 3's buffer on M6
+# at the edges that the whole global route left over capacity (flow run C9).
+set lane_resets {0 {} 1 {} 2 {} 3 {}}
+if { [info exists ::env(COMPACT_CLUSTER_RESETS)] && $::env(COMPACT_CLUSTER_RESETS) ne "" &&
+     $::env(COMPACT_CLUSTER_RESETS) != 0 } {
+  foreach inst [$block getInsts] {
+    if { [regexp {^u_rst_(?:rx|core_rx)([0-3])(?:_core)?[./]} [$inst getName] -> lane] } {
+      dict lappend lane_resets $lane [$inst getName]
+    }
+  }
+}
+
 if { [info exists ::env(COMPACT_CLUSTER_WIDTH)] && $::env(COMPACT_CLUSTER_WIDTH) ne "" } {
   set width [snap_up $::env(COMPACT_CLUSTER_WIDTH) $site_w]
   set west_end ""
   foreach lane {0 1 2 3} {
     lassign [dict get $clusters $lane] x0 x1 names
     set middle [expr {($x0 + $x1) / 2.0}]
-    if { $lane in $::env(CLUSTERS_ABUTTING) && $west_end ne "" } {
+    if { [info exists ::env(COMPACT_EAST_CLUSTER)] && $lane in $::env(COMPACT_EAST_CLUSTER) } {
+      set x0 [expr {$core_x0 + [snap [expr {$core_x1 - $width - $core_x0}] $site_w]}]
+    } elseif { $lane in $::env(CLUSTERS_ABUTTING) && $west_end ne "" } {
       set x0 $west_end
     } else {
       set x0 [expr {$core_x0 + [snap [expr {$middle - $width / 2.0 - $core_x0}] $site_w]}]
     }
     set x1 [expr {$x0 + $width}]
     set west_end $x1
+    set names [concat $names [dict get $lane_resets $lane]]
     dict set clusters $lane [list $x0 $x1 $names]
 
     # A mirrored buffer stands at the west end with its pins facing east,
@@ -60,8 +78,15 @@ if { [info exists ::env(COMPACT_CLUSTER_WIDTH)] && $::env(COMPACT_CLUSTER_WIDTH)
 # where M2 and M4 run beside M6. A soft blockage keeps that strip free of
 # cells, as the mouths are.
 if { [info exists ::env(COMPACT_CORRIDOR)] && $::env(COMPACT_CORRIDOR) } {
+  # It ends at the east end of the clusters that stand west of the south
+  # units, so a cluster at the core's east edge leaves the units' rows free.
   set corridor_x0 [lindex [dict get $clusters 0] 0]
-  set corridor_x1 [lindex [dict get $clusters 3] 1]
+  set corridor_x1 $corridor_x0
+  foreach lane {0 1 2 3} {
+    if { !([info exists ::env(COMPACT_EAST_CLUSTER)] && $lane in $::env(COMPACT_EAST_CLUSTER)) } {
+      set corridor_x1 [expr {max($corridor_x1, [lindex [dict get $clusters $lane] 1])}]
+    }
+  }
   set blockage [odb::dbBlockage_create $block [expr {round($corridor_x0 * $dbu)}] \
     [expr {round($cluster_top * $dbu)}] [expr {round($corridor_x1 * $dbu)}] \
     [expr {round(($bank_y0 - $halo) * $dbu)}]]
@@ -86,10 +111,21 @@ if { [info exists ::env(COMPACT_EAST_UNITS)] && $::env(COMPACT_EAST_UNITS) ne ""
     }
     lappend east_names {*}[dict get $members $unit]
   }
-  set east_x0 [lindex [dict get $clusters 3] 1]
-  make_region south_east $east_x0 $core_y0 $core_x1 $bank_y0 $east_names
+  # From the east end of the clusters west of the units to the core's east
+  # edge, or to the cluster that stands there
+  set east_x0 $core_x0
+  set east_x1 $core_x1
+  foreach lane {0 1 2 3} {
+    lassign [dict get $clusters $lane] x0 x1
+    if { [info exists ::env(COMPACT_EAST_CLUSTER)] && $lane in $::env(COMPACT_EAST_CLUSTER) } {
+      set east_x1 [expr {min($east_x1, $x0)}]
+    } else {
+      set east_x0 [expr {max($east_x0, $x1)}]
+    }
+  }
+  make_region south_east $east_x0 $core_y0 $east_x1 $bank_y0 $east_names
   puts [format "South-east region: %.1f um2 of cells in %.1f um2 of rows" \
-    [cell_area $east_names] [expr {($core_x1 - $east_x0) * ($bank_y0 - $core_y0)}]]
+    [cell_area $east_names] [expr {($east_x1 - $east_x0) * ($bank_y0 - $core_y0)}]]
 }
 
 #------------------------------------------------------------------------------
