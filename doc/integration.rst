@@ -821,7 +821,7 @@ differences for the top are listed below.
      - ``handoff_compact/``
    * - layout run
      - E2 (ECO on B16)
-     - C1 (laid out afresh)
+     - C9 (laid out afresh; C1 in the first 2.0 landings)
    * - scan-mode models
      - ``scan_en`` held at 1
      - ``scan_en`` left free, with its checks; the top holds it
@@ -829,22 +829,22 @@ differences for the top are listed below.
 The pin order of sections 5.2 and 5.3 and the orientation rule of section
 5.1 hold unchanged. The supply pins are M7 straps at the pitch of section
 6.1 over the smaller core. ``out_ready`` stays at the east end of the north
-edge. Inside the block, lane 3's elastic buffer is mirrored, which the top
-does not see.
+edge. Inside the block, the elastic buffers of lanes 1 to 3 are mirrored,
+which the top does not see.
 
-The figures of release 2.0 are those of flow run C1 and sign-off runs S12
-and S14 (``runs/excerpts/compact``): setup +21.8 ps at SS and hold +2.3 ps at FF over
-both modes, core clock skew 50.7 ps and insertion 290.1 ps at SS, pointer
-buses at most 123.6 ps with 52.8 ps of spread, static drop 0.94%, and
-80.9 mW at the typical corner with the macro assumptions of section 6.2. The
-hold margin inside the block is smaller than release 1.1's +4.7 ps, so a top
-that times the block flat keeps its own hold margin on the block's inputs.
-The global route of C1 leaves four gcell edges one track over capacity,
-while the detailed route has no violation (``signoff/pending``).
+The figures of release 2.0 are those of flow run C9 and sign-off run S19
+(``runs/excerpts/compact``): setup +30.1 ps at SS and hold +5.5 ps at FF
+over both modes, core clock skew 44.8 ps and insertion 296.6 ps at SS,
+pointer buses at most 99.8 ps with 28.1 ps of spread, static drop 0.93%,
+and 80.96 mW at the typical corner with the macro assumptions of section
+6.2. A top that times the block flat keeps its own hold margin on the
+block's inputs, as for release 1.1 (+4.7 ps). The global route of C9
+leaves two gcell edges one track over capacity, while the detailed route
+has no violation (``signoff/pending``).
 
-``make compact-handoff-check`` holds the views of C1 to the flat netlist
-within 1.55 ps in setup and 1.29 ps in hold at every port of both modes, at
-SS and FF. The scan-mode models of release 2.0 leave ``scan_en`` free,
+``make compact-handoff-check`` holds the views of C9 to the flat netlist
+within 2.89 ps in setup and 2.69 ps in hold at every port of both modes, at
+SS and FF (the bound is 5 ps). The scan-mode models of release 2.0 leave ``scan_en`` free,
 because the model writer gave one port's hold check 6.2 ps over the flat
 netlist's while the port was held at 1; a top that reads them holds
 ``scan_en`` at 1 for shift, as the scan constraints do. The checks that the

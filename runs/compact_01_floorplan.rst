@@ -87,8 +87,8 @@ C2     C1, clusters 24 um, ``delay_calc`` left free              not run   22   
 C3     C1, clusters 24 um                                        not run   16        3         +3.3         7
 C4     C1 in a die of 494 rows (213.41 by 133.38 um, 28,464      not run   25        4         +8.9         3
        um2)
-F12    C1, ``derotator``, ``out_stage`` and ``read_select`` held  not run   268       failed    -9.9 after   not run
-       east of lane 3's cluster                                                                hold repair
+F12    C1, ``derotator``, ``out_stage`` and ``read_select``      not run   268       failed    -9.9 after   not run
+       held east of lane 3's cluster                                                           hold repair
 F13    C1, ``derotator`` alone held there                        not run   4,329     failed    not run      not run
 C5     C1, lane 1's buffer mirrored too (lanes 1 and 3)          not run   0         1         +9.8         4
 C6     C1, lanes 0 and 1 mirrored too (lanes 0, 1 and 3)         not run   8         1         +11.6        2
@@ -286,8 +286,8 @@ C12    each lane's reset synchronizers in its cluster              12       +9.9
        (``COMPACT_CLUSTER_RESETS=1``)
 C13    C12 and C10 together (seven threads)                        44       -2.3    +5.5    26
 C14    lane 3's cluster at the core's east edge, its buffer not    14       +28.7   +5.1    9
-       mirrored (``COMPACT_EAST_CLUSTER=3``, ``MIRRORED_BUFFERS="1
-       2"``)
+       mirrored (``COMPACT_EAST_CLUSTER=3``,
+       ``MIRRORED_BUFFERS="1 2"``)
 C15    C14 with lane 3's buffer mirrored (seven threads)           5        +15.6   +6.8    3
 C16    C14 with lane 2's cluster abutting lane 1's                 8        +22.9   +7.0    2
        (``CLUSTERS_ABUTTING=2``)

@@ -11,8 +11,9 @@ Release 2.0: sign-off runs
 1 Runs
 ======
 
-Every run below is of flow run C1, whose final DEF (md5 443e79c5) each clean
-build made again exactly. ``make signoff`` builds and signs off releases 1.0,
+Runs S12 to S17 are of flow run C1, whose final DEF (md5 443e79c5) each
+clean build made again exactly; S18 onward are of flow run C9 (DEF md5
+e7669f2f), the layout of release 2.0 since S19. ``make signoff`` builds and signs off releases 1.0,
 1.1 and 2.0 in turn; the excerpts hold the sign-off command's summary lines.
 
 =====  ===========  ===========================================================
@@ -64,6 +65,23 @@ S18    ``16f9228``  ``signoff run signoff/leery_cata_compact.toml`` on layout
                     FF; the hand-off views in the build were still C1's, so
                     ``rebuilt`` compared C1's views and says nothing of C9's
                     (``runs/excerpts/compact/signoff_18_c9.txt``)
+S19    working      ``make signoff-compact`` with C9's settings in
+       tree after   ``flow/compact/config.mk``: C9's DEF unchanged
+       ``0ccefde``  (e7669f2f), floorplan check, equivalence, scan, bus and
+                    clock checks passed, whole route 2 edges; the packaging
+                    of the views stopped on C1's power figures, as it must,
+                    so ``rebuilt`` compared C1's packaged views again;
+                    SIGNOFF PASS, 30 checks, setup +30.1 ps at SS, hold
+                    +5.5 ps at FF, 468.5 mm of wire, 80.96 mW, IR drop
+                    0.93%; its power figures feed C9's views
+                    (``runs/excerpts/compact/signoff_19_c9.txt``,
+                    ``runs/excerpts/compact/signoff_power.json``)
+S20    working      ``signoff run signoff/leery_cata_compact.toml`` after
+       tree after   ``make compact-handoff-update`` and ``make
+       ``0ccefde``  compact-handoff-check`` on C9 (abstract check passed,
+                    within 2.89 ps setup and 2.69 ps hold): SIGNOFF PASS, 30
+                    checks, ``rebuilt`` 14 of 14 on C9's views, figures
+                    equal to S19's (``runs/excerpts/compact/signoff_20_c9.txt``)
 =====  ===========  ===========================================================
 
 Between S13 and S14 a third build of the hand-off views, on S13's build with
@@ -76,7 +94,7 @@ the working tree gave equal constraint files.
 ``make signoff`` ends with a failure whenever one of its steps fails. In
 S14 and S16 the failing step is ``make compact-whole-route``, the global route of
 C1's final layout made again in whole, which leaves four gcell edges one
-track over capacity: the open item ``compact_global_route_overflow`` of
+track over capacity (two on C9, S19 onward): the open item ``compact_global_route_overflow`` of
 ``signoff/pending`` (``runs/compact_01_floorplan.rst``). The abstract check
 of the views (``make compact-handoff-check``) was not part of ``make
 signoff`` in S14; its one miss there was the item ``compact_handoff_check``,
