@@ -270,7 +270,7 @@ the ports just before global placement, the new buffers belong to no
 region, and with lane 2's elastic buffer at the west end of its cluster the
 placer put lane 2's 64 input buffers at 123 to 127 um, east of lane 3's
 cluster, so that each data bit crossed lane 3's buffer twice. Runs C10 to
-C24 answered these causes, each with C9's settings unless named (``make -k
+C25 answered these causes, each with C9's settings unless named (``make -k
 compact-layout compact-whole-route FLOW_WORK=FOLDER`` with the settings
 below on the command line, and ``KEEP_SCAN_MUXES="place cts"`` from C10 on;
 eight threads, or seven where marked):
@@ -306,6 +306,8 @@ C23    C16 with lane 1's port buffers in its cluster (seven        31       +13.
        threads)
 C24    C9 with lane 3's cluster over its pins, not abutting lane   16       +27.6   +3.2    19
        2's (``CLUSTERS_ABUTTING=``, seven threads)
+C25    C9 with soft blockages over the south band's gaps west of   49       +10.0   +0.3    53
+       the clusters (``COMPACT_GAP_BLOCKAGES=1``, seven threads)
 =====  ==========================================================  =======  ======  ======  ========
 
 Setup and hold are the worst over the clocks in the flow's final report
@@ -344,16 +346,23 @@ What was found:
   lane 1's buffers.
 - C24: with a gap between clusters 2 and 3, south-unit cells stand in it
   and the edges rose to 19, at lane 2's cluster edge and lane 3's buffer.
+- C25: with the gaps west of the clusters blocked for the placer, the
+  south units crowd east of lane 3's cluster, and the edges rose to 53 at
+  the east edge of lane 3's cluster and beyond it.
 - C20, C21: without input buffers the data pins drive the capture
   registers directly. C21 left one edge, at the pin edge of channel 2's
   west bank, 4.5 um above the banks' south edge. In C20 and C21 (and C10)
   chain 4 or 15 ends on a register whose QN also reaches a functional
   output through inverters and buffers (chain 4: ``u_axil_regs``'s
   ``s_axi_rdata[22]`` register), and the project's scan check, which wants
-  exactly one port at a chain's end, fails there. Whether the chain still
-  shifts was not checked.
+  exactly one port at a chain's end, fails there. A trace through
+  inverters and buffers on C21's database reached both ``scan_out[4]`` and
+  ``s_axi_rdata[22]`` from that register, so the chain's connection to its
+  port stands and the check's one-port rule is stricter than the scan
+  target. The rule was left as it is, since every released layout passes
+  it; the scan shift bench was not run on these trials.
 
-None of C10 to C24 reached no overflow. C16 equals C9's two edges with
+None of C10 to C25 reached no overflow. C16 equals C9's two edges with
 shorter wires, and C21's one edge comes with a failed scan check, unbuffered
 inputs and lane 3's cluster 50 to 80 um east of its pins. C9, whose sign-off
 run S18 passed, is taken as the layout of release 2.0 (below); its DEF was

@@ -56,6 +56,10 @@ export PRE_GLOBAL_PLACE_TCL     = $(FLOW_DIR)/port_regions.tcl
 # free (flow runs C12, C13 and C17 tried it)
 export COMPACT_CLUSTER_RESETS  ?=
 
+# Soft blockages over the south band's gaps west of the clusters; empty or
+# 0 leaves the gaps to the placer (flow run C25 tried it)
+export COMPACT_GAP_BLOCKAGES   ?=
+
 #------------------------------------------------------------------------------
 # Placed-design checks
 #------------------------------------------------------------------------------

@@ -96,6 +96,28 @@ if { [info exists ::env(COMPACT_CORRIDOR)] && $::env(COMPACT_CORRIDOR) } {
 }
 
 #------------------------------------------------------------------------------
+# Gaps west of the clusters
+#------------------------------------------------------------------------------
+# With COMPACT_GAP_BLOCKAGES = 1, soft blockages cover the south band's gaps
+# west of each cluster, so that the south units stand east of the clusters
+# and their wires leave the buffers (flow run C25). Empty for release 2.0.
+if { [info exists ::env(COMPACT_GAP_BLOCKAGES)] && $::env(COMPACT_GAP_BLOCKAGES) ne "" &&
+     $::env(COMPACT_GAP_BLOCKAGES) != 0 } {
+  set west_x $core_x0
+  foreach lane {0 1 2 3} {
+    lassign [dict get $clusters $lane] x0 x1
+    if { $x0 - $west_x > 0.5 } {
+      set blockage [odb::dbBlockage_create $block [expr {round($west_x * $dbu)}] \
+        [expr {round($core_y0 * $dbu)}] [expr {round($x0 * $dbu)}] \
+        [expr {round(($bank_y0 - $halo) * $dbu)}]]
+      $blockage setSoft
+      puts [format "Gap blockage %.2f to %.2f um" $west_x $x0]
+    }
+    set west_x $x1
+  }
+}
+
+#------------------------------------------------------------------------------
 # South units east of the lane clusters
 #------------------------------------------------------------------------------
 # Left free, the placer spread the derotator's adders into the gaps between
