@@ -122,12 +122,12 @@ edges follow the buffers, where M6 is the only horizontal layer. C5 to C8
 mirrored more buffers, so that the lanes' buses to their channels no longer
 cross their own buffers, and left 2 to 7; C9 is C7 (lanes 1 to 3 mirrored)
 with the reset stages' scan multiplexers kept from the repair after the
-clock trees, and leaves two. Runs C10 to C24 answered the causes found at
+clock trees, and leaves two. Runs C10 to C25 answered the causes found at
 C9's edges: lane 2's input buffers, which the placer put east of lane 3's
 cluster, held in the clusters or not made at all; the reset synchronizers
 held in their lanes' clusters; lane 3's cluster moved to the core's east
 edge, so that lane 2's bus crosses no buffer; and the south units held
-between the clusters. The edges moved from buffer to buffer, and the best
+between the clusters or kept out of the gaps west of them. The edges moved from buffer to buffer, and the best
 left one (C21, with inputs unbuffered, lane 3's cluster 50 to 80 um from
 its pins, and a failed scan check) or two (C16). C9, whose figures are the
 best of those that pass every other check, is released in the 28,000 um2
@@ -160,9 +160,10 @@ views of releases 1.0 and 1.1 are unchanged: the new settings of the
 hand-off scripts are empty for them.
 
 Sign-off's ``rtl`` check passes but is not a full proof, as in releases
-1.0 and 1.1: 1,042 of 28,132 compare points, all in the derotator, rest on
-random cycles (S12). The final netlist was proved equal to the patched RTL
-in one step by the project's equivalence run.
+1.0 and 1.1: on C9, 1,043 of 28,132 compare points, all in the derotator,
+rest on random cycles (S19; 1,042 on C1 in S12). The final netlist of C9 was
+proved equal to the patched RTL in one step by the project's equivalence
+run (S19's ``make signoff-compact``).
 
 The open items of release 1.1 carry over, since release 2.0 ships the same
 function (``doc/release_1.1.rst``, section 5).
@@ -174,7 +175,14 @@ C9 was laid out in the working tree with the settings of
 ``flow/compact/config.mk``, and its DEF equalled the trial's (md5
 e7669f2f). ``make signoff-compact`` gave SIGNOFF PASS with 30 checks (run
 S19), and after the views were renewed from it, the sign-off run gave
-SIGNOFF PASS with 30 checks, ``rebuilt`` comparing C9's views (run S20). The last clean recorded run, S16, was of C1 (below). Sign-off's bars leave the open item
+SIGNOFF PASS with 30 checks, ``rebuilt`` comparing C9's views (run S20). From a clean checkout of commit 3c4db65 with an empty build
+folder and the locked files beside it, ``make signoff
+SIGNOFF_FLAGS=--record`` rebuilt releases 1.0, 1.1 and 2.0 with C9's DEF
+unchanged and gave SIGNOFF PASS for all three (29, 30 and 29 checks), with
+1.0's and 1.1's figures unchanged and 2.0's equal to S19's; ``record``
+wrote 2.0's new rows to ``runs/signoff.csv`` (run S21). On the build of S21,
+``signoff run signoff/leery_cata_compact.toml --release`` gave SIGNOFF
+PASS with 30 checks, ``record`` comparing with the rows of S21 (run S22). Sign-off's bars leave the open item
 of section 5 out, since it is the project's own check, and ``make signoff``
 ends with a failure from its whole-route step. The runs and their excerpts
 are listed in ``runs/compact_02_signoff.rst``.

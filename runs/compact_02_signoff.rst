@@ -82,7 +82,30 @@ S20    working      ``signoff run signoff/leery_cata_compact.toml`` after
                     within 2.89 ps setup and 2.69 ps hold): SIGNOFF PASS, 30
                     checks, ``rebuilt`` 14 of 14 on C9's views, figures
                     equal to S19's (``runs/excerpts/compact/signoff_20_c9.txt``)
+S21    ``3c4db65``  clean checkout, ``make signoff SIGNOFF_FLAGS=--record``:
+                    C9's DEF unchanged (e7669f2f), SIGNOFF PASS for 1.0 (29
+                    checks), 1.1 (30) and 2.0 (29; ``record`` wrote 2.0's
+                    new rows to ``runs/signoff.csv``), figures of 1.0 and
+                    1.1 unchanged, 2.0's equal to S19's; every excerpt that
+                    the clean build's own checks wrote equalled the
+                    committed one; ``make signoff`` failed only in
+                    ``compact-whole-route`` (2 edges)
+                    (``runs/excerpts/compact/signoff_21.txt``,
+                    ``runs/excerpts/eco1/signoff_21.txt``,
+                    ``runs/excerpts/signoff_21.txt``)
+S22    ``3c4db65``  ``signoff run signoff/leery_cata_compact.toml --release``
+                    on the build of S21: SIGNOFF PASS, 30 checks, ``record``
+                    compared with the rows of S21
+                    (``runs/excerpts/compact/signoff_22_release.txt``)
 =====  ===========  ===========================================================
+
+A first clean recorded run of commit ``3c4db65`` was stopped 40 minutes
+in, while release 1.1 was being signed off, and is not counted: a mistaken
+command of this session had replaced the machine's ``/dev/null`` with a
+link to a folder for about a minute, and the sign-off command's tools could
+not start in that time (``mutants``, ``rtl``, ``gatesim``, ``power``,
+``ir``, ``drc`` and ``routing`` of 1.1 ended in errors). Release 1.0 had passed in it with 29 checks. ``/dev/null`` was
+made again as the character device, and the clean run was started afresh.
 
 Between S13 and S14 a third build of the hand-off views, on S13's build with
 the mended script, passed ``rebuilt`` (14 of 14 items), and two builds in
@@ -92,7 +115,7 @@ the working tree gave equal constraint files.
 ====================================
 
 ``make signoff`` ends with a failure whenever one of its steps fails. In
-S14 and S16 the failing step is ``make compact-whole-route``, the global route of
+S14, S16 and S21 the failing step is ``make compact-whole-route``, the global route of
 C1's final layout made again in whole, which leaves four gcell edges one
 track over capacity (two on C9, S19 onward): the open item ``compact_global_route_overflow`` of
 ``signoff/pending`` (``runs/compact_01_floorplan.rst``). The abstract check

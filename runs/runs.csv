@@ -82,3 +82,8 @@ C21,GDS (compact attempt),15.6,0.0,2.7,1,0,6904,runs/compact_01_floorplan.rst
 C22,GDS (compact attempt),21.8,0.0,4.4,1,0,6897,runs/compact_01_floorplan.rst
 C23,GDS (compact attempt),13.3,0.0,4.7,4,0,6885,runs/compact_01_floorplan.rst
 C24,GDS (compact attempt),27.6,0.0,3.2,8,0,6874,runs/compact_01_floorplan.rst
+C25,GDS (compact attempt),10.0,0.0,0.3,11,0,6846,runs/compact_01_floorplan.rst
+S19,sign-off of C9 in the working tree (make signoff-compact; C1's packaged views in the build),30.1,0,5.5,2,0,6760.5,runs/excerpts/compact/signoff_19_c9.txt
+S20,sign-off of C9 in the working tree with C9's views,30.1,0,5.5,2,0,6760.5,runs/excerpts/compact/signoff_20_c9.txt
+S21,clean recorded sign-off of all three releases with C9 as release 2.0,30.1,0,5.5,2,0,6760.5,runs/excerpts/compact/signoff_21.txt
+S22,release bars of release 2.0 (build of S21),30.1,0,5.5,2,0,6760.5,runs/excerpts/compact/signoff_22_release.txt
