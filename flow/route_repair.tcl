@@ -17,6 +17,12 @@ global_route -start_incremental
 # Slew, then hold
 #------------------------------------------------------------------------------
 repair_design_helper
+# repair_design buffers long nets into set and reset pins here, after the
+# stage's setup repair, and those buffers can break the reset ports' delay
+# limit. With ROUTE_REPAIR_SETUP = 1 setup repair runs again before hold.
+if { [info exists ::env(ROUTE_REPAIR_SETUP)] && $::env(ROUTE_REPAIR_SETUP) == 1 } {
+  repair_timing_helper -setup
+}
 repair_timing_helper -hold
 
 #------------------------------------------------------------------------------
@@ -32,12 +38,32 @@ foreach bterm [$block getBTerms] {
   if { [llength $loads] == 0 } {
     continue
   }
+  set box [$bterm getBBox]
   if { [llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    # With PORT_BUFFER_REACH (um) set, a lone buffer farther than that from
+    # the pin moves to the pin, to serve as the port's buffer: setup repair
+    # had put one 93 um away, and the port's own wire then set its timing
+    # (flow run C39)
+    if { ![info exists ::env(PORT_BUFFER_REACH)] || $::env(PORT_BUFFER_REACH) eq "" } {
+      continue
+    }
+    set lone [[lindex $loads 0] getInst]
+    set load_box [$lone getBBox]
+    set reach [expr {(abs(([$load_box xMin] + [$load_box xMax] - [$box xMin] - [$box xMax]) / 2.0) +
+                      abs(([$load_box yMin] + [$load_box yMax] - [$box yMin] - [$box yMax]) / 2.0)) / $dbu}]
+    if { $reach > $::env(PORT_BUFFER_REACH) } {
+      set core [$block getCoreArea]
+      set top [expr {[$core yMax] - [[$lone getMaster] getHeight]}]
+      $lone setLocation [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {max([$core yMin], min([$box yMin], $top))}]
+      $lone setPlacementStatus PLACED
+      utl::info FLW 983 [format "%s: its buffer %s moved %.1f um to the pin" \
+        [$bterm getName] [$lone getName] $reach]
+    }
     continue
   }
   set name [$bterm getName]
   set plain [regsub -all {[][]} $name {}]
-  set box [$bterm getBBox]
   insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
     -buffer_name ${plain}_port_buffer -net_name ${plain}_buffered \
     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \

@@ -365,8 +365,135 @@ What was found:
 None of C10 to C25 reached no overflow. C16 equals C9's two edges with
 shorter wires, and C21's one edge comes with a failed scan check, unbuffered
 inputs and lane 3's cluster 50 to 80 um east of its pins. C9, whose sign-off
-run S18 passed, is taken as the layout of release 2.0 (below); its DEF was
-made again in the build with the settings in ``flow/compact/config.mk``.
+run S18 passed, was taken as the layout of release 2.0 until C39 (below).
+
+**Room over the buffers (C26 to C43).** C10 to C25 moved the traffic from
+buffer to buffer. A count of the nets that cross each buffer (pins on both
+sides, one below its top) gave about 500 for whichever buffer stands in the
+middle of the south band (533 for lane 3's in C9, 517 for lane 2's in C30),
+and 180 to 380 near the ends. So most of C26 to C43 added room for that
+traffic rather than moving it: the buffers turned a quarter (C26 to C29),
+the buffers on the core's south edge (C34 onward) and narrower M6 straps
+(C36 onward). C30 to C33 put clusters under the channels' mouths, and C39
+to C43 mended what the added room left: the reset ports' delay limit and
+the ports' buffers. C36 to C43 built on C34. Each ran with C9's settings unless named (``make -k
+compact-layout compact-whole-route FLOW_WORK=FOLDER`` with the settings on
+the command line, five threads). C36 and C37 were also run at seven and
+eight threads, with the same figures.
+
+=====  ==========================================================  =====  ======  ======  ======  ========
+Run    Change                                                      GRT    After   Setup   Hold    Whole
+                                                                   first  repair  SS      FF      route
+=====  ==========================================================  =====  ======  ======  ======  ========
+C26    buffers turned a quarter (R270, pins north) on the core's   34     8       +9.9    +4.4    25
+       south edge, each cluster above its buffer over its pins
+       (``COMPACT_TURNED_BUFFERS=1``)
+C27    C26, lane 3's cluster under channel 3's mouth               8      1       +24.8   +5.4    2
+       (``COMPACT_MOUTH_CLUSTERS=3``)
+C28    C26, lanes 2 and 3 under their mouths                       1      1       +11.1   +4.5    0
+C29    C26, lanes 1 to 3 under their mouths                        1      2       +21.9   +4.5    2
+C30    C9 with lanes 2 and 3 under their mouths, lane 1's buffer   13     2       +54.5   +1.0    4
+       alone mirrored (``MIRRORED_BUFFERS=1``)
+C31    C30 with lanes 1 to 3 mirrored                              stopped in macro placement
+C32    C9 with lanes 1 to 3 under their mouths, no buffer          20     1       +32.0   +6.0    13
+       mirrored
+C33    C9 with lane 3 under its mouth, lanes 1 and 2 mirrored      19     1       -16.4   +7.4    5
+C34    C9 with the buffers on the core's south edge                37     5       +24.5   +4.8    2
+       (``COMPACT_BUFFER_FLOOR=1``)
+C35    C33 with the buffers on the core's south edge               7      3       +42.5   +3.6    6, scan
+                                                                                                  check fails
+C36    C34 with M6 straps every 10.8 um (``PDN_M6_PITCH=10.80``)   17     4       +3.9    +4.2    0
+C37    C34 with M6 straps 0.160 um wide (``PDN_M6_WIDTH=0.160``)   7      4       +3.6    +1.2    0
+C38    C34 with both                                               15     2       +15.8   +2.8    4
+C39    C37 with setup repair after the route stage's slew repair   7      1       +14.8   +2.6    0
+       (``ROUTE_REPAIR_SETUP=1``)
+C40    C36 with ``ROUTE_REPAIR_SETUP=1``                           17     2       +26.6   +3.5    1
+C41    C9 with 0.160 um M6 straps and ``ROUTE_REPAIR_SETUP=1``     60     13      +9.8    +4.8    17
+C42    C39 with a port buffer put at the pin of each input whose   7      1       +14.2   +2.8    1
+       lone buffer stood over 60 um away (eight threads)
+C43    C39 with each such lone buffer moved to its pin             7      1       +14.8   +3.1    0
+       (``PORT_BUFFER_REACH=60``, eight threads)
+=====  ==========================================================  =====  ======  ======  ======  ========
+
+Setup and hold are the worst over the clocks in the flow's final report
+(ps); "GRT first" and "after repair" count the gcell edges over capacity in
+the flow's first global route and after its repair, and the whole route
+gives its total overflow. What was found:
+
+- C26 to C29: turned, a buffer is 28 um wide and 8.36 um high, and M2, M4
+  and M6 cross the band everywhere above it. With the clusters over their
+  pins (C26), lane 2's bus to channel 2 ran through lane 3's cluster and
+  the south units spread into the long strip above the clusters, and the
+  whole route left 25 edges on M2 and M4. With lanes 2 and 3 under their
+  channels' mouths (C28) the whole route left none. But in every turned run
+  the detailed router left 3,968 to 3,975 violations (end-of-line keep-out,
+  end-of-line spacing, metal spacing and wrong-way M4) at the buffers' pins:
+  turned, the 0.024 um M4 pins stand side by side on one M4 track, 0.096 um
+  apart, and the M4 that a via onto each pin needs reaches within 0.023 um of
+  the next pin. The turned buffers cannot be wired, as section 16.2 of the
+  specification said, and the setting stays empty.
+- C30 to C33: upright buffers under the channels' mouths took lane 2's bus
+  off lane 3's buffer, and the traffic from the west half to the south units
+  in the east then crossed whichever buffer stood in the middle (C30: two
+  edges over lane 2's buffer at 132 to 140 um, whose crossing count was 517).
+  C31 stopped in macro placement (MPL-0041), because a buffer's new place
+  met another buffer's old one; the floorplan script now unplaces the four
+  buffers before it places them, and C31 was not run again. C33 missed the
+  reset ports' 600 ps limit by 78.5 ps, and C35's scan check failed on chain
+  4 (the one-port rule below).
+- C34: on the core's south edge, the buffers leave 7.8 um of every layer
+  between their tops and the banks' halos, against 5.4 um midway up the
+  band, and their pins' wires that run south jog in the die's margin. The
+  crossing count of lane 3's buffer fell from 533 to 410, and the whole
+  route left 2 edges: one over lane 3's buffer, one at channel 2's north
+  end.
+- C36, C37: M6, the only horizontal layer over a buffer, lost a gcell row of
+  its tracks to each strap pair every 5.4 um. With half the straps, or
+  straps of 0.160 um in place of 0.288 um (the next width that the rules
+  allow), the whole route left none. Both missed the reset ports' 600 ps
+  limit (C36 by 49.4 ps from ``rst_rx3_n``, C37 by 83.8 ps from
+  ``rst_rx0_n``). The path in C37 runs west along the north band and down
+  channel 0's mouth, through about 20 buffers that the route stage's slew
+  repair had added (``load_slew*``, many of them delay cells), and that
+  repair came after the stage's setup repair, with only hold repair after
+  it.
+- C38: the two strap changes together left 4 edges.
+- C39: with a setup repair after the route stage's slew repair
+  (``flow/route_repair.tcl``, ``ROUTE_REPAIR_SETUP=1``), C37 kept no
+  overflow in the whole route, every path under a delay limit (the reset
+  ports' among them) had 199.0 ps in hand, the detailed router left no
+  violation and the scan check passed. The flow's
+  final report gives +14.8 ps of setup at SS (core_clk) and +2.6 ps of hold
+  at FF (ctl_clk, from ``s_axi_awvalid``), 452.8 mm of wire. C39 was laid
+  out in the working tree (the same DEF, md5 cc143203) and signed off (run
+  S23, ``runs/compact_02_signoff.rst``), but the abstract check of its views
+  failed at ``ref_time[13]``: the model's setup slack at FF was 5.69 ps
+  under the flat netlist's and its hold slack at SS 5.02 ps over it,
+  against the bound of 5 ps. Setup repair had taken the port buffers of
+  ``ref_time[13]``, ``ref_time[17]`` and ``ref_time[21]`` and left each
+  port driving a wire of 100 to 111 um to one repair buffer at the south
+  end of channel 2 or 3; C9's farthest such buffer, at 68 um
+  (``scan_in[5]``), was within 2.89 ps.
+- C40: the same repair on C36 left one edge; C41: the narrower straps and
+  the repair with the buffers midway up the band left 17. The buffers on the
+  core's south edge and the narrower straps are both needed.
+- C42, C43: the route stage's repair (``flow/route_repair.tcl``) already
+  puts back a port buffer where setup repair folded one into the logic. With
+  ``PORT_BUFFER_REACH`` set, an input whose lone buffer stands farther than
+  that from its pin is handled too. C42 put a new buffer at each of the
+  three pins, and the whole route left one edge on M4 under channel 2's
+  mouth; C43 moves the lone buffer itself to its pin, one cell fewer for
+  each port, and left none. C43's detailed route has no violation, its scan
+  check passed, and the flow's final report gives +14.8 ps of setup at SS
+  and +3.1 ps of hold at FF, 453.4 mm of wire.
+
+C43 is the layout of release 2.0: ``COMPACT_BUFFER_FLOOR ?= 1``,
+``PDN_M6_WIDTH ?= 0.160``, ``ROUTE_REPAIR_SETUP ?= 1`` and
+``PORT_BUFFER_REACH ?= 60`` in ``flow/compact/config.mk``, with C9's other
+settings. The turned buffers and the clusters under the mouths stay as
+empty settings. As C34 to C43 show, a single changed cell can move the whole
+route between no edge and one or two, so the route's margin is thin; each
+of C37, C39 and C43 ended with no edge.
 
 4 Result of C1
 ==============
@@ -388,7 +515,10 @@ against the target of no global-route overflow as an open item.
 A placement of the north units by region other than the one above was not
 tried. A region for only part of the south units, or one that leaves the
 read buses' first registers near the channel mouths, was not tried. C7 was
-not taken on to sign-off, and C9 only to the sign-off run S18. The M6 supply straps over the elastic
-buffers were cut only in the probe above, not in a layout. The buffer's
-pins are the platform's and were not moved. Outlines larger than C4's were
-not tried.
+not taken on to sign-off. The M6 supply straps were cut over the elastic
+buffers only in the probe above; C36 to C39 thinned or halved them over the
+whole core instead. The buffer's pins are the platform's and were not
+moved. Outlines larger than C4's were not tried. The trials C26 to C43 were
+judged by the flow's own reports, the whole route and the scan check; only
+C39 and C43 went on to sign-off. C43's placed and final region areas were
+not counted.

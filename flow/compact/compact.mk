@@ -149,8 +149,8 @@ compact-route-probe:
 #------------------------------------------------------------------------------
 # The project's checks run on the compact variant with these settings and
 # write their excerpts in runs/excerpts/compact.
-COMPACT_RUN         ?= C9
-COMPACT_SIGNOFF_RUN ?= S19
+COMPACT_RUN         ?= C43
+COMPACT_SIGNOFF_RUN ?= S24
 COMPACT_CHECK_VARS   = FLOW_RESULTS=$(COMPACT_RESULTS) CHECKS_DIR=build/compact/checks \
   EXCERPTS=runs/excerpts/compact SYNTH_NETLIST=$(COMPACT_NETLIST) RTL_DIR=$(ECO1_SRC)/rtl
 COMPACT_HANDOFF_VARS = FLOW_VARIANT=compact HANDOFF_DIR=$(PROJECT_ROOT)/build/handoff_compact \

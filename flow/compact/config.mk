@@ -34,6 +34,21 @@ export COMPACT_CLUSTER_WIDTH   ?= 22
 # lane's bus to its channel crosses its own buffer (flow run C9)
 export MIRRORED_BUFFERS        ?= 1 2 3
 
+# Buffers on the core's south edge, so that the strip between their tops
+# and the banks, where M2 and M4 run beside M6 over them, is 2.4 um higher
+# (flow runs C34 to C39)
+export COMPACT_BUFFER_FLOOR    ?= 1
+
+# Buffers turned a quarter with their clusters above them (flow runs C26 to
+# C29): the global route cleared, but the turned buffers' pins, side by side
+# on one M4 track, cannot be reached without breaking the M4 spacing rules;
+# empty for release 2.0
+export COMPACT_TURNED_BUFFERS  ?=
+
+# Lanes whose cluster stands under its channel's mouth (flow runs C27 to
+# C33); empty keeps every cluster over its pins
+export COMPACT_MOUTH_CLUSTERS  ?=
+
 # Stages whose timing repair keeps the reset stages' scan multiplexers
 # (flow/scan_keep.tcl): with lanes 1 to 3 mirrored, the repair after the
 # clock trees rebuilt two of them and broke the chains (flow runs C7, C9)
@@ -59,6 +74,25 @@ export COMPACT_CLUSTER_RESETS  ?=
 # Soft blockages over the south band's gaps west of the clusters; empty or
 # 0 leaves the gaps to the placer (flow run C25 tried it)
 export COMPACT_GAP_BLOCKAGES   ?=
+
+#------------------------------------------------------------------------------
+# Power grid and repair
+#------------------------------------------------------------------------------
+# M6 straps of 0.160 um in place of 0.288 um: over the buffers M6 is the only
+# horizontal layer, and the wider straps took a gcell row of its tracks in
+# every 5.4 um (flow runs C37 and C39)
+export PDN_M6_WIDTH            ?= 0.160
+
+# Setup repair again after the route stage's slew repair, whose buffers on
+# the reset ports' nets broke their 600 ps limit in C36 and C37
+export ROUTE_REPAIR_SETUP      ?= 1
+
+# An input's lone buffer farther than this (um) from its pin moves to the
+# pin: in C39 setup repair had left three ports each driving a wire of about
+# 100 um to one buffer, and the abstract check found the view of one of them
+# 5.7 ps off the flat netlist; C9's farthest, at 68 um, was within 2.9 ps
+# (flow run C43)
+export PORT_BUFFER_REACH       ?= 60
 
 #------------------------------------------------------------------------------
 # Placed-design checks

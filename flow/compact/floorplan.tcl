@@ -33,15 +33,28 @@ if { [info exists ::env(COMPACT_CLUSTER_RESETS)] && $::env(COMPACT_CLUSTER_RESET
 if { [info exists ::env(COMPACT_CLUSTER_WIDTH)] && $::env(COMPACT_CLUSTER_WIDTH) ne "" } {
   set width [snap_up $::env(COMPACT_CLUSTER_WIDTH) $site_w]
   set west_end ""
+  # Unplaced first, so that a buffer never meets another's old place
+  foreach lane {0 1 2 3} {
+    [dict get $buffers $lane] setPlacementStatus UNPLACED
+  }
   foreach lane {0 1 2 3} {
     lassign [dict get $clusters $lane] x0 x1 names
     set middle [expr {($x0 + $x1) / 2.0}]
+    set under_mouth [expr {[info exists ::env(COMPACT_MOUTH_CLUSTERS)] &&
+                           $lane in $::env(COMPACT_MOUTH_CLUSTERS)}]
+    if { $under_mouth } {
+      lassign [dict get $channels $lane] mouth_x0 mouth_x1
+      set middle [expr {($mouth_x0 + $mouth_x1) / 2.0}]
+    }
     if { [info exists ::env(COMPACT_EAST_CLUSTER)] && $lane in $::env(COMPACT_EAST_CLUSTER) } {
       set x0 [expr {$core_x0 + [snap [expr {$core_x1 - $width - $core_x0}] $site_w]}]
-    } elseif { $lane in $::env(CLUSTERS_ABUTTING) && $west_end ne "" } {
+    } elseif { !$under_mouth && $lane in $::env(CLUSTERS_ABUTTING) && $west_end ne "" } {
       set x0 $west_end
     } else {
       set x0 [expr {$core_x0 + [snap [expr {$middle - $width / 2.0 - $core_x0}] $site_w]}]
+    }
+    if { $west_end ne "" && $x0 < $west_end } {
+      set x0 $west_end
     }
     set x1 [expr {$x0 + $width}]
     set west_end $x1
@@ -52,6 +65,14 @@ if { [info exists ::env(COMPACT_CLUSTER_WIDTH)] && $::env(COMPACT_CLUSTER_WIDTH)
     # so that the lane's bus to its channel leaves without crossing it.
     set buffer [dict get $buffers $lane]
     lassign [$buffer getLocation] buffer_x buffer_y
+    # With COMPACT_BUFFER_FLOOR = 1 the buffer stands on the core's south
+    # edge, so that the strip between its top and the banks, where M2 and M4
+    # run beside M6 over it, is 2.4 um higher; its pins' wires that run south
+    # jog in the die's margin.
+    if { [info exists ::env(COMPACT_BUFFER_FLOOR)] && $::env(COMPACT_BUFFER_FLOOR) ne "" &&
+         $::env(COMPACT_BUFFER_FLOOR) != 0 } {
+      set buffer_y [expr {round($core_y0 * $dbu)}]
+    }
     set orientation R0
     set buffer_x [expr {$core_x0 + [snap [expr {$x1 - $halo - $buffer_w - $core_x0}] $site_w]}]
     if { $lane in $::env(MIRRORED_BUFFERS) } {
@@ -67,6 +88,83 @@ if { [info exists ::env(COMPACT_CLUSTER_WIDTH)] && $::env(COMPACT_CLUSTER_WIDTH)
     odb::dbGroup_destroy [$block findGroup lane_cluster$lane]
     odb::dbRegion_destroy $region
     make_region lane_cluster$lane $x0 $core_y0 $x1 $cluster_top $names
+  }
+}
+
+#------------------------------------------------------------------------------
+# Buffers turned on their side
+#------------------------------------------------------------------------------
+# Upright, each buffer is 8.36 um wide and 28 um high, and over it M6 is the
+# only horizontal layer across 28 of the south band's 32.8 um: every edge
+# that the whole global route of C1 to C25 left over capacity was beside a
+# buffer. With COMPACT_TURNED_BUFFERS = 1 each buffer is turned a quarter
+# (R270), 28 um wide and 8.36 um high with its pins facing north, and stands
+# on the core's south edge under its lane's pins. Its cluster is the strip
+# of rows above it, as wide as the buffer with its halos and as high as the
+# lane logic needs at the placement density, and the clusters abut. M2, M4
+# and M6 then cross the band everywhere above the buffers.
+if { [info exists ::env(COMPACT_TURNED_BUFFERS)] && $::env(COMPACT_TURNED_BUFFERS) ne "" &&
+     $::env(COMPACT_TURNED_BUFFERS) != 0 } {
+  # The buffer's pins lie 0.108 + 0.096 k um from its own south edge; turned,
+  # that is east of its west edge. An x on the grid of both the sites (0.054)
+  # and M5's tracks (0.048, offset 0.012) puts every pin on an M5 track.
+  set turned_grid 0.432
+  set turned_w $buffer_h
+  set turned_h $buffer_w
+  set row_h 0.270
+  set west_end ""
+  # Unplaced first, so that a turned buffer never meets an upright one
+  foreach lane {0 1 2 3} {
+    [dict get $buffers $lane] setPlacementStatus UNPLACED
+  }
+  foreach lane {0 1 2 3} {
+    lassign [dict get $clusters $lane] x0 x1 names
+    lassign [pin_span "lane${lane}_*"] pin_x0 pin_x1
+    lassign [pin_span "rx_clk$lane"] clock_x0 clock_x1
+    set middle [expr {(min($pin_x0, $clock_x0) + max($pin_x1, $clock_x1)) / 2.0}]
+    # A lane in COMPACT_MOUTH_CLUSTERS stands under its channel's mouth, so
+    # that its bus to the channel runs straight up and only its inputs run
+    # along the band.
+    if { [info exists ::env(COMPACT_MOUTH_CLUSTERS)] && $lane in $::env(COMPACT_MOUTH_CLUSTERS) } {
+      lassign [dict get $channels $lane] mouth_x0 mouth_x1
+      set middle [expr {($mouth_x0 + $mouth_x1) / 2.0}]
+    }
+    set buffer_x [snap [expr {$middle - $turned_w / 2.0}] $turned_grid]
+    if { $west_end ne "" && $buffer_x - $halo < $west_end - 1e-6 } {
+      set buffer_x [snap_up [expr {$west_end + $halo}] $turned_grid]
+    }
+    set x0 [expr {floor(($buffer_x - $halo) / $site_w + 1e-6) * $site_w}]
+    if { $west_end ne "" && $x0 - $west_end < $min_row } {
+      set x0 $west_end
+    }
+    set x1 [expr {ceil(($buffer_x + $turned_w + $halo) / $site_w - 1e-6) * $site_w}]
+    if { $x1 > $core_x1 } {
+      utl::error FLW 1161 "Lane $lane's turned buffer does not fit in the core"
+    }
+    set west_end $x1
+
+    # Rows above the buffer's top halo for the lane logic
+    set logic_h [expr {[cell_area $names] / $::env(PLACE_DENSITY) / ($x1 - $x0)}]
+    set top [expr {$core_y0 + $turned_h + $halo + $logic_h}]
+    set top [expr {$core_y0 + [snap_up [expr {$top - $core_y0}] $row_h]}]
+    if { $top > $cluster_top } {
+      utl::error FLW 1162 "Lane $lane's cluster does not fit under the channel mouths"
+    }
+
+    set buffer [dict get $buffers $lane]
+    place_macro -macro_name [$buffer getName] -location [list $buffer_x $core_y0] \
+      -orientation R270 -exact
+    $buffer setPlacementStatus FIRM
+
+    dict set clusters $lane [list $x0 $x1 $names]
+    set region [$block findRegion lane_cluster$lane]
+    if { $region != "NULL" } {
+      odb::dbGroup_destroy [$block findGroup lane_cluster$lane]
+      odb::dbRegion_destroy $region
+    }
+    make_region lane_cluster$lane $x0 $core_y0 $x1 $top $names
+    puts [format "Lane %d buffer turned at %.3f um, cluster %.2f to %.2f um, %.2f um up" \
+      $lane $buffer_x $x0 $x1 $top]
   }
 }
 
