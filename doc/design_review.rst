@@ -544,8 +544,8 @@ DRC, LVS, scan or pointer-bus figures.
        free of cells. No restructuring of the RTL was needed.
      - track count and the trials' global routes in
        ``runs/compact_01_floorplan.rst``: 49% of the tracks at lane 3's
-       buffer in C1 against 76% in F1; four single-track edges stay
-       (row D1)
+       buffer in C1 against 76% in F1; C1 kept four single-track edges and
+       C9 two (row D1), C43 none
    * - C3
      - A start near 70% breaks the 53% starting utilization and the
        floorplan check's 50 to 62% range.
@@ -586,8 +586,11 @@ DRC, LVS, scan or pointer-bus figures.
        then missed setup by up to 44.8 ps after the trees and the overflow
        did not fall (28 and 20 edges), so it stays. C1 ends with four
        single-track edges at two buffer pin edges and channel 2's north
-       end, and the detailed route has no violation.
-     - ``make compact-whole-route``: four edges on C1, an open item
+       end, and the detailed route has no violation. In C43 the buffers
+       stand on the core's south edge and the M6 straps are 0.160 um wide,
+       which leaves more horizontal tracks past the buffers.
+     - ``make compact-whole-route``: four edges on C1, two on C9, none on
+       C43 (``runs/compact_01_floorplan.rst``)
    * - D2
      - Every placement overflow of F10 lies over a buffer, and lane 2's bus
        crosses two buffers back to back after lane 3's is mirrored.

@@ -821,7 +821,7 @@ differences for the top are listed below.
      - ``handoff_compact/``
    * - layout run
      - E2 (ECO on B16)
-     - C9 (laid out afresh; C1 in the first 2.0 landings)
+     - C43 (laid out afresh; C9 and C1 in earlier 2.0 landings)
    * - scan-mode models
      - ``scan_en`` held at 1
      - ``scan_en`` left free, with its checks; the top holds it
@@ -829,21 +829,21 @@ differences for the top are listed below.
 The pin order of sections 5.2 and 5.3 and the orientation rule of section
 5.1 hold unchanged. The supply pins are M7 straps at the pitch of section
 6.1 over the smaller core. ``out_ready`` stays at the east end of the north
-edge. Inside the block, the elastic buffers of lanes 1 to 3 are mirrored,
-which the top does not see.
+edge. Inside the block, the elastic buffers of lanes 1 to 3 are mirrored
+and all four stand on the core's south edge, and the M6 straps are 0.160 um
+wide (specification section 16.4); the top sees only the M7 straps.
 
-The figures of release 2.0 are those of flow run C9 and sign-off run S19
-(``runs/excerpts/compact``): setup +30.1 ps at SS and hold +5.5 ps at FF
-over both modes, core clock skew 44.8 ps and insertion 296.6 ps at SS,
-pointer buses at most 99.8 ps with 28.1 ps of spread, static drop 0.93%,
-and 80.96 mW at the typical corner with the macro assumptions of section
+The figures of release 2.0 are those of flow run C43 and sign-off run S24
+(``runs/excerpts/compact``): setup +23.6 ps at SS and hold +4.4 ps at FF
+over both modes, core clock skew 66.3 ps and insertion 291.2 ps at SS,
+pointer buses at most 98.2 ps with 25.6 ps of spread, static drop 1.25%,
+and 80.73 mW at the typical corner with the macro assumptions of section
 6.2. A top that times the block flat keeps its own hold margin on the
-block's inputs, as for release 1.1 (+4.7 ps). The global route of C9
-leaves two gcell edges one track over capacity, while the detailed route
-has no violation (``signoff/pending``).
+block's inputs, as for release 1.1 (+4.7 ps). The whole global route of
+C43 ends with no overflow, and the detailed route has no violation.
 
-``make compact-handoff-check`` holds the views of C9 to the flat netlist
-within 2.89 ps in setup and 2.69 ps in hold at every port of both modes, at
+``make compact-handoff-check`` holds the views of C43 to the flat netlist
+within 2.99 ps in setup and 1.52 ps in hold at every port of both modes, at
 SS and FF (the bound is 5 ps). The scan-mode models of release 2.0 leave ``scan_en`` free,
 because the model writer gave one port's hold check 6.2 ps over the flat
 netlist's while the port was held at 1; a top that reads them holds

@@ -12,8 +12,10 @@ Release 2.0: sign-off runs
 ======
 
 Runs S12 to S17 are of flow run C1, whose final DEF (md5 443e79c5) each
-clean build made again exactly; S18 onward are of flow run C9 (DEF md5
-e7669f2f), the layout of release 2.0 since S19. ``make signoff`` builds and signs off releases 1.0,
+clean build made again exactly; S18 to S22 are of flow run C9 (DEF md5
+e7669f2f), the layout of release 2.0 from S19, S23 of flow run C39 (md5
+cc143203), and S24 onward of flow run C43, the layout of release 2.0
+since S24. ``make signoff`` builds and signs off releases 1.0,
 1.1 and 2.0 in turn; the excerpts hold the sign-off command's summary lines.
 
 =====  ===========  ===========================================================
@@ -97,6 +99,38 @@ S22    ``3c4db65``  ``signoff run signoff/leery_cata_compact.toml --release``
                     on the build of S21: SIGNOFF PASS, 30 checks, ``record``
                     compared with the rows of S21
                     (``runs/excerpts/compact/signoff_22_release.txt``)
+S23    working      ``make signoff-compact`` with C39's settings in
+       tree after   ``flow/compact/config.mk``: C39's DEF equal to the
+       ``e380e3d``  trial's (cc143203), floorplan check, equivalence, scan,
+                    bus, clock and gating checks passed, whole route with no
+                    overflow; the packaging of the views stopped on C9's
+                    power figures, as it must; 29 checks passed, ``record``
+                    failed on the wire length (452.8 mm against C9's
+                    468.5 mm, outside the recorded tolerance), setup
+                    +23.8 ps at SS, hold +2.6 ps at FF, 80.74 mW, IR drop
+                    1.25%; after ``make compact-handoff-update`` the
+                    abstract check failed at ``ref_time[13]`` (flow run C43
+                    answers it, ``runs/compact_01_floorplan.rst``)
+                    (``runs/excerpts/compact/signoff_23_c39.txt``)
+S24    working      ``make signoff-compact`` with C43's settings: C43's DEF
+       tree after   equal to the trial's (0af9fcf7), floorplan check,
+       ``e380e3d``  equivalence, scan, bus, clock, gating and hold checks
+                    passed, whole route with no overflow; the packaging of
+                    the views stopped on C39's power figures, as it must;
+                    29 checks passed, ``record`` failed on the wire length
+                    (453.4 mm against C9's 468.5 mm); setup +23.6 ps at SS,
+                    hold +4.4 ps at FF in both modes, scan setup +4,368 ps,
+                    80.73 mW, IR drop 1.25% (8.75 mV); its power figures
+                    feed C43's views
+                    (``runs/excerpts/compact/signoff_24_c43.txt``,
+                    ``runs/excerpts/compact/signoff_power.json``)
+S25    working      ``signoff run signoff/leery_cata_compact.toml --record``
+       tree after   after ``make compact-handoff-update`` and ``make
+       ``e380e3d``  compact-handoff-check`` on C43 (abstract check passed,
+                    within 2.99 ps setup and 1.52 ps hold): SIGNOFF PASS, 29
+                    checks, ``rebuilt`` 14 of 14 on C43's views, ``record``
+                    wrote 2.0's 14 rows to ``runs/signoff.csv``, figures
+                    equal to S24's (``runs/excerpts/compact/signoff_25_c43.txt``)
 =====  ===========  ===========================================================
 
 A first clean recorded run of commit ``3c4db65`` was stopped 40 minutes

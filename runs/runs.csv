@@ -49,7 +49,7 @@ F8,global route (compact trial),-1.8,-2.7,6.2,5,not run,not measured,runs/compac
 F9,global route (compact trial),6.0,0,7.5,5,not run,not measured,runs/compact_01_floorplan.rst
 F10,global route (compact trial),23.6,0,8.0,1,not run,not measured,runs/compact_01_floorplan.rst
 F11,global route (compact trial),-1.3,-1.9,7.5,4,not run,not measured,runs/compact_01_floorplan.rst
-C1,GDS (release 2.0),16.6,0,4.6,4,0,6866,runs/compact_01_floorplan.rst
+C1,GDS (release 2.0 before C9),16.6,0,4.6,4,0,6866,runs/compact_01_floorplan.rst
 C2,GDS (compact attempt),13.6,0,4.3,7,0,6916,runs/compact_01_floorplan.rst
 C3,GDS (compact attempt),-1.4,-1.4,5.5,3,0,6923,runs/compact_01_floorplan.rst
 C4,GDS (compact attempt in 28464 um2),21.5,0,5.6,4,0,6902,runs/compact_01_floorplan.rst
@@ -59,7 +59,7 @@ C5,GDS (compact attempt),21.0,0,1.2,1,0,6849,runs/compact_01_floorplan.rst
 C6,GDS (compact attempt),18.8,0,5.0,1,0,6870,runs/compact_01_floorplan.rst
 C7,GDS (compact attempt),39.0,0,4.5,1,0,6889,runs/compact_01_floorplan.rst
 C8,GDS (compact attempt),7.0,0,-0.2,1,0,6903,runs/compact_01_floorplan.rst
-C9,GDS (compact attempt),22.8,0,5.9,5,0,6882,runs/compact_01_floorplan.rst
+C9,GDS (release 2.0 before C43),22.8,0,5.9,5,0,6882,runs/compact_01_floorplan.rst
 S12,sign-off of C1 (views not yet committed),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_12.txt
 S13,clean sign-off of all three releases (2.0 rebuilt failed on dated constraints),21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_13.txt
 S14,clean recorded sign-off of all three releases,21.8,0,2.3,4,0,6750.9,runs/excerpts/compact/signoff_14.txt
@@ -87,3 +87,24 @@ S19,sign-off of C9 in the working tree (make signoff-compact; C1's packaged view
 S20,sign-off of C9 in the working tree with C9's views,30.1,0,5.5,2,0,6760.5,runs/excerpts/compact/signoff_20_c9.txt
 S21,clean recorded sign-off of all three releases with C9 as release 2.0,30.1,0,5.5,2,0,6760.5,runs/excerpts/compact/signoff_21.txt
 S22,release bars of release 2.0 (build of S21),30.1,0,5.5,2,0,6760.5,runs/excerpts/compact/signoff_22_release.txt
+C26,GDS (compact attempt; router violations at the turned buffers' pins),9.9,0.0,4.4,8,3975,6854,runs/compact_01_floorplan.rst
+C27,GDS (compact attempt; router violations at the turned buffers' pins),24.8,0.0,5.4,1,3968,6805,runs/compact_01_floorplan.rst
+C28,GDS (compact attempt; router violations at the turned buffers' pins),11.1,0.0,4.5,1,3968,6843,runs/compact_01_floorplan.rst
+C29,GDS (compact attempt; router violations at the turned buffers' pins),21.9,0.0,4.5,2,3968,6893,runs/compact_01_floorplan.rst
+C30,GDS (compact attempt),54.5,0.0,1.0,2,0,6882,runs/compact_01_floorplan.rst
+C31,macro placement (stopped MPL-0041),not run,not run,not run,not run,not run,not run,runs/compact_01_floorplan.rst
+C32,GDS (compact attempt),32.0,0.0,6.0,1,0,6891,runs/compact_01_floorplan.rst
+C33,GDS (compact attempt),-16.4,not measured,7.4,1,0,6848,runs/compact_01_floorplan.rst
+C34,GDS (compact attempt),24.5,0.0,4.8,5,0,6909,runs/compact_01_floorplan.rst
+C35,GDS (compact attempt),42.5,0.0,3.6,3,0,6888,runs/compact_01_floorplan.rst
+C36,GDS (compact attempt),3.9,0.0,4.2,4,0,6936,runs/compact_01_floorplan.rst
+C37,GDS (compact attempt),3.6,0.0,1.2,4,0,6876,runs/compact_01_floorplan.rst
+C38,GDS (compact attempt),15.8,0.0,2.8,2,0,6928,runs/compact_01_floorplan.rst
+C39,GDS (compact attempt),14.8,0.0,2.6,1,0,6866,runs/compact_01_floorplan.rst
+C40,GDS (compact attempt),26.6,0.0,3.5,2,0,6933,runs/compact_01_floorplan.rst
+C41,GDS (compact attempt),9.8,0.0,4.8,13,0,6896,runs/compact_01_floorplan.rst
+C42,GDS (compact attempt),14.2,0.0,2.8,1,0,6867,runs/compact_01_floorplan.rst
+C43,GDS (release 2.0),14.8,0.0,3.1,1,0,6866,runs/compact_01_floorplan.rst
+S23,sign-off of C39 in the working tree (record failed on the wire length; C9's packaged views in the build),23.8,0,2.6,0,0,6745.9,runs/excerpts/compact/signoff_23_c39.txt
+S24,sign-off of C43 in the working tree (make signoff-compact; record failed on the wire length; C39's packaged views in the build),23.6,0,4.4,0,0,6745.9,runs/excerpts/compact/signoff_24_c43.txt
+S25,sign-off of C43 in the working tree with C43's views (--record),23.6,0,4.4,0,0,6745.9,runs/excerpts/compact/signoff_25_c43.txt

@@ -14,19 +14,19 @@ leery_cata,synth_cells,36995
 leery_cata,timed_endpoints,38262
 leery_cata,wire_length_um,437856
 leery_cata-compact,bench_instants_per_10k_cycles,4370.1
-leery_cata-compact,cell_area_um2,6760.48
+leery_cata-compact,cell_area_um2,6745.95
 leery_cata-compact,core_area_um2,26426.8
 leery_cata-compact,die_area_um2,27891.3
 leery_cata-compact,excepted_endpoints,380
 leery_cata-compact,exceptions,8
-leery_cata-compact,hold_slack_ns,0.00553
+leery_cata-compact,hold_slack_ns,0.004402
 leery_cata-compact,max_delays_ns,0.6
 leery_cata-compact,period_ns,0.8889
-leery_cata-compact,power_mw,80.963
-leery_cata-compact,setup_slack_ns,0.030086
+leery_cata-compact,power_mw,80.7308
+leery_cata-compact,setup_slack_ns,0.023631
 leery_cata-compact,synth_cells,36938
 leery_cata-compact,timed_endpoints,38482
-leery_cata-compact,wire_length_um,468515
+leery_cata-compact,wire_length_um,453390
 leery_cata-eco1,bench_instants_per_10k_cycles,4370.1
 leery_cata-eco1,cell_area_um2,6762.7
 leery_cata-eco1,core_area_um2,33634.3
