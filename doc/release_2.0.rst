@@ -184,7 +184,15 @@ renewed from S24 and their abstract check passed, the sign-off run with
 ``--record`` gave SIGNOFF PASS with 29 checks, ``rebuilt`` comparing C43's
 views, and wrote 2.0's new rows to ``runs/signoff.csv`` (run S25). The
 earlier layout C39 was signed off in the same way (run S23) before its
-views failed the abstract check.
+views failed the abstract check. From a clean checkout of commit 54d7993
+with an empty build folder and the locked files beside it, ``make signoff
+SIGNOFF_FLAGS=--record`` rebuilt releases 1.0, 1.1 and 2.0 with C43's DEF
+unchanged and gave SIGNOFF PASS for all three (29, 30 and 29 checks), with
+every figure and record row equal to the committed ones; its whole-route
+steps passed for all three layouts, and ``make signoff`` ended with no
+failure (run S26). On the build of S26, ``signoff run
+signoff/leery_cata_compact.toml --release`` gave SIGNOFF PASS with 30
+checks, ``record`` comparing with the rows of S25 (run S27).
 
 Before C43, C9 was laid out in the working tree with the settings of
 ``flow/compact/config.mk``, and its DEF equalled the trial's (md5

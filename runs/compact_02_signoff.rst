@@ -131,6 +131,20 @@ S25    working      ``signoff run signoff/leery_cata_compact.toml --record``
                     checks, ``rebuilt`` 14 of 14 on C43's views, ``record``
                     wrote 2.0's 14 rows to ``runs/signoff.csv``, figures
                     equal to S24's (``runs/excerpts/compact/signoff_25_c43.txt``)
+S26    ``54d7993``  clean checkout, ``make signoff SIGNOFF_FLAGS=--record``,
+                    67 minutes: C43's DEF unchanged (0af9fcf7), SIGNOFF PASS
+                    for 1.0 (29 checks), 1.1 (30) and 2.0 (29); every figure
+                    and record row equal to the committed ones (1.0's and
+                    1.1's to S21's, 2.0's to S25's), every excerpt that the
+                    clean build's own checks wrote equal to the committed
+                    one, and ``make signoff`` ended with no failure
+                    (``runs/excerpts/compact/signoff_26.txt``,
+                    ``runs/excerpts/eco1/signoff_26.txt``,
+                    ``runs/excerpts/signoff_26.txt``)
+S27    ``54d7993``  ``signoff run signoff/leery_cata_compact.toml --release``
+                    on the build of S26: SIGNOFF PASS, 30 checks, ``record``
+                    compared with the rows of S25
+                    (``runs/excerpts/compact/signoff_27_release.txt``)
 =====  ===========  ===========================================================
 
 A first clean recorded run of commit ``3c4db65`` was stopped 40 minutes
@@ -149,10 +163,12 @@ the working tree gave equal constraint files.
 ====================================
 
 ``make signoff`` ends with a failure whenever one of its steps fails. In
-S14, S16 and S21 the failing step is ``make compact-whole-route``, the global route of
-C1's final layout made again in whole, which leaves four gcell edges one
-track over capacity (two on C9, S19 onward): the open item ``compact_global_route_overflow`` of
-``signoff/pending`` (``runs/compact_01_floorplan.rst``). The abstract check
+S14, S16 and S21 the failing step was ``make compact-whole-route``, the global route of
+C1's final layout made again in whole, which left four gcell edges one
+track over capacity (two on C9, S19 to S22): the open item ``compact_global_route_overflow`` of
+``signoff/pending`` (``runs/compact_01_floorplan.rst``). On C43 (S24
+onward) that route ends with no overflow, the item is closed, and in S26
+``make signoff`` ended with no failure. The abstract check
 of the views (``make compact-handoff-check``) was not part of ``make
 signoff`` in S14; its one miss there was the item ``compact_handoff_check``,
 closed as section 3 tells, and the check now runs in ``make

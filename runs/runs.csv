@@ -108,3 +108,5 @@ C43,GDS (release 2.0),14.8,0.0,3.1,1,0,6866,runs/compact_01_floorplan.rst
 S23,sign-off of C39 in the working tree (record failed on the wire length; C9's packaged views in the build),23.8,0,2.6,0,0,6745.9,runs/excerpts/compact/signoff_23_c39.txt
 S24,sign-off of C43 in the working tree (make signoff-compact; record failed on the wire length; C39's packaged views in the build),23.6,0,4.4,0,0,6745.9,runs/excerpts/compact/signoff_24_c43.txt
 S25,sign-off of C43 in the working tree with C43's views (--record),23.6,0,4.4,0,0,6745.9,runs/excerpts/compact/signoff_25_c43.txt
+S26,clean recorded sign-off of all three releases with C43 as release 2.0,23.6,0,4.4,0,0,6745.9,runs/excerpts/compact/signoff_26.txt
+S27,release bars of release 2.0 (build of S26),23.6,0,4.4,0,0,6745.9,runs/excerpts/compact/signoff_27_release.txt
