@@ -6,7 +6,7 @@
 # Run from the repository root:
 #   gatesyn tools/synth.tcl [top=leery_cata] [lanes=4] [out=build/synth]
 #                           [files=rtl/files.f] [sdc=constraints/leery_cata.sdc]
-#                           [gating=1] [threads=4]
+#                           [gating=1] [threads=4] [ctl_period=1777.8]
 
 set settings [dict create \
     top     leery_cata \
@@ -15,9 +15,10 @@ set settings [dict create \
     files   rtl/files.f \
     sdc     constraints/leery_cata.sdc \
     gating  1 \
-    threads 4]
+    threads 4 \
+    ctl_period 1777.8]
 foreach word $argv {
-    if {![regexp {^([a-z]+)=(.*)$} $word -> key value] || ![dict exists $settings $key]} {
+    if {![regexp {^([a-z_]+)=(.*)$} $word -> key value] || ![dict exists $settings $key]} {
         error "synth.tcl: unknown setting '$word'"
     }
     dict set settings $key $value
@@ -131,7 +132,7 @@ set bypass [expr {$gating && [llength $test_ports] == 7}]
 if {$bypass} {
     unset_path_exceptions -from [get_ports test_mode]
     set_input_delay -clock core_clk -max 200 $reset_ports
-    set_max_delay 1777.8 -from $test_ports -to [all_outputs]
+    set_max_delay $ctl_period -from $test_ports -to [all_outputs]
 }
 
 synthesize -stages $out/stages
