@@ -18,12 +18,15 @@ include tools/tools.mk
 include tools/eco1.mk
 include tools/checks.mk
 include tools/eb_crossing.mk
+include tools/fast.mk
 include flow/flow.mk
 include flow/handoff.mk
 include eco/eco1/eco1.mk
 include eco/eco1/layout.mk
 include eco/eco1/formal.mk
 include flow/compact/compact.mk
+include fast/fast.mk
+include flow/fast/fast.mk
 
 PLACED     := $(FLOW_RESULTS)/3_place
 FINAL      := $(FLOW_RESULTS)/6_final

@@ -5,8 +5,10 @@
 
 # Times in ps and capacitances in fF, the units of the ASAP7 libraries.
 
-set core_period  888.9
-set ctl_period   1777.8
+# The periods of releases 1.0 to 2.0. Release 3.0's constraints
+# (leery_cata_fast.sdc) set their own and then read this file.
+if {![info exists core_period]} { set core_period 888.9 }
+if {![info exists ctl_period]}  { set ctl_period  1777.8 }
 set lane_period  4068.0
 set lanes        {0 1 2 3}
 
