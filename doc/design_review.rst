@@ -656,3 +656,97 @@ DRC, LVS, scan or pointer-bus figures.
        east end, as in release 1.0, and its path is within the core's
        setup slack.
      - S12 setup over every path
+
+Release 3.0
+===========
+
+The plan's section on the 1,228.8 MHz speed grade and the grade's sign-off
+limits were reviewed before design work by one reviewer who had the
+requirements, the plan and the limits, and who read the specification, the
+RTL, the constraints and the run records for facts without running anything.
+Rows F1 to F6 keep that result, each with the run or check that answers it.
+On the same reading the reviewer found sound the periods and their values in
+the constraints, the four port budgets, the throughput floor against what
+the testbench measures, the order of the clear handshake's crossings, the
+reopen bound at the new clock ratio, the reset minimums, the FIFO and credit
+bound with one more pipeline stage, the backpressure headroom, the timing
+loop, the bus and tree limits and the macro powers. The specification of
+release 3.0 (Leery-CATA block specification, section 17) gives each of these
+figures at the new period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - F1
+     - The plan ran the locked testbench unchanged at 0.8138 ns. Its
+       workload run fails any figure under a fixed floor of 4,369, while
+       lanes at 4.068 ns offer 4 x 0.8138 / (2 x 4.068) x 10,000 = 4,001.0
+       instants per 10,000 core cycles, so the workload run, the gate-level
+       simulation and the mutant check would fail whatever the design does.
+     - serious
+     - A testbench patch of release 3.0, applied after the ECO 1 patch,
+       changes only that floor to the load of four lanes at 245.76 MHz for
+       the run's core period, rounded to the nearest instant: 4,369 at
+       0.8889 ns and 4,000 at 0.8138 ns (specification section 17.2).
+     - ``fast/tb.patch``, whose diff holds only the floor;
+       ``tests/throughput_floor_bad.sh``, which sets the floor one instant
+       above the offered load at 0.8138 ns and must see the workload run
+       fail; the workload run at both periods, and release 1.1's testbench
+       result unchanged at 0.8889 ns (``runs/fast_01_bench.rst``)
+   * - F2
+     - The plan allowed one added pipeline stage. The core chains hold 691
+       to 702 of 720 flip-flops and the scan ports are fixed, so only about
+       234 core flip-flops fit, and a stage on four carriers' bank data
+       (516) gives about 746 per chain. The core reset's stretch of nine
+       edges also bounds the depth of the read pipeline.
+     - moderate
+     - Any stage is held to the chains' room. The read pipeline holds an
+       instant over 8 edges at four lanes and 9 at two, counted from the
+       grant, and empties with 7 and 8 cleared edges, so the nine cleared
+       edges leave two to spare at four lanes and one at two. A deeper
+       pipeline lengthens the stretch by its added stages and the reset
+       figures are derived again (specification section 17.5).
+     - scan check of the 3.0 layout (longest core chain against 720);
+       ``resets_min`` and ``stopped_clock`` runs of the 3.0 testbench at
+       0.8138 ns
+   * - F3
+     - The limits' ``cells = 76000`` is read by sign-off as a planned size
+       that the netlist may exceed by half, about 114,000 cells.
+     - moderate
+     - No change. The key is set at twice the level's own estimate, as for
+       release 1.0, because synthesis settings alone move the count by
+       half. The comment of the grade's limits no longer calls it a
+       ceiling.
+     - first synthesis of 3.0 (``make fast-synth``): 37,705 cells against
+       release 1.1's 36,950
+   * - F4
+     - The plan said the internal budgets shrink by 75 ps. On ``ctl_clk``
+       they shrink by 150 ps (1,777.8 to 1,627.6 ps), and the AXI outputs
+       fall from about +280 ps to +129 ps of slack.
+     - minor
+     - Corrected. The AXI ports keep 598 ps inside the block against 748 ps
+       (specification section 17.3).
+     - AXI port paths in the first placed run
+       (``runs/fast_02_layout.rst``)
+   * - F5
+     - The plan derived release 1.0's reset bound of 19.8 ns again,
+       although release 1.1's stretch replaced it.
+     - minor
+     - The stretch is checked against the read pipeline instead, and the
+       minimums of 70 ns and 17.8 ns are given in cycles of every clock.
+     - specification section 17.5
+   * - F6
+     - Giving ``+period_ns=0.8138`` beside release 1.1's design description
+       fails sign-off's check that the testbench runs use the design's
+       periods.
+     - minor
+     - The 3.0 configuration has its own design description with the new
+       periods, from which sign-off passes the period to every testbench
+       run.
+     - ``bench`` group of the 3.0 sign-off (``fast/design.json``)

@@ -852,3 +852,191 @@ models carry on ``scan_en`` itself were not compared with the flat
 netlist. The hand-off constraints of release 2.0 are made in
 sign-off's timer and match the project's within 0.01 ps
 (``doc/release_2.0.rst``, section 5).
+
+
+11 Release 3.0
+==============
+
+Release 3.0 is the function of release 1.1 on a 1,228.8 MHz core clock, for
+the modem tier whose baseband PLL runs at that frequency (Leery-CATA block
+specification, section 17). Ports, pin order, registers, modes, the outline
+of release 1.1 and the integration rules of sections 2 to 6 stay as they
+are. The clocks, the time that each port budget leaves inside the block, the
+figures counted in core cycles and the macro powers change, and the figures
+below replace those of the earlier sections for this release.
+
+11.1 Clocks
+-----------
+
+The clocks of the two grades are listed below. Setup uncertainties (25, 50
+and 100 ps) and the hold uncertainty (8 ps) are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock
+     - Release 1.1
+     - Release 3.0
+   * - ``core_clk``
+     - 1,125 MHz (888.9 ps)
+     - 1,228.8 MHz (813.8 ps)
+   * - ``ctl_clk``
+     - 562.5 MHz (1,777.8 ps)
+     - 614.4 MHz (1,627.6 ps)
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 245.76 MHz, +-200 ppm (4,068 ps)
+     - the same
+   * - all six in scan shift
+     - 100 MHz
+     - the same
+
+``ctl_clk`` is still made outside the block by dividing ``core_clk`` by two,
+with its rising edges aligned to those of ``core_clk``, and the two stop and
+restart together. The constraints use 813.8 and 1,627.6 ps, a few
+femtoseconds short of the exact periods, because the grade's sign-off limits
+give the periods as 0.8138 and 1.6276 ns. The jitter of each clock at the
+pins must stay within its setup uncertainty, which is now a larger share of
+the period. Any skew that the top leaves between ``core_clk`` and ``ctl_clk``
+counts against the paths between the two domains, which now have one core
+period of 813.8 ps.
+
+11.2 Port budgets
+-----------------
+
+The budgets of section 3.1 are the neighbours' own delays and stay as they
+are in picoseconds, so the top keeps to the same figures at this grade. What
+they leave inside the block shrinks with the periods, as listed below. Each
+figure is the period less the budget and the setup uncertainty, counted from
+the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Interface
+     - Budget (ps)
+     - Inside, release 1.1 (ps)
+     - Inside, release 3.0 (ps)
+   * - FFT ready, ``out_ready``
+     - input 490
+     - 374
+     - 299
+   * - reference timer and error reports
+     - input 445
+     - 419
+     - 344
+   * - output, ``out_*``
+     - output 400
+     - 464
+     - 389
+   * - AXI4-Lite, ``s_axi_*``
+     - input and output 980
+     - 748
+     - 598
+   * - lane N
+     - input 1,600 / 200 against the lane clock at the pin
+     - unchanged
+     - unchanged
+   * - resets
+     - asynchronous, 600 inside the block to the first stages
+     - unchanged
+     - unchanged
+
+11.3 Resets, latency and backpressure
+-------------------------------------
+
+The figures that the top sees in core cycles or in time are listed below.
+The reset minimums are times and stay as they are, the latency and the
+backpressure rule are counted in core cycles and stay as they are, and each
+is given in both units at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - Release 1.1
+     - Release 3.0
+   * - ``rst_core_n`` and ``rst_rxN_n`` minimum low time
+     - 70 ns (78.7 core cycles, 17.2 lane cycles)
+     - 70 ns (86.0 core cycles, 17.2 lane cycles)
+   * - ``rst_ctl_n`` minimum low time
+     - 17.8 ns (10.0 ctl cycles)
+     - 17.8 ns (10.9 ctl cycles)
+   * - first core transfer after ``rst_core_n`` rises
+     - 12th or 13th core edge
+     - 12th or 13th core edge
+   * - buffer reopen after both ports of a lane are high
+     - within 12 lane cycles (48.8 ns)
+     - within 12 lane cycles (48.8 ns)
+   * - grant to pin while ``out_ready`` stays high
+     - at most 9 core cycles (8.0 ns)
+     - at most 9 core cycles (7.3 ns)
+   * - grant to pin with an empty output FIFO
+     - 7 core cycles (6.2 ns)
+     - 7 core cycles (5.7 ns)
+   * - delivered instants per 10,000 core cycles, nominal lanes
+     - about 4,369
+     - 4,000
+   * - longest time ``out_ready`` stays low
+     - 1,000 core cycles (889 ns)
+     - 1,000 core cycles (813.8 ns)
+   * - high time after a low time of L cycles
+     - at least L (the backlog drains in 0.78 L)
+     - at least L (the backlog drains in 0.67 L)
+   * - long-run share of cycles with ``out_ready`` low
+     - at most 50%
+     - at most 50%
+
+An FFT that keeps release 1.1's rule in cycles of its own clock keeps the
+rule of release 3.0. The 110 instants of headroom at the delay cap fill in
+about 1,100 core cycles at this grade, so the rule leaves more margin than in
+release 1.1. The modem's timing unit places FFT windows on the bound of 9
+core cycles, which is 7.3 ns at this grade.
+
+11.4 Macro power
+----------------
+
+For power and IR analysis of release 3.0 each 256x128 bank is taken at
+3.3 mW and each 64x64 elastic buffer at 1.32 mW, 31.68 mW for the twelve
+macros, in place of the 3.0 mW, 1.2 mW and 28.8 mW of section 6.2. The
+figures of section 6.2 are scaled with the core clock, by 1,228.8 / 1,125,
+and rounded up, because the banks and the buffers' read ports are clocked by
+``core_clk`` in every cycle. The whole buffer figure is scaled although its
+write port stays on the lane clock, so both figures are on the safe side.
+The sign-off run adds them to the power of the macros' typical views as
+before, and power and IR drop stay estimates.
+
+11.5 Views
+----------
+
+The views of release 3.0 are built from the routed database of the 3.0
+layout by ``make fast-handoff`` into ``build/handoff_fast``. The text views
+are committed in ``handoff_fast/`` and equal the built ones, with the same
+file names as the views of the other releases. The GDS, the netlists and the
+SPEF are built but not committed, and ``handoff_fast/MANIFEST.txt`` gives the
+size and SHA-256 of every view. The Liberty headers state the macro powers
+of section 11.4. The committed views are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - File in ``handoff_fast/``
+   * - LEF abstract
+     - ``leery_cata.lef``
+   * - Liberty, ``func`` and ``scan`` at SS, FF and TT
+     - ``leery_cata_func_SS.lib`` to ``leery_cata_scan_TT.lib``, named
+       ``leery_cata_<mode>_<corner>.lib``
+   * - self-contained constraints for each mode and corner
+     - ``leery_cata_<mode>_<corner>.sdc``
+   * - pointer-bus delay and spread at SS and FF
+     - ``leery_cata_pointer_buses.txt``
+   * - manifest
+     - ``MANIFEST.txt``
+
+The models and constraints of release 3.0 carry the periods of section 11.1
+and must not be mixed with those of the other releases, which carry
+888.9 and 1,777.8 ps.
