@@ -27,10 +27,15 @@ fast-src:
 # Fresh synthesis at the grade's periods
 fast-synth: $(FAST_NETLIST)
 
-$(FAST_NETLIST): $(ECO1_PATCHES) $(FAST_PATCHES) $(RTL_FILES) rtl/files.f tools/synth.tcl \
+# Synthesis reads a copy of its own, so that bench runs on the shared copy
+# go on undisturbed; only the RTL patches restart it.
+FAST_SYNTH_SRC   = $(FAST_SYNTH_OUT)/src
+FAST_RTL_PATCHES = $(wildcard $(ECO1_DIR)/rtl.patch $(FAST_DIR)/rtl.patch)
+
+$(FAST_NETLIST): $(FAST_RTL_PATCHES) $(RTL_FILES) rtl/files.f tools/synth.tcl \
   $(FAST_SDC) constraints/leery_cata.sdc
-	$(MAKE) --no-print-directory fast-src
+	$(MAKE) --no-print-directory fast-src FAST_SRC=$(FAST_SYNTH_SRC)
 	mkdir -p $(FAST_SYNTH_OUT)
-	$(call FAST_SYNTH_RUN,$(FAST_SYNTH_OUT),$(FAST_SRC)/files.f,$(FAST_SDC),$(FAST_CTL_PERIOD)) \
+	$(call FAST_SYNTH_RUN,$(FAST_SYNTH_OUT),$(FAST_SYNTH_SRC)/files.f,$(FAST_SDC),$(FAST_CTL_PERIOD)) \
 	  > $(FAST_SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(FAST_SYNTH_OUT)/synth.log; exit 1; }
 	grep -h 'FLOW-04[02]' $(FAST_SYNTH_OUT)/synth.log

@@ -119,3 +119,14 @@ fast-scan-check:
 fast-layout: fast-finish
 	$(MAKE) fast-scan-check > $(FAST_LOGS)/fast_scan_check.log 2>&1; status=$$?; \
 	  tail -3 $(FAST_LOGS)/fast_scan_check.log; exit $$status
+
+# Worst path of each class of the grade's tight paths at a stage
+PATH_CLASS_STAGE ?= 3_place
+fast-path-classes:
+	mkdir -p $(FAST_REPORTS)
+	$(FAST_ORFS) flow-script FLOW_SCRIPT=$(FLOW_DIR)/path_classes.tcl PATH_CLASS_STAGE=$(PATH_CLASS_STAGE) \
+	  PATH_CLASS_DETAIL="$(PATH_CLASS_DETAIL)" \
+	  > $(FAST_REPORTS)/path_classes_$(PATH_CLASS_STAGE).log 2>&1; status=$$?; \
+	  grep -q PATH-CLASSES-DONE $(FAST_REPORTS)/path_classes_$(PATH_CLASS_STAGE).log || status=1; \
+	  sed -n '/^Path classes/,/PATH-CLASSES-DONE/p' $(FAST_REPORTS)/path_classes_$(PATH_CLASS_STAGE).log; \
+	  [ $$status -eq 0 ] || tail -5 $(FAST_REPORTS)/path_classes_$(PATH_CLASS_STAGE).log; exit $$status
