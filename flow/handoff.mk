@@ -32,6 +32,12 @@ HANDOFF_SDC_func    ?= $(PROJECT_ROOT)/constraints/leery_cata.sdc
 HANDOFF_SDC_scan    ?= $(PROJECT_ROOT)/constraints/scan.sdc
 HANDOFF_CORNERS     ?= SS FF TT
 
+# A speed grade's clocks, named in every header, and its macro powers for IR
+# analysis as MACRO=MW where they differ from the specification's (none by
+# default)
+HANDOFF_GRADE       ?=
+HANDOFF_MACRO_MW    ?=
+
 # Ports whose case value the timing model of a mode leaves free (none by
 # default), named in each model's header
 HANDOFF_MODEL_FREE_func    ?=
@@ -73,7 +79,8 @@ handoff: handoff-views
 	  --bus $(HANDOFF_DIR)/bus/pointer_buses.txt \
 	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_SDC_$(mode))) \
 	  $(foreach mode,$(HANDOFF_MODES),$(if $(strip $(HANDOFF_MODEL_FREE_$(mode))),\
-	    --model-free "$(mode)=$(strip $(HANDOFF_MODEL_FREE_$(mode)))"))
+	    --model-free "$(mode)=$(strip $(HANDOFF_MODEL_FREE_$(mode)))")) \
+	  $(if $(HANDOFF_GRADE),--grade "$(HANDOFF_GRADE)") $(foreach macro,$(HANDOFF_MACRO_MW),--macro-mw $(macro))
 
 # The committed text views are renewed only on request, so that sign-off's
 # rebuilt check compares them with what a build makes.
