@@ -86,8 +86,10 @@ Pointer bus delay / spread         600 ps / 150 ps     <= 98.2 ps / 25.6 ps   C4
 SLVT share                         <= 25% of cells     6.93%                  C43, ``scripts/vt_share.py``
 Static IR drop                     3% per rail         1.25% (8.75 mV)        S24, fed at the M7 supply pins
 DRC, LVS, router violations        none                none                   S24; C43 detailed route
-Global-route overflow              none                none                   C43, whole global route (``make
-                                                                              compact-whole-route``)
+Global-route overflow              none                none in the whole      C43, whole global route (``make
+                                                       route; 1 edge, 1       compact-whole-route``); C43 route
+                                                       track over, in the     stage after its repair
+                                                       route stage
 Scan chains                        16, <= 720, one     16: 195 per lane,      C43 chain list, ``scan_check.tcl``
                                    domain each         291 ctl, 694 to 713
                                                        core
@@ -99,6 +101,13 @@ Hold buffers                       a few percent       1,076 (2.5%)           C4
 Final netlist against the RTL      equal               equal, in one step     C43, equivalence of ``6_final.v`` with
                                                                               the patched RTL
 =================================  ==================  =====================  ==========================================
+
+The target of no global-route overflow is held to the whole global route,
+which takes every signal wire out of the final layout and routes it again
+with the flow's settings. The route stage's figure counts the gcell edges
+over capacity in the flow's own global route after its repair, whose routes
+guide the detailed router. C43's one edge there lies in the north band
+(11 routes on 10 tracks), and the detailed router left no violation.
 
 Power is 80.73 mW at the typical corner (S24), of which 69.4 mW are the
 macros' assumed power. Paths through the SRAM macros, power and IR drop rest

@@ -41,7 +41,7 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 .PHONY: floorplan place global-place cts route finish ci-place ci-checks flow-script place-def \
-  check-floorplan picture routed-picture place-timing place-congestion scan-check
+  check-floorplan picture routed-picture place-timing place-congestion scan-check scan-check-bad
 
 #------------------------------------------------------------------------------
 # Hand-over from synthesis
@@ -123,6 +123,10 @@ routed-picture:
 SCAN_CHECK_STAGE ?= 6_final
 scan-check:
 	$(ORFS) flow-script FLOW_SCRIPT=$(FLOW_DIR)/scan_check.tcl SCAN_CHECK_STAGE=$(SCAN_CHECK_STAGE)
+
+# The same check on copies of the final layout with one chain cut from its port
+scan-check-bad:
+	bash tests/scan_check_bad.sh $(FLOW_RESULTS) build/checks/scan_check_bad 4 FLOW_WORK=$(FLOW_WORK)
 
 place-timing: place
 	mkdir -p $(FLOW_REPORTS)

@@ -18,17 +18,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
-# M6 is the only horizontal layer over the macros. PDN_M6_WIDTH and
-# PDN_M6_PITCH, where set, take its straps' width and pitch (um).
+# M6 is the only horizontal layer over the macros. PDN_M6_WIDTH, where set,
+# takes its straps' width (um).
 set m6_width 0.288
-set m6_pitch 5.40
 if { [info exists ::env(PDN_M6_WIDTH)] && $::env(PDN_M6_WIDTH) ne "" } {
   set m6_width $::env(PDN_M6_WIDTH)
 }
-if { [info exists ::env(PDN_M6_PITCH)] && $::env(PDN_M6_PITCH) ne "" } {
-  set m6_pitch $::env(PDN_M6_PITCH)
-}
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch 5.40 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.80 -offset 2.000
 
 add_pdn_connect -grid core -layers {M1 M2}

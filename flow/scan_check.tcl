@@ -8,7 +8,11 @@
 # written at stitching: the same flip-flops in the same order and the same
 # inversion parity. Any difference, or a file that cannot be read, fails.
 
-set db_file $::env(RESULTS_DIR)/$::env(SCAN_CHECK_STAGE).odb
+if { [info exists ::env(SCAN_CHECK_DB)] } {
+  set db_file $::env(SCAN_CHECK_DB)
+} else {
+  set db_file $::env(RESULTS_DIR)/$::env(SCAN_CHECK_STAGE).odb
+}
 read_db $db_file
 set block [ord::get_db_block]
 set failures 0
@@ -155,17 +159,30 @@ dict for {chain entries} $listed {
   if { $position != [llength $entries] } {
     continue
   }
-  set ports {}
+
+  # The last flip-flop is a functional register, whose output can also reach
+  # a functional port through the same buffers and inverters (chain 4 and
+  # s_axi_rdata[22] in flow run C21). Such a port is accepted, and only a
+  # missing scan_out or another chain's scan_out fails.
+  set own ""
   foreach target [reached $net] {
-    if { [lindex $target 0] == "port" } {
-      lappend ports $target
+    lassign $target kind port step
+    if { $kind != "port" } {
+      continue
+    }
+    if { $port == "scan_out\[$chain\]" } {
+      set own $step
+    } elseif { [string match scan_out* $port] } {
+      fail "chain $chain also reaches $port"
+    } else {
+      puts "Chain $chain ends on a flip-flop that also drives $port"
     }
   }
-  if { [llength $ports] != 1 || [lindex $ports 0 1] != "scan_out\[$chain\]" } {
+  if { $own == "" } {
     fail "chain $chain does not end on scan_out\[$chain\]"
     continue
   }
-  set inverted [expr {$inverted ^ [lindex $ports 0 2]}]
+  set inverted [expr {$inverted ^ $own}]
   if { $inverted != $parity } {
     fail "chain $chain has parity $inverted, the list has $parity"
   }

@@ -65,6 +65,20 @@ M6). Runs C1 to C9 went on to GDS, and each final layout was routed
 globally again with every signal wire taken out (``make
 compact-whole-route``, the script of the ECO's check).
 
+The settings that only trials used were removed from the flow after
+release 2.0, together with the route and model probes and the scripts that
+they alone reached (``runs/compact_03_review.rst``): ``COMPACT_TURNED_BUFFERS``,
+``COMPACT_MOUTH_CLUSTERS``, ``COMPACT_EAST_CLUSTER``, ``COMPACT_EAST_UNITS``,
+``COMPACT_CLUSTER_RESETS``, ``COMPACT_GAP_BLOCKAGES``,
+``PORT_BUFFER_REGIONS`` (``flow/port_regions.tcl``) and ``PDN_M6_PITCH``.
+They stand in commit 54d7993, the commit of the clean run S26, from which
+each trial can be laid out again in a work folder of its own with the
+settings that its row names. That commit holds C43's values of
+``COMPACT_BUFFER_FLOOR``, ``PDN_M6_WIDTH``, ``ROUTE_REPAIR_SETUP`` and
+``PORT_BUFFER_REACH``, so a trial that did not have one of them sets it
+empty on the command line. C35, laid out again that way, gave the figures
+of its row.
+
 =====  ========================================================  ========  ========  ========  ===========  =======
 Run    Change, on top of the run before unless named             Placed    GRT       After     Setup SS at  Whole
                                                                  overflow  overflow  repair    GRT (ps)     route
@@ -199,7 +213,7 @@ with ``out_stage`` and ``read_select`` (about 790 and 140 of their
 registers after placement). The units' cells in the gaps serve
 the read buses from channels 0 and 1 and the frequency words from every
 channel, so holding them east lengthens those wires more than it takes off
-the buffers. The setting stays empty for C1, whose DEF it leaves unchanged
+the buffers. The setting was left empty for C1, whose DEF it left unchanged
 (a rebuild with the script in its new form gave the same DEF,
 ``443e79c5``).
 
@@ -359,8 +373,9 @@ What was found:
   inverters and buffers on C21's database reached both ``scan_out[4]`` and
   ``s_axi_rdata[22]`` from that register, so the chain's connection to its
   port stands and the check's one-port rule is stricter than the scan
-  target. The rule was left as it is, since every released layout passes
-  it; the scan shift bench was not run on these trials.
+  target. The rule was left as it was then, since every released layout
+  passed it, and was mended after release 2.0 (``runs/compact_03_review.rst``);
+  the scan shift bench was not run on these trials.
 
 None of C10 to C25 reached no overflow. C16 equals C9's two edges with
 shorter wires, and C21's one edge comes with a failed scan check, unbuffered
@@ -394,7 +409,7 @@ C28    C26, lanes 2 and 3 under their mouths                       1      1     
 C29    C26, lanes 1 to 3 under their mouths                        1      2       +21.9   +4.5    2
 C30    C9 with lanes 2 and 3 under their mouths, lane 1's buffer   13     2       +54.5   +1.0    4
        alone mirrored (``MIRRORED_BUFFERS=1``)
-C31    C30 with lanes 1 to 3 mirrored                              stopped in macro placement
+C31    C30 with lanes 1 to 3 mirrored, stopped in macro placement  -      -       -       -       -
 C32    C9 with lanes 1 to 3 under their mouths, no buffer          20     1       +32.0   +6.0    13
        mirrored
 C33    C9 with lane 3 under its mouth, lanes 1 and 2 mirrored      19     1       -16.4   +7.4    5
@@ -431,7 +446,7 @@ gives its total overflow. What was found:
   turned, the 0.024 um M4 pins stand side by side on one M4 track, 0.096 um
   apart, and the M4 that a via onto each pin needs reaches within 0.023 um of
   the next pin. The turned buffers cannot be wired, as section 16.2 of the
-  specification said, and the setting stays empty.
+  specification said, and the setting was left empty.
 - C30 to C33: upright buffers under the channels' mouths took lane 2's bus
   off lane 3's buffer, and the traffic from the west half to the south units
   in the east then crossed whichever buffer stood in the middle (C30: two
@@ -440,7 +455,7 @@ gives its total overflow. What was found:
   met another buffer's old one; the floorplan script now unplaces the four
   buffers before it places them, and C31 was not run again. C33 missed the
   reset ports' 600 ps limit by 78.5 ps, and C35's scan check failed on chain
-  4 (the one-port rule below).
+  4 (the one-port rule above).
 - C34: on the core's south edge, the buffers leave 7.8 um of every layer
   between their tops and the banks' halos, against 5.4 um midway up the
   band, and their pins' wires that run south jog in the die's margin. The
@@ -490,8 +505,14 @@ gives its total overflow. What was found:
 C43 is the layout of release 2.0: ``COMPACT_BUFFER_FLOOR ?= 1``,
 ``PDN_M6_WIDTH ?= 0.160``, ``ROUTE_REPAIR_SETUP ?= 1`` and
 ``PORT_BUFFER_REACH ?= 60`` in ``flow/compact/config.mk``, with C9's other
-settings. The turned buffers and the clusters under the mouths stay as
-empty settings. As C34 to C43 show, a single changed cell can move the whole
+settings. The turned buffers and the clusters under the mouths were left
+as empty settings. C43's global route in the route stage, which guides the
+detailed router, ends its repair with one gcell edge one track over
+capacity (11 routes on 10 tracks, in the north band at 152.8 um east and
+126.5 um up), and the detailed router then left no violation. The whole
+global route routes the final layout again with every signal wire taken
+out and is the figure that the target of no overflow is held to, and it
+ends with none. As C34 to C43 show, a single changed cell can move the whole
 route between no edge and one or two, so the route's margin is thin; each
 of C37, C39 and C43 ended with no edge.
 

@@ -104,7 +104,7 @@ C39,GDS (compact attempt),14.8,0.0,2.6,1,0,6866,runs/compact_01_floorplan.rst
 C40,GDS (compact attempt),26.6,0.0,3.5,2,0,6933,runs/compact_01_floorplan.rst
 C41,GDS (compact attempt),9.8,0.0,4.8,13,0,6896,runs/compact_01_floorplan.rst
 C42,GDS (compact attempt),14.2,0.0,2.8,1,0,6867,runs/compact_01_floorplan.rst
-C43,GDS (release 2.0),14.8,0.0,3.1,1,0,6866,runs/compact_01_floorplan.rst
+C43,GDS (release 2.0),14.8,0.0,3.1,1 after route repair (0 in whole route),0,6866,runs/compact_01_floorplan.rst
 S23,sign-off of C39 in the working tree (record failed on the wire length; C9's packaged views in the build),23.8,0,2.6,0,0,6745.9,runs/excerpts/compact/signoff_23_c39.txt
 S24,sign-off of C43 in the working tree (make signoff-compact; record failed on the wire length; C39's packaged views in the build),23.6,0,4.4,0,0,6745.9,runs/excerpts/compact/signoff_24_c43.txt
 S25,sign-off of C43 in the working tree with C43's views (--record),23.6,0,4.4,0,0,6745.9,runs/excerpts/compact/signoff_25_c43.txt

@@ -174,7 +174,7 @@ if { $step == "constraints" } {
 # top adds its own driver. The ports in HANDOFF_MODEL_FREE (none unless set)
 # also lose their case value, so that the model leaves them free: with
 # scan_en held at 1 the model writer gave one port's hold check 6.2 ps over
-# the flat netlist's (scripts/model_probe.tcl).
+# the flat netlist's (flow run C1, views of sign-off run S14).
 if { $step == "model" } {
   set free {}
   if { [info exists ::env(HANDOFF_MODEL_FREE)] } {

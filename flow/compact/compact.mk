@@ -129,21 +129,6 @@ compact-whole-route:
 	  if [ $$status -eq 0 ] && [ "$$overflow" = 0 ]; then echo "WHOLE ROUTE PASS compact: no overflow"; \
 	  else echo "WHOLE ROUTE FAIL compact: overflow '$$overflow'"; exit 1; fi
 
-# The same route with one change made in memory (flow/compact/route_probe.tcl),
-# for instance make compact-route-probe ROUTE_PROBE=shift ROUTE_PROBE_ALIGN=0.5.
-# It prints the overflow and passes whenever the route ran.
-ROUTE_PROBE_NAME = route_probe_$(ROUTE_PROBE)$(ROUTE_PROBE_ALIGN)
-compact-route-probe:
-	mkdir -p $(COMPACT_REPORTS)
-	$(COMPACT_ORFS) flow-script FLOW_SCRIPT=$(COMPACT_DIR)/route_probe.tcl \
-	  WHOLE_ROUTE_SCRIPT=$(ECO1_LAYOUT_DIR)/whole_route.tcl WHOLE_ROUTE_DB=$(COMPACT_RESULTS)/6_final.odb \
-	  WHOLE_ROUTE_REPORT=$(COMPACT_REPORTS)/$(ROUTE_PROBE_NAME).rpt \
-	  > $(COMPACT_REPORTS)/$(ROUTE_PROBE_NAME).log 2>&1 || { tail -5 $(COMPACT_REPORTS)/$(ROUTE_PROBE_NAME).log; exit 1; }
-	@overflow=$$(sed -n '/GRT-0096/,/^Total/p' $(COMPACT_REPORTS)/$(ROUTE_PROBE_NAME).log | awk '$$1 == "Total" {print $$NF}'); \
-	  [ -n "$$overflow" ] || { echo "ROUTE PROBE: no congestion report"; exit 1; }; \
-	  grep 'FLW-115[01]' $(COMPACT_REPORTS)/$(ROUTE_PROBE_NAME).log | sed 's/.*route_probe: /  /'; \
-	  echo "ROUTE PROBE $(ROUTE_PROBE) $(ROUTE_PROBE_ALIGN): overflow $$overflow on the whole route"
-
 #------------------------------------------------------------------------------
 # Checks, hand-off views and sign-off of release 2.0
 #------------------------------------------------------------------------------
@@ -171,7 +156,7 @@ COMPACT_KEEP         = -o $(COMPACT_RESULTS)/6_final.odb -o $(COMPACT_RESULTS)/1
 COMPACT_FRESH_VIEWS  = if [ $(PROJECT_ROOT)/build/handoff_compact/raw/leery_cata.lef -ot $(COMPACT_RESULTS)/6_final.odb ]; \
   then rm -rf $(PROJECT_ROOT)/build/handoff_compact/raw; fi
 
-.PHONY: compact-whole-route compact-route-probe compact-model-probe compact-layout compact-checks compact-handoff compact-handoff-update compact-handoff-check \
+.PHONY: compact-whole-route compact-layout compact-checks compact-handoff compact-handoff-update compact-handoff-check \
   compact-floorplan-check signoff-compact
 
 compact-checks: compact-finish
@@ -194,34 +179,6 @@ compact-handoff-check:
 	  { echo "Written by make compact-handoff-check (scripts/check_abstract.py compare) on the views of flow run $(COMPACT_RUN)"; \
 	    cat build/handoff_compact/check/report.txt; } > runs/excerpts/compact/handoff_check.txt || status=1; \
 	  exit $$status
-
-# The scan SS model's hold at one port, against the flat netlist's, with the
-# test ports' case values varied (scripts/model_probe.tcl): make
-# compact-model-probe after make compact-handoff. It found why the scan
-# models leave scan_en free (HANDOFF_MODEL_FREE_scan above).
-# Each variant is a list of port:value pairs joined by commas, "-" for a
-# port left free; "file" keeps the constraints' own values. It prints one
-# line a variant and fails if a session fails.
-MODEL_PROBE_PORT     ?= s_axi_bready
-MODEL_PROBE_VARIANTS ?= file scan_en:0,test_mode:1 scan_en:1,test_mode:0 scan_en:0,test_mode:0 \
-  scan_en:1,test_mode:- scan_en:-,test_mode:1
-MODEL_PROBE_DIR       = $(PROJECT_ROOT)/build/handoff_compact/model_probe
-compact-model-probe:
-	mkdir -p $(MODEL_PROBE_DIR)
-	@for variant in $(MODEL_PROBE_VARIANTS); do \
-	  cases=$$(echo $$variant | sed 's/^file$$//; s/,/ /g'); \
-	  $(COMPACT_ORFS) flow-script FLOW_SCRIPT=$(PROJECT_ROOT)/scripts/model_probe.tcl NUM_CORES=4 \
-	    MODEL_PROBE_PORT=$(MODEL_PROBE_PORT) MODEL_PROBE_CASES="$$cases" \
-	    MODEL_PROBE_SDC=$(PROJECT_ROOT)/build/handoff_compact/raw/leery_cata_scan_SS.sdc \
-	    MODEL_PROBE_NETLIST=$(PROJECT_ROOT)/build/handoff_compact/leery_cata.v \
-	    MODEL_PROBE_SPEF=$(PROJECT_ROOT)/build/handoff_compact/leery_cata.spef \
-	    MODEL_PROBE_WORK=$(MODEL_PROBE_DIR)/$$variant > $(MODEL_PROBE_DIR)/$$variant.log 2>&1 & \
-	done; wait
-	@status=0; echo "Scan SS, $(MODEL_PROBE_PORT), hold constraint in ps at zero transition:"; \
-	for variant in $(MODEL_PROBE_VARIANTS); do \
-	  grep -q '^PROBE-DONE' $(MODEL_PROBE_DIR)/$$variant.log && grep '^MODEL-PROBE' $(MODEL_PROBE_DIR)/$$variant.log \
-	  || { echo "MODEL PROBE FAIL $$variant:"; tail -3 $(MODEL_PROBE_DIR)/$$variant.log; status=1; }; \
-	done; exit $$status
 
 # Outline, utilization, macros, regions, pins, layers and scan of the
 # placed compact layout, with its excerpt

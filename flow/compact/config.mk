@@ -39,41 +39,13 @@ export MIRRORED_BUFFERS        ?= 1 2 3
 # (flow runs C34 to C39)
 export COMPACT_BUFFER_FLOOR    ?= 1
 
-# Buffers turned a quarter with their clusters above them (flow runs C26 to
-# C29): the global route cleared, but the turned buffers' pins, side by side
-# on one M4 track, cannot be reached without breaking the M4 spacing rules;
-# empty for release 2.0
-export COMPACT_TURNED_BUFFERS  ?=
-
-# Lanes whose cluster stands under its channel's mouth (flow runs C27 to
-# C33); empty keeps every cluster over its pins
-export COMPACT_MOUTH_CLUSTERS  ?=
-
 # Stages whose timing repair keeps the reset stages' scan multiplexers
 # (flow/scan_keep.tcl): with lanes 1 to 3 mirrored, the repair after the
 # clock trees rebuilt two of them and broke the chains (flow runs C7, C9)
 export KEEP_SCAN_MUXES         ?= cts
 
-# Lanes whose cluster stands at the core's east edge; empty keeps every
-# cluster over its pins (flow runs C14 to C21 tried lane 3 there)
-export COMPACT_EAST_CLUSTER    ?=
-
 # Soft blockage between the clusters' tops and the banks
 export COMPACT_CORRIDOR        ?= 1
-
-# Regions (names or patterns) that port buffers join when the cells that
-# they serve stand there, before global placement (flow/port_regions.tcl);
-# empty leaves them free
-export PORT_BUFFER_REGIONS     ?=
-export PRE_GLOBAL_PLACE_TCL     = $(FLOW_DIR)/port_regions.tcl
-
-# Each lane's reset synchronizers join its cluster; empty or 0 leaves them
-# free (flow runs C12, C13 and C17 tried it)
-export COMPACT_CLUSTER_RESETS  ?=
-
-# Soft blockages over the south band's gaps west of the clusters; empty or
-# 0 leaves the gaps to the placer (flow run C25 tried it)
-export COMPACT_GAP_BLOCKAGES   ?=
 
 #------------------------------------------------------------------------------
 # Power grid and repair

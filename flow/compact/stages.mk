@@ -5,4 +5,4 @@
 
 $(RESULTS_DIR)/2_1_floorplan.odb: $(COMPACT_DIR)/config.mk $(COMPACT_DIR)/floorplan.tcl
 
-$(RESULTS_DIR)/3_3_place_gp.odb: $(COMPACT_DIR)/config.mk $(PRE_GLOBAL_PLACE_TCL)
+$(RESULTS_DIR)/3_3_place_gp.odb: $(COMPACT_DIR)/config.mk
