@@ -153,7 +153,7 @@ C39's views it failed at ``ref_time[13]`` (5.69 ps in setup at FF, 5.02 ps
 in hold at SS), where setup repair had left the port driving a 100 um wire
 to one buffer; C43 moves such a buffer to its pin (section 2). On C1's views of S14 it failed at
 one port, where the scan model at SS gave ``s_axi_bready`` 5.90 ps less
-hold slack than the flat netlist. ``make compact-model-probe`` showed that
+hold slack than the flat netlist. A model probe (removed after this release) showed that
 the flow's model writer departs from the flat figure only while
 ``scan_en`` is held at 1 (``runs/compact_02_signoff.rst``, section 3), so
 release 2.0's scan models are written with ``scan_en`` left free; their

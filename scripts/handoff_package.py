@@ -312,7 +312,8 @@ def write_model(args, facts, mode, corner):
                   f"The case value on {', '.join(free)} is left out as well, so the",
                   "model leaves that port free and the top holds it. With it held,",
                   "the model writer gave one port's hold check 6.2 ps over the",
-                  "flat netlist's (make compact-model-probe)."]
+                  "flat netlist's (model probe of release 2.0, compact sign-off",
+                  "run record, section 3)."]
     extra += power_lines(facts, args)
     head = header_lines(f"{name}.lib", f"Timing model of {DESIGN}, {mode} mode, {corner}",
                         args, facts, extra)
