@@ -25,7 +25,7 @@ CHECK_DEF       ?= $(FLOW_RESULTS)/$(CHECK_STAGE).def
 CHECK_NETLIST   ?= $(FLOW_RESULTS)/$(CHECK_STAGE).v
 SCAN_CHAINS     ?= $(FLOW_RESULTS)/scan_chains.tsv
 SYNTH_NETLIST   ?= build/synth/leery_cata.v
-CHECK_SDC       ?= constraints/leery_cata.sdc
+CHECKS_SDC      ?= constraints/leery_cata.sdc
 
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners.
 CHECK_SPEF      ?= $(if $(filter 6_final,$(CHECK_STAGE)),$(FLOW_RESULTS)/6_final.spef)
@@ -44,12 +44,12 @@ CELL_MODELS      = $(CHECKS_DIR)/cells/asap7_cells.v
 # Layout timing
 #------------------------------------------------------------------------------
 bus-report:
-	$(PYTHON) scripts/bus_report.py --def $(CHECK_DEF) $(SPEF_ARGS) $(CHECK_TREE) --sdc $(CHECK_SDC) \
+	$(PYTHON) scripts/bus_report.py --def $(CHECK_DEF) $(SPEF_ARGS) $(CHECK_TREE) --sdc $(CHECKS_SDC) \
 	  --openroad $(OPENROAD) --threads $(CHECKS_THREADS) --out $(CHECKS_DIR)/bus \
 	  --excerpt $(EXCERPTS)/bus_report_$(CHECK_STAGE).txt
 
 clock-report:
-	$(PYTHON) scripts/clock_report.py --def $(CHECK_DEF) $(SPEF_ARGS) --sdc $(CHECK_SDC) \
+	$(PYTHON) scripts/clock_report.py --def $(CHECK_DEF) $(SPEF_ARGS) --sdc $(CHECKS_SDC) \
 	  --openroad $(OPENROAD) --threads $(CHECKS_THREADS) --out $(CHECKS_DIR)/clock \
 	  --excerpt $(EXCERPTS)/clock_report_$(CHECK_STAGE).txt
 
