@@ -39,3 +39,45 @@ $(FAST_NETLIST): $(FAST_RTL_PATCHES) $(RTL_FILES) rtl/files.f tools/synth.tcl \
 	$(call FAST_SYNTH_RUN,$(FAST_SYNTH_OUT),$(FAST_SYNTH_SRC)/files.f,$(FAST_SDC),$(FAST_CTL_PERIOD)) \
 	  > $(FAST_SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(FAST_SYNTH_OUT)/synth.log; exit 1; }
 	grep -h 'FLOW-04[02]' $(FAST_SYNTH_OUT)/synth.log
+
+#==============================================================================
+# Bench runs of release 3.0
+#==============================================================================
+# The simulator targets make a copy of their own under build/fast/tb, so that
+# they never replace the copy that synthesis and sign-off read. Each target
+# runs on four simulator threads with two jobs at most.
+FAST_TB_DIR     := build/fast/tb
+FAST_TB_SRC     := $(FAST_TB_DIR)/src
+FAST_PERIOD     := 0.8138
+FAST_SIM         = $(MAKE) --no-print-directory -f tools/sim.mk SIM_THREADS=4
+
+# Release 1.1's runs and the 2-lane runs in both simulators, logs by period
+# $(call FAST_SIM_RUNS,core period in ns)
+FAST_SIM_RUNS    = $(FAST_SIM) -k sim-eco1 sim-lanes2 CORE_PERIOD=$(1) \
+  ECO1_SRC=$(FAST_TB_SRC) ECO1_SIM_DIR=$(FAST_TB_DIR)/$(1) SIM_SRC=$(FAST_TB_SRC) SIM_DIR=$(FAST_TB_DIR)/$(1)
+
+.PHONY: fast-bench fast-sim fast-sim-1v1 fast-sim-late-sync fast-floor-bad
+
+$(FAST_TB_SRC)/files.f: $(wildcard rtl/*.sv tb/*.sv) rtl/files.f $(ECO1_PATCHES) $(FAST_PATCHES)
+	$(MAKE) --no-print-directory fast-src FAST_SRC=$(FAST_TB_SRC)
+
+# Lock, design and bench checks of the 3.0 configuration on the shared copy
+fast-bench: fast-src
+	signoff run signoff/leery_cata_fast.toml --only lock,design,bench --out build/fast/so_bench
+
+fast-sim: $(FAST_TB_SRC)/files.f
+	$(call FAST_SIM_RUNS,$(FAST_PERIOD))
+
+# The same runs at release 1.1's period, where the floor is 4,369
+fast-sim-1v1: $(FAST_TB_SRC)/files.f
+	$(call FAST_SIM_RUNS,0.8889)
+
+# Late synchronizer takes at the grade's period. The copy is made first, so
+# the copy rule of sim.mk finds it newer than its sources and leaves it.
+fast-sim-late-sync: $(FAST_TB_SRC)/files.f
+	$(FAST_SIM) sim-eco1-late-sync CORE_PERIOD=$(FAST_PERIOD) LATE_JOBS=2 \
+	  LATE_SRC=$(FAST_TB_SRC) LATE_DIR=$(FAST_TB_DIR)_late
+
+# The workload run must fail with the floor one instant too high
+fast-floor-bad:
+	sh tests/throughput_floor_bad.sh $(FAST_TB_DIR)_bad

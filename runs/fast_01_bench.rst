@@ -1,0 +1,194 @@
+..
+   ==========================================================================
+   fast_01_bench.rst
+   Release 3.0 testbench at 0.8138 ns on release 1.1's RTL
+   ==========================================================================
+
+======================================
+Release 3.0: testbench at 0.8138 ns
+======================================
+
+1 Throughput floor
+==================
+
+The testbench of release 3.0 is release 1.1's with one patch,
+``fast/tb.patch``, which make applies to the copy after the ECO 1 patches.
+It replaces the workload run's fixed floor of 4,369 by the load of four
+lanes at 245.76 MHz for the run's core period, rounded to the nearest
+instant (Leery-CATA block specification, section 17.2). That load is 4,915.2
+instants per 10,000 core cycles for each nanosecond of the period, so the
+floor is 4,369 at 0.8889 ns (4,369.1) and 4,000 at 0.8138 ns (3,999.99).
+The diff holds the floor and its two uses in the workload run, and nothing
+else. The RTL is release 1.1's, since release 3.0 has no RTL patch.
+
+The floor is taken from the nominal lane rate, not from the testbench's lane
+period of 4.068 ns (245.82 MHz). At 4.068 ns the offered load is 4,370.2 and
+4,001.0, which round to 4,370 and 4,001. The formula of row F1 of the
+Leery-CATA design review is written with 4.068 ns, but its floors are those
+of the nominal rate, and a floor of 4,001 fails the workload run of a design
+that loses no instant (run V5).
+
+2 Runs
+======
+
+The runs are listed below. Each simulator target made its copy in
+``build/fast/tb/src`` from the RTL, the testbench and the ECO 1 patches of
+commit ``23831a5`` (unchanged since ``3208b3e``), with ``fast/tb.patch`` of
+the working tree applied. The 14 runs of a set are the twelve that sign-off
+runs, ``core_stop_held`` and ``core_stop_released``, at the default seed.
+
+=====  ===================================  ===========  =========================================
+Run    Simulator and runs                   Core period  Result
+=====  ===================================  ===========  =========================================
+V1     Verilator, 14 runs                   0.8138 ns    13 pass, ``stalls`` fails
+P1     four-state simulator, 14 runs        0.8138 ns    13 pass, ``stalls`` fails
+V2     Verilator, ``DEROT_LANES`` = 2,      0.8138 ns    ``workload`` passes, ``stalls`` fails
+       ``workload`` and ``stalls``
+P2     four-state simulator, as V2          0.8138 ns    ``workload`` passes, ``stalls`` fails
+V3     Verilator, 14 runs                   0.8889 ns    all pass
+P3     four-state simulator, 14 runs        0.8889 ns    all pass
+V4     Verilator, as V2                     0.8889 ns    both pass
+P4     four-state simulator, as V2          0.8889 ns    both pass
+L1     Verilator with late-take             0.8138 ns    all 128 pass, every clear reopens by
+       synchronizer models, 8 runs, seeds                lane edge 10
+       1 to 8, crossing models ``first``
+       and ``wire``
+V5     Verilator, ``workload`` with the     0.8138 ns    fails on the floor alone, as it must
+       floor raised to 4,001
+B1     sign-off, groups lock, design and    0.8138 ns    lock and design pass, bench fails on
+       bench                                             ``stalls`` (19 of 20 items)
+=====  ===================================  ===========  =========================================
+
+The commands were the following.
+
+.. code-block:: text
+
+   make fast-sim              # V1, P1, V2, P2
+   make fast-sim-1v1          # V3, P3, V4, P4
+   make fast-sim-late-sync    # L1
+   make fast-floor-bad        # V5 (tests/throughput_floor_bad.sh)
+   make fast-bench            # B1, signoff run ... --only lock,design,bench
+
+3 Workload figures
+==================
+
+The workload figures are listed below, in instants per 10,000 core cycles.
+Release 1.1 gave 4,370.1 at 0.8889 ns (sign-off run S10), and V3 gives the
+same figure on the copy of release 3.0.
+
+=============  ===========  =====  =====================  ===========
+Runs           Core period  Floor  Offered at 4.068 ns    Figure
+=============  ===========  =====  =====================  ===========
+V3, P3         0.8889 ns    4,369  4,370.2                4,370.1
+V4, P4         0.8889 ns    4,369  4,370.2                4,370.0
+V1, P1, B1     0.8138 ns    4,000  4,001.0                4,001.0
+V2, P2         0.8138 ns    4,000  4,001.0                4,000.8
+=============  ===========  =====  =====================  ===========
+
+V4, P4, V2 and P2 ran at ``DEROT_LANES`` = 2. A copy of the testbench that
+printed the figure to four places (run D1, once at each period, not kept)
+gave 4,370.0616 (44,136 instants over 100,994 cycles) and 4,000.9704 (40,406
+instants over 100,988 cycles).
+
+V5 made a copy with the floor one instant above the load at 0.8138 ns and
+ran the workload run, which failed on the floor alone:
+
+.. code-block:: text
+
+   FIGURE instants_per_10k_cycles 4001.0
+   ERROR 93284.981 ns [workload] throughput 4001.0 instants per 10,000 cycles is below 4001
+   throughput_floor_bad: the workload run failed at a floor of 4001 as expected
+
+The figure is 0.03 below that floor, so V5 fails by a narrow margin. The
+margin is fixed, because the figure cannot pass the load of the testbench's
+lanes (4,000.98).
+
+4 Failed run: ``stalls`` at 0.8138 ns
+=====================================
+
+``stalls`` fails at 0.8138 ns in both simulators and at both lane counts,
+and in sign-off run B1, with the same four lines at four lanes:
+
+.. code-block:: text
+
+   ERROR 29897.791 ns [stalls] carrier 3 instant 3478 (marked 1, sent 28689.349 ns) left with out_marker 0, expected 1
+   ERROR 30511.396 ns [stalls] carrier 2 instant 3448 (marked 1, sent 28445.809 ns) left with out_marker 0, expected 1
+   ERROR 34271.202 ns [stalls] DL_OVERFLOW cleared by W1C: register 008 reads 000000c0, expected 00000000 (mask ffffffff)
+   ERROR 41339.869 ns [stalls] no status bit after recovery: register 008 reads 000000c0, expected 00000000 (mask ffffffff)
+
+The last part of the run holds ``out_ready`` low for 6,000 core cycles, past
+rule (d), so every delay line fills and drops instants, and the testbench
+allows losses there. The stall starts a fixed time after a carrier 0 marker,
+so where it ends against the markers of carriers 2 and 3 depends on the core
+period alone. Seeds 1 to 20 all failed in the same way at 0.8138 ns and all
+passed at 0.8889 ns.
+
+A copy of the testbench that printed the stall and the markers of carriers 2
+and 3 (run D2, not kept) shows the cause. At 0.8889 ns the stall ends at
+28,848 ns, and the marked instants 3448 and 3478 arrive before that, at
+lines that have been full for more than 1 us, so they are dropped with their
+markers. At 0.8138 ns the same 6,000 cycles end at
+28,388 ns, 58 ns before instant 3448 and 301 ns before instant 3478 were
+sent. Both are then written while the marked instants 2900 and 2930, sent
+during the stall, are still unread (their markers leave at 29,338 and
+28,747 ns). The dropped instants between them leave the two markers fewer
+than 512 instants apart in the line, so the design records no marker for
+the later ones and sets ``MARKER_CLOSE`` for carriers 2 and 3 (STATUS
+``0x000000c0``). That is the behaviour that the interface notes give for a marked
+instant closer than 512 instants to an unread one. The testbench expects
+``out_marker`` on both instants and no status bit after the
+``DL_OVERFLOW`` clear.
+
+The failure therefore lies in the run's expectation at this period, not in
+a fault seen in the design. The bench patch of release 3.0 changes only the
+floor (Leery-CATA block specification, section 17.9), so the run stays
+failed as a listed miss. Answering it needs a change to the ``stalls`` run,
+for example an overflow that ends at the same place against the markers at
+both periods, or a scoreboard that accepts ``MARKER_CLOSE`` after an
+overflow.
+
+5 Late synchronizer takes
+=========================
+
+L1 ran the late-take testbench at 0.8138 ns on the release 3.0 copy. Every
+run passed, and the slowest clear reopened at lane edge 10, against the
+bound of 12 and release 1.1's lane edge 10 (37.3 ns):
+
+.. code-block:: text
+
+   FIGURE reopen_lane_cycles_max 10 (first: 37.130 ns, resets_min seed 1; 875818 late takes; bound 12)
+   FIGURE reopen_lane_cycles_max 10 (wire: 37.075 ns, resets_min seed 1; 150724 late takes; bound 12)
+
+6 Sign-off run B1
+=================
+
+Sign-off passed the core period of 0.8138 ns from the grade's design
+description to every run and found it applied (``clock/core_clk``: "period_ns
+is 0.8138; the runs applied 0.8138 ns"). The verdict lines were:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 15 s
+   FAIL  bench        19 of 20 items passed, 52 s
+           fail run/test=stalls: BENCH FAIL, after: ERROR 29897.791 ns [stalls] carrier 3 instant 3478 (marked 1, sent 28689.349 ns) left with out_marker 0, expected 1; ...
+   figures: bench_instants_per_10k_cycles=4001
+   SIGNOFF FAIL leery_cata-fast (not signed off): 2 passed; failed: bench; not run: coverage, mutants, gatesim, ...
+
+7 Not run or not checked
+========================
+
+The following were not run or not checked.
+
+* Sign-off's coverage, mutants and gatesim checks were not run. With
+  ``stalls`` failing they cannot pass, since every run must pass on the
+  unchanged RTL and on the netlists.
+* The late-take runs in the four-state simulator, and the runs from random
+  register values, were not run on the release 3.0 copy.
+* Every run used the default seed, except ``stalls`` at seeds 1 to 20 and
+  the late-take runs at seeds 1 to 8.
+* The testbench holds ``rst_ctl_n`` low for 10 ctl cycles, 16.3 ns at this
+  grade against the minimum of 17.8 ns (specification section 17.9). The
+  patch leaves that as it is.
+* The testbench notes in the copy still give the floor as 4,369, since the
+  patch changes only the floor in the code.
