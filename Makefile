@@ -103,7 +103,7 @@ vt-share: placed-views
 # Continuous integration and sign-off
 #==============================================================================
 ci: bench mutants known-miss mutant-answers eb-crossing ci-place check-floorplan early \
-  eq-placed vt-share eco1-bench eco1-proof-1v0 compact-ci
+  eq-placed vt-share eco1-bench eco1-proof-1v0 compact-ci fast-ci
 
 # Review row R16's failing run must fail exactly as listed, in both simulators
 known-miss:
@@ -141,6 +141,7 @@ signoff:
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) signoff-compact || status=1; \
+	$(MAKE) signoff-fast || status=1; \
 	exit $$status
 
 signoff-base: eq-synth final-views

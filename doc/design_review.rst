@@ -697,8 +697,9 @@ figures at the new period.
      - ``fast/tb.patch``, whose diff holds only the floor;
        ``tests/throughput_floor_bad.sh``, which sets the floor one instant
        above the offered load at 0.8138 ns and must see the workload run
-       fail; the workload run at both periods, and release 1.1's testbench
-       result unchanged at 0.8889 ns (``runs/fast_01_bench.rst``)
+       fail, and does (run V5); the workload run at both periods, 4,001.0
+       at 0.8138 ns and 4,370.1 at 0.8889 ns, the latter equal to release
+       1.1's (runs V1 and V3, ``runs/fast_01_bench.rst``)
    * - F2
      - The plan allowed one added pipeline stage. The core chains hold 691
        to 702 of 720 flip-flops and the scan ports are fixed, so only about
@@ -712,9 +713,10 @@ figures at the new period.
        edges leave two to spare at four lanes and one at two. A deeper
        pipeline lengthens the stretch by its added stages and the reset
        figures are derived again (specification section 17.5).
-     - scan check of the 3.0 layout (longest core chain against 720);
-       ``resets_min`` and ``stopped_clock`` runs of the 3.0 testbench at
-       0.8138 ns
+     - no stage was added. The scan check of flow run F4 traces 16 chains
+       and 8,757 flip-flops, the core chains 694 to 712 long; the
+       ``resets_min`` and ``stopped_clock`` runs pass at 0.8138 ns on
+       release 1.1's RTL (runs V1 and P1, ``runs/fast_01_bench.rst``)
    * - F3
      - The limits' ``cells = 76000`` is read by sign-off as a planned size
        that the netlist may exceed by half, about 114,000 cells.
@@ -732,8 +734,9 @@ figures at the new period.
      - minor
      - Corrected. The AXI ports keep 598 ps inside the block against 748 ps
        (specification section 17.3).
-     - AXI port paths in the first placed run
-       (``runs/fast_02_layout.rst``)
+     - AXI port paths in the first placed run F1: outputs +181.0 ps
+       (``s_axi_awready``), inputs +384.9 ps; +208.5 and +259.6 ps on the
+       routed F4 (``runs/fast_02_layout.rst``)
    * - F5
      - The plan derived release 1.0's reset bound of 19.8 ns again,
        although release 1.1's stretch replaced it.
@@ -749,4 +752,6 @@ figures at the new period.
      - The 3.0 configuration has its own design description with the new
        periods, from which sign-off passes the period to every testbench
        run.
-     - ``bench`` group of the 3.0 sign-off (``fast/design.json``)
+     - ``bench`` group of the 3.0 sign-off (``fast/design.json``): the
+       runs applied 0.8138 ns, as ``period_ns`` states (run B1 of
+       ``runs/fast_01_bench.rst``, sign-off run S30)

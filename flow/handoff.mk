@@ -69,7 +69,7 @@ HANDOFF_SESSION = echo "flow session: $(1) > $(2)" && mkdir -p $(HANDOFF_LOGS) &
 #------------------------------------------------------------------------------
 handoff: handoff-views
 	$(PYTHON) $(PROJECT_ROOT)/scripts/bus_report.py --def $(HANDOFF_DATABASE).def \
-	  --spef slow=$(HANDOFF_DATABASE).spef --spef fast=$(HANDOFF_DATABASE).spef --propagated \
+	  --spef slow=$(HANDOFF_DATABASE).spef --spef fast=$(HANDOFF_DATABASE).spef --propagated --sdc $(HANDOFF_SDC_func) \
 	  --openroad $(OPENROAD) --threads $(HANDOFF_THREADS) --out $(HANDOFF_DIR)/bus \
 	  --excerpt $(HANDOFF_DIR)/bus/pointer_buses.txt
 	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_package.py --raw $(HANDOFF_RAW) \

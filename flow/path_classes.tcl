@@ -14,7 +14,13 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built [expr {$stage != "3_place"}]
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set parasitics "placement parasitics"
+if { $stage == "6_final" } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set parasitics "extracted parasitics"
+} else {
+  estimate_parasitics -placement
+}
 
 #------------------------------------------------------------------------------
 # Classes
@@ -71,7 +77,7 @@ proc net_span { net } {
   return [expr {$span / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-puts "Path classes, stage $stage, mode func, corner slow, placement parasitics"
+puts "Path classes, stage $stage, mode func, corner slow, $parasitics"
 puts [format "%-24s %9s %6s %9s  %s" class "slack ps" cells "wire um" "start -> end"]
 foreach {name arguments} $classes {
   set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 {*}$arguments]

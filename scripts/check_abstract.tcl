@@ -94,25 +94,32 @@ if { $kind == "model" } {
   $instance setPlacementStatus FIRM
   puts "CHECK-PLACED u_block [$master getName] $width x $height um at (10, 10)"
 
-  # Constraints less the block's inner objects
-  set filtered [check_env CHECK_TABLE].sdc
-  set source [open [check_file [check_env CHECK_SDC]]]
-  set target [open $filtered w]
-  set statement ""
-  set dropped 0
-  while { [gets $source line] >= 0 } {
-    append statement $line "\n"
-    if { [string index $line end] == "\\" } {
-      continue
-    }
-    if { [regexp {get_pins|get_lib_cells|^current_design} $statement] } {
-      incr dropped
-    } else {
-      puts -nonewline $target $statement
-    }
+  # Constraints less the block's inner objects. A grade's constraints read
+  # the main file beside them, which is copied in at that line.
+  proc filter_sdc { path target } {
+    set dropped 0
+    set source [open [check_file $path]]
     set statement ""
+    while { [gets $source line] >= 0 } {
+      append statement $line "\n"
+      if { [string index $line end] == "\\" } {
+        continue
+      }
+      if { [regexp {^source .*\s(\S+\.sdc)\]\s*$} $statement -> name] } {
+        incr dropped [filter_sdc [file join [file dirname $path] $name] $target]
+      } elseif { [regexp {get_pins|get_lib_cells|^current_design} $statement] } {
+        incr dropped
+      } else {
+        puts -nonewline $target $statement
+      }
+      set statement ""
+    }
+    close $source
+    return $dropped
   }
-  close $source
+  set filtered [check_env CHECK_TABLE].sdc
+  set target [open $filtered w]
+  set dropped [filter_sdc [check_env CHECK_SDC] $target]
   close $target
   puts "CHECK-SDC $dropped statements on inner pins or library cells left out"
   read_sdc $filtered

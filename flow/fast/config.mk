@@ -9,6 +9,19 @@ FAST_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(FAST_FLOW_DIR)/../config.mk
 
 #------------------------------------------------------------------------------
+# Timing repair
+#------------------------------------------------------------------------------
+# Repair aims 20 ps past setup and 12 ps past hold. With release 1.1's
+# margins of 0 and 8 ps, flow run F1 signed off at +3.4 ps setup and +2.4 ps
+# hold; with these, run F4 gave +24.5 and +9.3 ps.
+export SETUP_SLACK_MARGIN       = 20
+export HOLD_SLACK_MARGIN        = 12
+
+# The harder repair rebuilt a reset stage's scan multiplexer and broke the
+# chain order before the trees (F4's first try), so both repairs keep them.
+export KEEP_SCAN_MUXES         ?= place cts
+
+#------------------------------------------------------------------------------
 # Placed-design checks
 #------------------------------------------------------------------------------
 export CHECK_UTIL_RANGE         = 50 64
