@@ -1040,3 +1040,11 @@ of section 11.4. The committed views are listed below.
 The models and constraints of release 3.0 carry the periods of section 11.1
 and must not be mixed with those of the other releases, which carry
 888.9 and 1,777.8 ps.
+
+The views come from flow run F4 in release 1.0's outline, with release
+1.0's pin positions, bands and supply grid (sections 5 and 6), and their headers
+name the grade's clocks. The abstract check of the views passes: every port
+of both modes at SS and FF is within 4.89 ps in setup (``s_axi_bready``,
+scan mode at SS) and 2.94 ps in hold of the flat netlist, against a bound
+of 5 ps (``runs/excerpts/fast/handoff_check.txt``). The block's own figures
+of the layout are in the release 3.0 document, section 3.

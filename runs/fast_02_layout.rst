@@ -33,27 +33,27 @@ OCV derates and uncertainty in). Placement is timed with ideal clocks, the
 later stages with the built trees, and 6_final with the extracted
 parasitics.
 
-=======================  ============  ==================  ============
-Class                    3_place (ps)  4_cts (ps)          6_final (ps)
-=======================  ============  ==================  ============
-core_clk, worst          +17.0         -27.2               +7.3
-bank data to register    +427.0 (2)    +424.7              +434.0
-``out_ready``            +30.0 (10)    -27.2 (5, 134.6 um) +7.3
-derotator multiply       +17.0 (16)    +27.3               +25.6
-loop multiply            +28.9 (16)    +34.1               +19.6
-``ref_*``, ``err_*``     +49.7 (7)     +33.2               +41.9
-outputs ``out_*``        +55.5 (6)     +35.3               +73.4
-core_clk to ctl_clk      +133.2 (12)   +88.9               +147.5
-ctl_clk to core_clk      +155.3 (18)   +146.7              +133.0
-AXI inputs               +384.9 (2)    +280.1              +282.7
-AXI outputs              +181.0 (6)    +201.7              +200.7
-=======================  ============  ==================  ============
+=======================  ============  ======  ========  ===========  ============
+Class                    3_place (ps)  depth   wire um   4_cts (ps)   6_final (ps)
+=======================  ============  ======  ========  ===========  ============
+core_clk, worst          +17.0         16      74.2      -27.2        +7.3
+bank data to register    +427.0        2       42.9      +424.7       +434.0
+``out_ready``            +30.0         10      77.4      -27.2        +7.3
+derotator multiply       +17.0         16      74.2      +27.3        +25.6
+loop multiply            +28.9         16      50.4      +34.1        +19.6
+``ref_*``, ``err_*``     +49.7         7       248.1     +33.2        +41.9
+outputs ``out_*``        +55.5         6       308.7     +35.3        +73.4
+core_clk to ctl_clk      +133.2        12      259.6     +88.9        +147.5
+ctl_clk to core_clk      +155.3        18      219.3     +146.7       +133.0
+AXI inputs               +384.9        2       29.2      +280.1       +282.7
+AXI outputs              +181.0        6       87.7      +201.7       +200.7
+=======================  ============  ======  ========  ===========  ============
 
-Depths are given in brackets. The AXI outputs keep +181 ps at placement,
-on ``s_axi_awready`` from the ctl reset synchronizer, against the +129 ps
-that the plan review expected from release 1.1's model. The bank data
-class has over 400 ps, so the 218 ps macro access with its 10% derate does
-not bind at this period.
+Depth and wire are those of the placed path. The AXI outputs keep +181 ps at
+placement, on ``s_axi_awready`` from the ctl reset synchronizer, against the
++129 ps that the plan review expected from release 1.1's model. The bank
+data class has over 400 ps, so the 218 ps macro access with its 10% derate
+does not bind at this period.
 
 Once the trees stood, one path failed, ``out_ready`` into the enable of the
 output head's clock gate (``u_out_stage.u_head_gate``):

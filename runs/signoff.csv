@@ -41,3 +41,17 @@ leery_cata-eco1,setup_slack_ns,0.040866
 leery_cata-eco1,synth_cells,36938
 leery_cata-eco1,timed_endpoints,38482
 leery_cata-eco1,wire_length_um,453874
+leery_cata-fast,bench_instants_per_10k_cycles,4001
+leery_cata-fast,cell_area_um2,6808.9
+leery_cata-fast,core_area_um2,33634.3
+leery_cata-fast,die_area_um2,35283.6
+leery_cata-fast,excepted_endpoints,380
+leery_cata-fast,exceptions,8
+leery_cata-fast,hold_slack_ns,0.009339
+leery_cata-fast,max_delays_ns,0.6
+leery_cata-fast,period_ns,0.8138
+leery_cata-fast,power_mw,86.9333
+leery_cata-fast,setup_slack_ns,0.024549
+leery_cata-fast,synth_cells,37693
+leery_cata-fast,timed_endpoints,38482
+leery_cata-fast,wire_length_um,421720

@@ -1,0 +1,173 @@
+..
+   =============================================================================
+   release_3.0.rst
+   Leery-CATA release 3.0 contents and figures
+   =============================================================================
+
+==========================
+Leery-CATA release 3.0
+==========================
+
+1 Release
+=========
+
+Release 3.0 of Leery-CATA is the function of release 1.1 closed at the
+modem's higher clock tier: ``core_clk`` at 1,228.8 MHz (813.8 ps) and
+``ctl_clk`` at 614.4 MHz (1,627.6 ps), in release 1.0's outline of 237.6 by
+148.5 um (Leery-CATA block specification, section 17). Ports, pin order,
+lane clocks, scan shift, port budgets in picoseconds, tree and bus limits,
+the SLVT cap, the IR limit and every other target of the specification stay
+as they are. The macro powers for IR analysis scale with the clock, to
+3.3 mW per bank and 1.32 mW per elastic buffer.
+
+The RTL is release 1.1's without change, synthesized afresh against the
+grade's constraints (``constraints/leery_cata_fast.sdc``, which reads
+release 1.1's). The testbench is release 1.1's with one patch of its own,
+``fast/tb.patch``, which derives the workload run's throughput floor from
+the core period (4,369 at 0.8889 ns, 4,000 at 0.8138 ns) and changes
+nothing else. The layout is flow variant ``fast`` (``flow/fast/``), run F4,
+from that netlist through floorplan, placement, scan, clock trees, routing,
+repair and GDS, on release 1.0's floorplan (flow run B16). Its runs are
+recorded in ``runs/fast_01_bench.rst`` and ``runs/fast_02_layout.rst``, and
+the review of the plan's grade in the design review table (rows F1 to F6).
+
+2 Layout
+========
+
+F4 keeps release 1.0's bands, bank channels, regions, pins and supply grid.
+It differs from release 1.1's flow settings in the repair margins only:
+setup repair aims 20 ps past the period and hold repair 12 ps past zero,
+against 0 and 8 ps, and both repairs keep the reset stages' scan
+multiplexers, as release 2.0's tree repair does. The first run, F1, with
+release 1.1's settings, signed off at +3.4 ps setup and +2.4 ps hold. Its
+one tight path ran from ``out_ready``, whose pin is in the north-east
+corner, into the enable of the output head's clock gate in the south-east
+corner, across the east bank and with the gate clocked 127 ps before its
+registers. With the margins, the repair sized that path and the rest
+further and used fewer SLVT cells (10.1% against 18.0%). No RTL change was
+needed, and neither the placement nor the tree was changed by hand.
+
+.. image:: fast_routed.png
+   :width: 600
+   :alt: Routed layout of leery_cata, release 3.0
+
+3 Targets
+=========
+
+The targets of the block specification are listed below with the figure of
+this release and the run that gave it. F4 figures come from the project's
+own scripts on the routed layout (``make fast-checks`` and the steps of
+``make signoff-fast``), S30 figures from the sign-off command in the
+working tree (section 6).
+
+=================================  ==================  =====================  ==========================================
+Target                             Limit               Measured               Run
+=================================  ==================  =====================  ==========================================
+Outline                            237.6 x 148.5 um    237.6 x 148.5 um,      S30, ``goals``
+                                   (35,284 um2)        35,284 um2
+Output rate, workload at           >= 4,000 per 10k    4,001 per 10k core     S30, bench run ``test=workload``
+0.8138 ns                          core cycles         cycles
+Setup, SS, 5% OCV, func            >= 0                +24.5 ps               S30
+Hold, FF, func and scan            >= 0                +9.3 ps, +9.3 ps       S30
+Setup, SS, scan (100 MHz)          >= 0                +4,379.5 ps            S30
+core_clk skew / insertion, SS      80 ps / 350 ps      60.2 ps / 310.2 ps     F4, ``scripts/clock_report.py``
+Lane clock skew / insertion, SS    80 ps / 350 ps      <= 35.9 ps / 144.3 ps  F4, ``scripts/clock_report.py``
+Pointer bus delay / spread         600 ps / 150 ps     <= 130.3 ps / 39.8 ps  F4, ``scripts/bus_report.py``, SS
+                                                       (FF: 59.4 / 16.1)
+SLVT share                         <= 25% of cells     10.08%                 F4, ``scripts/vt_share.py``
+Static IR drop                     3% per rail         0.89% (6.2 mV)         S30, fed at the M7 supply pins, 3.3 and
+                                                                              1.32 mW per macro
+DRC, LVS, router violations        none                none                   S30; F4 detailed route
+Global-route overflow              none                none in the whole      F4, whole global route (``make
+                                                       route; 2 edges, 1      fast-whole-route``); F4 route stage
+                                                       track each, in the     after its repair
+                                                       route stage
+Scan chains                        16, <= 720, one     16: 195 per lane,      F4 chain list, ``scan_check.tcl``
+                                   domain each         291 ctl, 694 to 712
+                                                       core
+Every flip-flop scanned            all                 8,757 of 8,757         F4, ``scan_check.tcl`` and scan shift
+Clock gating, groups of 8 bits     all that hold       72.1% of flip-flops    F4, ``scripts/gating_report.py``
+                                                       by 161 gates, 5
+                                                       groups listed
+Hold buffers                       a few percent       1,033 (2.4%)           F4, ``scripts/hold_report.py``
+Final netlist against the RTL      equal               equal, in one step     F4, equivalence of ``6_final.v`` with
+                                                                              the patched RTL
+=================================  ==================  =====================  ==========================================
+
+The target of no global-route overflow is held to the whole global route,
+which takes every signal wire out of the final layout and routes it again
+with the flow's settings. The route stage's figure counts the gcell edges
+over capacity in the flow's own global route after its repair, whose routes
+guide the detailed router, and the detailed router left no violation.
+
+Power is 86.93 mW at the typical corner (S30), of which 75.6 mW are the
+macros' as sign-off counts them. Paths through the SRAM macros, power and
+IR drop rest on the macros' typical-only views and the grade's macro
+powers.
+
+4 Hand-off views
+================
+
+The views of F4 are in ``handoff_fast/``, built by ``make fast-handoff``
+and listed under ``[[rebuilt]]`` in ``signoff/leery_cata_fast.toml``: the
+LEF, the Liberty models of both modes at SS, FF and TT, the self-contained
+constraints, the pointer-bus report and the manifest. Every header names
+the grade's clocks, and the Liberty headers give the macro powers of 3.3
+and 1.32 mW. The scan-mode models leave ``scan_en`` free, as release 2.0's
+do. The abstract check (``make fast-handoff-check``,
+``runs/excerpts/fast/handoff_check.txt``) passes: every port of both modes
+at SS and FF is within 4.89 ps in setup (``s_axi_bready``, scan mode at SS)
+and 2.94 ps in hold of the flat netlist, against the bound of 5 ps. The
+integration notes (``doc/integration.rst``, section 11) give the clocks,
+budgets, macro powers and view names.
+
+5 Closed and open
+=================
+
+Closed: the period, timing in both modes, the port budgets, trees, pointer
+buses, SLVT share, IR drop at the grade's macro powers, DRC, LVS, no
+global-route overflow, scan, gating, hold buffers, the equivalence of the
+final netlist with the RTL, the throughput floor at 0.8138 ns, and the
+hand-off views with their abstract check.
+
+Open in ``signoff/pending``: the ``stalls`` run of the locked testbench
+fails at 0.8138 ns on release 1.1's unchanged RTL, and with it the checks
+that run the testbench (``bench``, ``gatesim``, ``coverage`` and
+``mutants``). Its stall of 6,000 core cycles past the backpressure limit
+ends 450 ns sooner at the faster clock, before two marked instants of
+carriers 2 and 3 arrive. The design then writes them while the previous
+markers, sent during the stall, are still unread, and sets
+``MARKER_CLOSE[2]`` and ``MARKER_CLOSE[3]`` without their ``out_marker``,
+as the interface's rule for a marker closer than 512 instants requires. The
+run expects both markers delivered and ``STATUS`` clear. It fails in every
+seed tried (1 to 20) at 0.8138 ns and passes in every one at 0.8889 ns
+(``runs/fast_01_bench.rst``). The grade's testbench patch may change only
+the throughput floor, so the run stays in as a listed miss, and release 3.0
+is not signed off until that run is answered. Its release bars fail on
+these items (section 6).
+
+The testbench holds ``rst_ctl_n`` low for ten ctl cycles, 16.3 ns at the
+grade's period against the specification's minimum of 17.8 ns, so that
+minimum is not tested at this grade (specification section 17). Sign-off's
+``rtl`` check passes but is not a full proof: on F4, 1,042 of 28,132
+compare points, all in the derotator, rest on 20,000 random cycles. The
+final netlist was proved equal to the patched RTL in one step by the
+project's equivalence run. The open items of release 1.1 carry over, since
+release 3.0 ships the same function (``doc/release_1.1.rst``, section 5).
+
+6 Sign-off runs
+===============
+
+F4 was laid out in the working tree with the settings of
+``flow/fast/config.mk``, and its DEF equalled the trial's (md5 1c202724).
+The whole sign-off run S30 passed 24 checks and failed ``bench``,
+``gatesim``, ``coverage`` and ``mutants`` on the ``stalls`` run, and
+``rebuilt`` and ``record``, since the views and the record row did not
+exist yet. The views were then built from S30 and their abstract check
+passed. The sign-off run with ``--record`` then gave SIGNOFF OPEN with 25
+checks passed, ``rebuilt`` 14 of 14 on F4's views and the testbench groups
+open as ``signoff/pending`` lists them, and wrote 3.0's rows to
+``runs/signoff.csv`` (run S31). The earlier layout F1 was signed off the
+same way (run S29), with the same results at +3.4 ps setup and +2.4 ps
+hold. The runs and their excerpts are listed in
+``runs/fast_03_signoff.rst``.

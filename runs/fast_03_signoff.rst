@@ -1,0 +1,48 @@
+..
+   ==========================================================================
+   fast_03_signoff.rst
+   Sign-off runs of release 3.0
+   ==========================================================================
+
+==============================
+Release 3.0: sign-off runs
+==============================
+
+1 Runs
+======
+
+Run S29 is of flow run F1 and S30 onward of flow run F4 (DEF md5
+1c202724), the layout of release 3.0. Each ran
+``signoff run signoff/leery_cata_fast.toml`` in the working tree; the
+excerpts hold the sign-off command's summary lines.
+
+=====  ===========  ===========================================================
+Run    Commit       Result
+=====  ===========  ===========================================================
+S29    ``7e3c957``  F1, first whole sign-off of 3.0: 24 checks passed;
+       and working  ``bench``, ``gatesim``, ``coverage`` and ``mutants``
+       tree         failed on the ``stalls`` run, ``rebuilt`` and ``record``
+                    had no views and no row; +3.4 ps setup, +2.4 ps hold
+                    (``runs/excerpts/fast/signoff_29_f1.txt``)
+S30    ``23831a5``  F4 with its settings in the working tree, the same 24
+       and working  checks passed and the same six failed; +24.5 ps setup,
+       tree         +9.3 ps hold; its power excerpt feeds the views' headers
+                    (``runs/excerpts/fast/signoff_30_f4.txt``)
+S31    ``afc62ac``  ``--record`` after the views were built from S30 and
+                    their abstract check passed: SIGNOFF OPEN, 25 checks
+                    passed, ``rebuilt`` 14 of 14, the testbench groups open
+                    as listed in ``signoff/pending``, and ``record`` wrote
+                    3.0's rows to ``runs/signoff.csv``
+                    (``runs/excerpts/fast/signoff_31_f4.txt``)
+=====  ===========  ===========================================================
+
+2 Open items
+============
+
+Every check that S31 left open fails on one run, ``stalls`` of the locked
+testbench at 0.8138 ns (``runs/fast_01_bench.rst``, section 4). The
+configuration lists each under its own row in ``signoff/pending``:
+``bench`` on that run, ``gatesim`` on that run in both netlists,
+``coverage`` and ``mutants``, which measure only on runs that pass and so
+end in error before a figure. The layout, timing, logic, power, IR and
+view checks passed in every run.
