@@ -139,3 +139,6 @@ place-congestion: place
 	$(ORFS) flow-script FLOW_SCRIPT=$(FLOW_DIR)/placed_congestion.tcl \
 	  > $(FLOW_REPORTS)/placed_congestion.log 2>&1; status=$$?; \
 	  grep -A30 "Final congestion report" $(FLOW_REPORTS)/placed_congestion.log; exit $$status
+
+# Targets of the flow variants
+include $(FLOW_DIR)/variant.mk

@@ -16,10 +16,6 @@ COMPACT_ORFS     =  $(ORFS) -f $(COMPACT_DIR)/stages.mk FLOW_VARIANT=compact \
   DESIGN_CONFIG=$(COMPACT_DIR)/config.mk SYNTH_NETLIST_FILES=$(COMPACT_NETLIST) \
   -o $(COMPACT_RESULTS)/1_2_yosys.v -o $(COMPACT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: compact-floorplan compact-global-place compact-place compact-cts compact-grt compact-route \
-  compact-finish compact-place-def compact-check-floorplan compact-place-congestion compact-place-timing \
-  compact-picture compact-routed-picture compact-ci-place compact-scan-check compact-flow-script
-
 #------------------------------------------------------------------------------
 # Hand-over from synthesis
 #------------------------------------------------------------------------------
@@ -32,102 +28,6 @@ $(COMPACT_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	cp $< $@
 
 COMPACT_HANDOVER = $(COMPACT_RESULTS)/1_2_yosys.v $(COMPACT_RESULTS)/1_2_yosys.sdc
-
-#------------------------------------------------------------------------------
-# Stages
-#------------------------------------------------------------------------------
-compact-floorplan: $(COMPACT_HANDOVER)
-	$(COMPACT_ORFS) floorplan
-
-compact-global-place: $(COMPACT_HANDOVER)
-	$(COMPACT_ORFS) $(COMPACT_RESULTS)/3_3_place_gp.odb
-
-compact-place: $(COMPACT_HANDOVER)
-	$(COMPACT_ORFS) place
-
-compact-cts: $(COMPACT_HANDOVER)
-	$(COMPACT_ORFS) cts
-
-compact-grt: $(COMPACT_HANDOVER)
-	$(COMPACT_ORFS) grt
-
-compact-route: $(COMPACT_HANDOVER)
-	$(COMPACT_ORFS) route
-
-compact-finish: $(COMPACT_HANDOVER)
-	$(COMPACT_ORFS) finish
-
-#------------------------------------------------------------------------------
-# Checks and views
-#------------------------------------------------------------------------------
-compact-flow-script:
-	$(COMPACT_ORFS) flow-script FLOW_SCRIPT=$(FLOW_SCRIPT)
-
-compact-ci-place: compact-global-place
-	mkdir -p $(COMPACT_REPORTS)
-	$(COMPACT_ORFS) flow-script FLOW_SCRIPT=$(FLOW_DIR)/ci_checks.tcl \
-	  > $(COMPACT_REPORTS)/ci_checks.log 2>&1; status=$$?; \
-	  cat $(COMPACT_REPORTS)/ci_checks.log; exit $$status
-
-compact-place-def: compact-place
-	$(COMPACT_ORFS) flow-script FLOW_SCRIPT=$(FLOW_DIR)/write_def.tcl
-
-# The floorplan check reads one settings file, so the compact settings are
-# appended to release 1.0's, which they override.
-compact-check-floorplan: compact-place-def
-	mkdir -p $(dir $(COMPACT_CONFIG))
-	cat $(FLOW_DIR)/config.mk $(COMPACT_DIR)/config.mk > $(COMPACT_CONFIG)
-	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(COMPACT_RESULTS)/3_place.def \
-	  --config $(COMPACT_CONFIG) --lef $(LAYOUT_LEFS)
-
-compact-place-timing: compact-place
-	mkdir -p $(COMPACT_REPORTS)
-	$(COMPACT_ORFS) flow-script FLOW_SCRIPT=$(FLOW_DIR)/placed_timing.tcl \
-	  > $(COMPACT_REPORTS)/placed_timing.log 2>&1; status=$$?; \
-	  cat $(COMPACT_REPORTS)/placed_timing.log; exit $$status
-
-compact-place-congestion: compact-place
-	mkdir -p $(COMPACT_REPORTS)
-	$(COMPACT_ORFS) flow-script FLOW_SCRIPT=$(FLOW_DIR)/placed_congestion.tcl \
-	  > $(COMPACT_REPORTS)/placed_congestion.log 2>&1; status=$$?; \
-	  grep -A30 "Final congestion report" $(COMPACT_REPORTS)/placed_congestion.log; exit $$status
-
-compact-picture: compact-place-def
-	DEF_FILE=$(COMPACT_RESULTS)/3_place.def LEF_FILES="$(LAYOUT_LEFS)" \
-	  IMAGE_FILE=$(COMPACT_REPORTS)/placed_full.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash $(FLOW_DIR)/picture.tcl
-	convert $(COMPACT_REPORTS)/placed_full.png -resize 900x -colors 64 \
-	  $(PROJECT_ROOT)/doc/compact_placed.png
-
-compact-routed-picture:
-	DEF_FILE=$(COMPACT_RESULTS)/6_final.def LEF_FILES="$(LAYOUT_LEFS)" SHOW_NETS=1 \
-	  IMAGE_FILE=$(COMPACT_REPORTS)/routed_full.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash $(FLOW_DIR)/picture.tcl
-	convert $(COMPACT_REPORTS)/routed_full.png -resize 900x -colors 64 \
-	  $(PROJECT_ROOT)/doc/compact_routed.png
-
-compact-scan-check:
-	$(COMPACT_ORFS) flow-script FLOW_SCRIPT=$(FLOW_DIR)/scan_check.tcl SCAN_CHECK_STAGE=6_final
-
-#------------------------------------------------------------------------------
-# Layout to GDS
-#------------------------------------------------------------------------------
-# The chains are traced in the final layout, and the placed and routed
-# pictures are drawn.
-compact-layout: compact-finish
-	$(MAKE) compact-scan-check > $(COMPACT_LOGS)/compact_scan_check.log 2>&1; status=$$?; \
-	  tail -3 $(COMPACT_LOGS)/compact_scan_check.log; exit $$status
-
-# The final layout routed globally again with every signal wire taken out,
-# by the ECO's script. Passes when that route ends with no overflow.
-compact-whole-route:
-	mkdir -p $(COMPACT_REPORTS)
-	$(COMPACT_ORFS) flow-script FLOW_SCRIPT=$(ECO1_LAYOUT_DIR)/whole_route.tcl \
-	  WHOLE_ROUTE_DB=$(COMPACT_RESULTS)/6_final.odb WHOLE_ROUTE_REPORT=$(COMPACT_REPORTS)/whole_route.rpt \
-	  > $(COMPACT_REPORTS)/whole_route.log 2>&1; status=$$?; \
-	  overflow=$$(sed -n '/GRT-0096/,/^Total/p' $(COMPACT_REPORTS)/whole_route.log | awk '$$1 == "Total" {print $$NF}'); \
-	  if [ $$status -eq 0 ] && [ "$$overflow" = 0 ]; then echo "WHOLE ROUTE PASS compact: no overflow"; \
-	  else echo "WHOLE ROUTE FAIL compact: overflow '$$overflow'"; exit 1; fi
 
 #------------------------------------------------------------------------------
 # Checks, hand-off views and sign-off of release 2.0
@@ -147,51 +47,15 @@ COMPACT_HANDOFF_VARS = FLOW_VARIANT=compact HANDOFF_DIR=$(PROJECT_ROOT)/build/ha
   HANDOFF_MODEL_FREE_scan=scan_en
 COMPACT_CHECKS       = bus-report clock-report scan-shift xcheck gating-report hold-report
 
-# With FLOW_RESULTS pointing at the compact results, release 1.0's rules
-# would remake the compact database with release 1.0's netlist and
-# settings. The sub-makes below take the database as it is, so the layout
-# is made first, and views older than the database are thrown away.
-COMPACT_KEEP         = -o $(COMPACT_RESULTS)/6_final.odb -o $(COMPACT_RESULTS)/1_2_yosys.v \
-  FLOW_NETLIST=$(COMPACT_NETLIST)
-COMPACT_FRESH_VIEWS  = if [ $(PROJECT_ROOT)/build/handoff_compact/raw/leery_cata.lef -ot $(COMPACT_RESULTS)/6_final.odb ]; \
-  then rm -rf $(PROJECT_ROOT)/build/handoff_compact/raw; fi
+COMPACT_SDC          = $(FLOW_SDC)
 
-.PHONY: compact-whole-route compact-layout compact-checks compact-handoff compact-handoff-update compact-handoff-check \
-  compact-floorplan-check signoff-compact
+$(eval $(call VARIANT_RULES,compact,COMPACT,COMPACT_DIR))
 
-compact-checks: compact-finish
-	$(MAKE) -k $(COMPACT_KEEP) $(COMPACT_CHECKS) $(COMPACT_CHECK_VARS)
-
-compact-handoff: compact-finish
-	$(COMPACT_FRESH_VIEWS)
-	$(MAKE) $(COMPACT_KEEP) handoff $(COMPACT_CHECK_VARS) $(COMPACT_HANDOFF_VARS)
-
-compact-handoff-update: compact-finish
-	$(COMPACT_FRESH_VIEWS)
-	$(MAKE) $(COMPACT_KEEP) handoff-update $(COMPACT_CHECK_VARS) $(COMPACT_HANDOFF_VARS)
-
-# The check's report goes to runs/excerpts/compact/handoff_check.txt, pass
-# or fail.
-compact-handoff-check:
-	mkdir -p runs/excerpts/compact
-	rm -f build/handoff_compact/check/report.txt
-	$(MAKE) $(COMPACT_KEEP) handoff-check $(COMPACT_CHECK_VARS) $(COMPACT_HANDOFF_VARS); status=$$?; \
-	  { echo "Written by make compact-handoff-check (scripts/check_abstract.py compare) on the views of flow run $(COMPACT_RUN)"; \
-	    cat build/handoff_compact/check/report.txt; } > runs/excerpts/compact/handoff_check.txt || status=1; \
-	  exit $$status
-
-# Outline, utilization, macros, regions, pins, layers and scan of the
-# placed compact layout, with its excerpt
-compact-floorplan-check:
-	mkdir -p runs/excerpts/compact build/compact
-	$(MAKE) compact-check-floorplan > build/compact/floorplan_check.log 2>&1; status=$$?; \
-	  { echo "Written by scripts/check_floorplan.py on the placed compact layout (make compact-check-floorplan)"; \
-	    grep -E '^(Die|Scan|MISS|FLOORPLAN)' build/compact/floorplan_check.log; } \
-	  | tee runs/excerpts/compact/floorplan_check.txt; exit $$status
+.PHONY: signoff-compact
 
 # Every step runs, and the target fails if any of them failed. The final
 # netlist is proved equal to the patched RTL in one step, as release 1.0's
-# is to its RTL. The whole global route is an open item of signoff/pending.
+# is to its RTL.
 signoff-compact: compact-layout
 	status=0; \
 	$(MAKE) compact-floorplan-check || status=1; \
@@ -210,10 +74,7 @@ signoff-compact: compact-layout
 #------------------------------------------------------------------------------
 # Placement with the floorplan checks, the early sign-off run on the placed
 # DEF, and the floorplan check seen failing on release 1.0's outline
-.PHONY: compact-early compact-floorplan-bad compact-ci
-
-compact-early: compact-place-def
-	signoff run signoff/leery_cata_compact.toml --early $(COMPACT_RESULTS)/3_place.def --out build/compact/early
+.PHONY: compact-floorplan-bad compact-ci
 
 compact-floorplan-bad: place-def
 	bash tests/check_floorplan_compact_bad.sh $(FLOW_RESULTS)/3_place.def
