@@ -68,7 +68,14 @@ FAST_CHECKS          = bus-report clock-report scan-shift xcheck gating-report h
 
 $(eval $(call VARIANT_RULES,fast,FAST,FAST_FLOW_DIR))
 
-.PHONY: fast-path-classes signoff-fast fast-ci
+.PHONY: fast-path-classes signoff-fast fast-ci fast-vt-share
+
+# SLVT share of the final layout, with its excerpt
+fast-vt-share:
+	mkdir -p runs/excerpts/fast build/fast
+	$(PYTHON) scripts/vt_share.py $(FAST_RESULTS)/6_final.def > build/fast/vt_share.txt; status=$$?; \
+	  { echo "Written by scripts/vt_share.py on 6_final.def of the fast layout (make fast-vt-share)"; \
+	    cat build/fast/vt_share.txt; } | tee runs/excerpts/fast/vt_share.txt; exit $$status
 
 # Every step runs, and the target fails if any of them failed. The final
 # netlist is proved equal to the patched RTL in one step, as release 2.0's
@@ -79,7 +86,7 @@ signoff-fast: fast-layout
 	$(MAKE) fast-floorplan-check || status=1; \
 	$(MAKE) fast-handoff || status=1; \
 	$(MAKE) fast-handoff-check || status=1; \
-	$(PYTHON) scripts/vt_share.py $(FAST_RESULTS)/6_final.def || status=1; \
+	$(MAKE) fast-vt-share || status=1; \
 	RTL_LIST=$(FAST_SYNTH_SRC)/files.f SYNTH_OUT=$(FAST_SYNTH_OUT) \
 	  $(call EQUIV_RUN,$(FAST_RESULTS)/6_final.v,build/fast/eq/final,scan) || status=1; \
 	$(MAKE) fast-checks || status=1; \
