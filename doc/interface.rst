@@ -52,13 +52,15 @@ specification, sections 2.2 and 2.4).
      - 1
      -
      -
-     - 1,125 MHz core clock, 100 MHz in scan shift
+     - 1,125 MHz core clock (1,228.8 MHz in release 3.0), 100 MHz in scan
+       shift
    * - ``ctl_clk``
      - in
      - 1
      -
      -
-     - 562.5 MHz, ``core_clk`` divided by two outside the block, edge-aligned
+     - 562.5 MHz (614.4 MHz in release 3.0), ``core_clk`` divided by two
+       outside the block, edge-aligned
    * - ``rx_clk0`` to ``rx_clk3``
      - in
      - 1
