@@ -169,5 +169,14 @@ checks passed, ``rebuilt`` 14 of 14 on F4's views and the testbench groups
 open as ``signoff/pending`` lists them, and wrote 3.0's rows to
 ``runs/signoff.csv`` (run S31). The earlier layout F1 was signed off the
 same way (run S29), with the same results at +3.4 ps setup and +2.4 ps
-hold. The runs and their excerpts are listed in
-``runs/fast_03_signoff.rst``.
+hold. From a clean checkout of commit b27a5f5 with an empty build folder
+and the locked files beside it, ``make signoff SIGNOFF_FLAGS=--record``
+rebuilt all four releases with F4's DEF unchanged and ended with no
+failure. It gave SIGNOFF OPEN for 3.0 with 25 checks passed and the four
+testbench groups open, every figure and record row equal to S31's, and
+SIGNOFF PASS for releases 1.0, 1.1 and 2.0 with their DEFs and figures
+unchanged (run S32). On the build of S32, ``signoff run
+signoff/leery_cata_fast.toml --release`` failed on ``bench``, ``gatesim``,
+``coverage`` and ``mutants`` alone, which the release bars do not let stay
+open, with 26 checks passed and ``record`` 16 of 16 (run S33). The runs and
+their excerpts are listed in ``runs/fast_03_signoff.rst``.

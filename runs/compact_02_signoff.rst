@@ -145,6 +145,17 @@ S27    ``54d7993``  ``signoff run signoff/leery_cata_compact.toml --release``
                     on the build of S26: SIGNOFF PASS, 30 checks, ``record``
                     compared with the rows of S25
                     (``runs/excerpts/compact/signoff_27_release.txt``)
+S28    working      ``signoff run signoff/leery_cata_compact.toml`` on the
+       tree after   working tree's C43 build during the review of release
+       ``7e3c957``  2.0, started by a dry run of ``make signoff-compact``:
+                    SIGNOFF PASS, 30 checks, S24's figures
+                    (``runs/compact_03_review.rst``)
+S32    ``b27a5f5``  clean checkout, ``make signoff SIGNOFF_FLAGS=--record``
+                    with the compact flow's trial settings removed and its
+                    targets made from the variant template: C43's DEF
+                    unchanged, SIGNOFF PASS for 2.0 (29 checks) with every
+                    figure and record row unchanged
+                    (``runs/excerpts/compact/signoff_32.txt``)
 =====  ===========  ===========================================================
 
 A first clean recorded run of commit ``3c4db65`` was stopped 40 minutes

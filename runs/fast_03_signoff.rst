@@ -34,6 +34,19 @@ S31    ``afc62ac``  ``--record`` after the views were built from S30 and
                     as listed in ``signoff/pending``, and ``record`` wrote
                     3.0's rows to ``runs/signoff.csv``
                     (``runs/excerpts/fast/signoff_31_f4.txt``)
+S32    ``b27a5f5``  clean checkout, ``make signoff SIGNOFF_FLAGS=--record``,
+                    84 minutes: every final DEF unchanged (B16, E2, C43, F4),
+                    SIGNOFF PASS for 1.0 (29 checks), 1.1 (30) and 2.0 (29),
+                    SIGNOFF OPEN for 3.0 (25 passed, the four testbench
+                    groups open), every figure, record row and excerpt
+                    unchanged, ``make signoff`` exit 0
+                    (``runs/excerpts/fast/signoff_32.txt`` and the
+                    ``signoff_32.txt`` of each release)
+S33    ``b27a5f5``  ``signoff run signoff/leery_cata_fast.toml --release`` on
+                    the build of S32: SIGNOFF FAIL on ``bench``, ``gatesim``,
+                    ``coverage`` and ``mutants`` alone, 26 checks passed,
+                    ``record`` 16 of 16
+                    (``runs/excerpts/fast/signoff_33_release.txt``)
 =====  ===========  ===========================================================
 
 2 Open items
