@@ -87,11 +87,12 @@ testbench failures of ``runs/fast_01_bench.rst``.
 
 F2 and F3 asked the tree builder to copy clock gates lower in the tree,
 which would have clocked the head gate later, and F3 also allowed 30 ps of
-skew spent on data paths. The builder made no copy and the trees of F2
-and F3 equal F1's, so neither setting was kept. Both ran on four threads
-and their route-stage repair ended differently from F1's (-4.3 ps in F3),
-which shows that results hold at a fixed thread count only. Every later run
-used eight.
+skew spent on data paths. The builder made no copy, and the trees of F2
+and F3 equal F1's. Both ran on four threads. F2's route stage ended as
+F1's did, at -18.3 ps on one endpoint, and F3's at -4.3 ps, where the
+skew allowance changed the repair but not the tree. Neither setting was
+kept, since neither moved the head gate, and every later run used eight
+threads, as the committed settings do.
 
 F4 gave the repairs the margins that the thin sign-off figures of F1 asked
 for: 20 ps in setup and 12 ps in hold, against release 1.1's 0 and 8 ps.

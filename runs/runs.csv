@@ -33,7 +33,7 @@ T9,detailed route (stopped),not run,not run,not run,not run,not run,not kept,run
 T10,GDS,32.7,0,4.3,0,0,19024,runs/backend_06_closure.rst
 B16,GDS,32.7,0,4.3,0,0,19024,runs/backend_06_closure.rst
 S08,GDS and sign-off (release 1.0 rebuilt),41.0,0,4.7,0,0,6715.0,runs/excerpts/signoff_08.txt
-E1,ECO GDS (release 1.1, functional mismatch),41.3,0,4.7,0,0,6758.9,runs/eco1.rst
+E1,"ECO GDS (release 1.1, functional mismatch)",41.3,0,4.7,0,0,6758.9,runs/eco1.rst
 E2,ECO GDS (release 1.1),40.9,0,4.7,0,0,6762.7,runs/eco1.rst
 S09,sign-off of E2 (rows then pending),40.9,0,4.7,0,0,6762.7,runs/excerpts/eco1/signoff_09.txt
 S10,GDS and sign-off (release 1.0 rebuilt),41.0,0,4.7,0,0,6715.0,runs/excerpts/signoff_10.txt
@@ -110,3 +110,12 @@ S24,sign-off of C43 in the working tree (make signoff-compact; record failed on 
 S25,sign-off of C43 in the working tree with C43's views (--record),23.6,0,4.4,0,0,6745.9,runs/excerpts/compact/signoff_25_c43.txt
 S26,clean recorded sign-off of all three releases with C43 as release 2.0,23.6,0,4.4,0,0,6745.9,runs/excerpts/compact/signoff_26.txt
 S27,release bars of release 2.0 (build of S26),23.6,0,4.4,0,0,6745.9,runs/excerpts/compact/signoff_27_release.txt
+F1,GDS (release 3.0 attempt),6.3,0.0,4.7,1 after route repair (whole route not run),0,6865.8,runs/fast_02_layout.rst
+F2,global route (release 3.0 trial),-18.3,-18.3,8.0,1 after route repair,not run,not measured,runs/fast_02_layout.rst
+F3,global route (release 3.0 trial),-4.3,-4.3,8.4,1 after route repair,not run,not measured,runs/fast_02_layout.rst
+F4,GDS (release 3.0),21.2,0.0,9.1,2 after route repair (0 in whole route),0,6808.9,runs/fast_02_layout.rst
+S29,sign-off of F1 (working tree),3.4,0,2.4,not run,0,6865.8,runs/excerpts/fast/signoff_29_f1.txt
+S30,sign-off of F4 (working tree),24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signoff_30_f4.txt
+S31,recorded sign-off of F4 with its views (working tree),24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signoff_31_f4.txt
+S32,clean recorded sign-off of all four releases with F4 as release 3.0,24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signoff_32.txt
+S33,release bars of release 3.0 (build of S32),24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signoff_33_release.txt
