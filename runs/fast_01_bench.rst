@@ -147,6 +147,23 @@ for example an overflow that ends at the same place against the markers at
 both periods, or a scoreboard that accepts ``MARKER_CLOSE`` after an
 overflow.
 
+A second trace on another copy (run D3, not kept, default seed, Verilator,
+four lanes) followed every marked write of carriers 2 and 3, the line
+pointers and every drop. Both lines were full when the stall ended. Carrier
+2 had dropped 337 instants and carrier 3 103, all at an occupancy of 512,
+and 211 + 337 and 445 + 103 both give the markers' spacing of 548 instants
+at the lane, so no instant was lost elsewhere. At the writes of instants
+3448 (28,467.9 ns) and 3478 (28,712.1 ns) the earlier marker pointer was
+still valid and not granted in that cycle, which is the interface's case
+for ``MARKER_CLOSE``. The same copy with the stall lengthened to 6,554
+cycles at 0.8138 ns, the 5,333.6 ns of the 0.8889 ns run, passed with the
+same output counts as the 0.8889 ns run, and with the stall shortened to
+5,800 cycles at 0.8889 ns it failed on carrier 3. The release 1.1 run
+therefore passes at 0.8889 ns with a margin of about 145 core cycles, and
+the sentence of the specification that markers 512 instants apart always
+find the pointer free held only without drops between them; section 6.2
+now says so.
+
 5 Late synchronizer takes
 =========================
 
@@ -180,9 +197,9 @@ is 0.8138; the runs applied 0.8138 ns"). The verdict lines were:
 
 The following were not run or not checked.
 
-* Sign-off's coverage, mutants and gatesim checks were not run. With
-  ``stalls`` failing they cannot pass, since every run must pass on the
-  unchanged RTL and on the netlists.
+* Sign-off's coverage, mutants and gatesim checks were not run in B1. In
+  the whole sign-off runs (S29 to S32) they end open on ``stalls``, since
+  every run must pass on the unchanged RTL and on the netlists.
 * The late-take runs in the four-state simulator, and the runs from random
   register values, were not run on the release 3.0 copy.
 * Every run used the default seed, except ``stalls`` at seeds 1 to 20 and
