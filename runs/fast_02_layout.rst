@@ -173,4 +173,9 @@ from the project's checks (``make fast-checks``), whose excerpts are in
 
 No RTL change was tried. The read path and the port logic were not placed
 by hand. The routed layout was not changed by an ECO. F2 and F3 were not
-taken to detailed routing.
+taken to detailed routing. F1 and F4 went on to detailed routing from a
+route-stage global route with one and two gcell edges one track over, and
+F1 with -18.3 ps left at that stage, since each stage runs in seconds here
+and the whole route and the detailed router were the judges; the whole
+route on F4's final layout has no overflow, and the router left no
+violation in either.
