@@ -755,3 +755,52 @@ figures at the new period.
      - ``bench`` group of the 3.0 sign-off (``fast/design.json``): the
        runs applied 0.8138 ns, as ``period_ns`` states (run B1 of
        ``runs/fast_01_bench.rst``, sign-off run S30)
+
+Release 3.0 bench fix
+=====================
+
+The plan's paragraphs on the grade's testbench, written after the
+``stalls`` run failed at 0.8138 ns, were reviewed once by one reviewer who
+had the requirements and the plan and read the specification, Leery-CATA
+ports and registers, the testbench, its patch of release 3.0 and the grade's
+testbench record, without running anything. The reviewer found the
+diagnosis sound, because the run's expectation contradicts the rule for a
+marked instant closer than 512 instants to the previous one, and showed two
+serious, two moderate and one minor fault in the proposed fix. The rows
+below keep that result, each with the run or check that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - G1
+     - The prediction placed each marked instant's write in the line with a
+       lane-to-line latency that no section of the specification gave. The
+       testbench's only lane-side figure is 0 to 150 ns from lane pin to
+       output pin, with which carrier 3's close at the default seed
+       (instant 3478 sent at 28,689.3 ns, the earlier marker granted at
+       28,739.7 ns at the earliest) is uncertain and either outcome passes.
+       A bound fitted to an RTL trace (22.1 to 22.75 ns) would take the
+       testbench's expectation from the design under test.
+     - serious
+     - Specification section 6.5 gives the write latency edge by edge, from
+       the lane edge that launches word 0 to the load of the write grant
+       register, with the pointer's path, both trees' insertion, the
+       unknown phase, a late synchronizer take and the staging, which never
+       holds a write. At both lane counts it is over 21.61 ns and at most
+       24.55 ns at 0.8138 ns, and over 22.14 ns and at most 25.23 ns at
+       0.8889 ns. The testbench's send time is the edge that launches
+       word 0, with no pin delay.
+     - probe runs W1 to W4 on copies of the testbench (not kept), which
+       timed every written instant of ``workload``, ``stalls`` and
+       ``slow_lanes`` at both periods and both lane counts: 21.969 to
+       22.786 ns at 0.8138 ns and 22.494 to 23.386 ns at 0.8889 ns, each
+       run's range one core period wide as zero-delay simulation gives, and
+       no instant in the second staging entry; W5 with the late-take
+       models, 21.969 to 23.382 ns at 0.8138 ns and 22.494 to 23.983 ns at
+       0.8889 ns (``runs/fast_01_bench.rst``)

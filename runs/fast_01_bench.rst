@@ -209,3 +209,66 @@ The following were not run or not checked.
   patch leaves that as it is.
 * The testbench notes in the copy still give the floor as 4,369, since the
   patch changes only the floor in the code.
+
+9 Write latency probes
+======================
+
+Runs W1 to W6 timed the write of every instant on copies of the testbench,
+to check the write latency of specification section 6.5 (review row G1)
+before the prediction used it. Each copy was made with ``make fast-src``
+while the patch held the floor alone. A probe in the copy's testbench (not
+kept) stored the send time of word 0 of each instant and, at every write
+grant of the scheduler, took the time of the last core edge less that send
+time, matching the instant by its data. It also counted cycles in which the
+second staging entry of a carrier was full. W6 also compared the STATUS
+value of each read with the sticky bits after the core edge before the
+``rvalid`` edge, and timed each W1C clear. All ran in Verilator at the
+default seed unless stated.
+
+The observed latencies are listed below against section 6.5, in ns from
+the send time to the write edge.
+
+=====  =====  ===========  ==========================  ===================  ========================
+Run    Lanes  Core period  Runs                        Observed             Section 6.5
+=====  =====  ===========  ==========================  ===================  ========================
+W1     4      0.8138 ns    workload, stalls            21.9686 to 22.7824   over 21.61, at most 24.55
+                           slow_lanes                  21.9719 to 22.7856
+W2     4      0.8889 ns    workload, stalls            22.4944 to 23.3832   over 22.14, at most 25.23
+                           slow_lanes                  22.4988 to 23.3863
+W3     2      0.8138 ns    as W1                       as W1                as W1
+W4     2      0.8889 ns    as W2                       as W2                as W2
+W5     4      0.8138 ns    late-take models, seed 1    21.9686 to 23.3824   as W1
+W5     4      0.8889 ns    late-take models, seed 1    22.4944 to 23.9832   as W2
+W6     4      0.8138 ns    stalls, axi,                21.9686 to 22.7824   as W1
+                           repeated_stalls
+=====  =====  ===========  ==========================  ===================  ========================
+
+The commands were the following, with COPY the copy and DIR a folder of
+its own for each run.
+
+.. code-block:: text
+
+   make fast-src FAST_SRC=COPY
+   make -f tools/sim.mk sim-bench SIM_SRC=COPY SIM_DIR=DIR RUNS="workload stalls slow_lanes" CORE_PERIOD=P   # W1, W2
+   make -f tools/sim.mk sim-lanes2-verilator SIM_SRC=COPY SIM_DIR=DIR LANES2_RUNS="..." CORE_PERIOD=P      # W3, W4
+   make -f tools/sim.mk sim-eco1-late-sync LATE_SRC=COPY LATE_DIR=DIR LATE_RUNS="workload stalls" \
+     LATE_SEEDS=1 LATE_JOBS=1 CORE_PERIOD=P                                                                # W5
+   make -f tools/sim.mk sim-bench SIM_SRC=COPY2 SIM_DIR=DIR RUNS="stalls axi repeated_stalls" CORE_PERIOD=0.8138  # W6
+
+W1 wrote 44,862 instants in ``workload`` and W2 48,590. No written instant
+went unmatched, and the second staging entry was never full. Without late
+takes each run's range is one core period wide and lies within
+:math:`4 T_L + 7 T_C` and :math:`4 T_L + 8 T_C`, as zero-delay simulation
+gives. The late-take models move the maximum past that by up to their
+0.6 ns window, still inside the table. A comparison script of the probe
+(not kept) passed every row, and failed every row with a table of three
+lane cycles in place of four or of six core edges in place of seven.
+
+In W6, 14 STATUS reads returned the sticky bits as they stood after the
+core edge one cycle before the ``rvalid`` edge, and four W1C writes cleared
+12 bits, each at the first core edge after the ``bvalid`` edge. No read met
+a bit set at the ``rvalid`` edge itself, so that exclusion was not observed.
+Only Verilator was probed. The ends of the bounds set by tree insertion and
+the full 0.6 ns path are reached by no simulation and rest on the
+derivation. ``stalls`` failed at 0.8138 ns in W1, W3 and W5 as in section
+4, since the prediction was not yet in the copy.
