@@ -164,6 +164,9 @@ the sentence of the specification that markers 512 instants apart always
 find the pointer free held only without drops between them; section 6.2
 now says so.
 
+The patch of section 8 changes the testbench's expectation at this cause,
+and ``stalls`` passes with it at both periods.
+
 5 Late synchronizer takes
 =========================
 
@@ -209,6 +212,355 @@ The following were not run or not checked.
   patch leaves that as it is.
 * The testbench notes in the copy still give the floor as 4,369, since the
   patch changes only the floor in the code.
+
+8 Marker-close prediction and ctl reset length
+==============================================
+
+The patch of release 3.0 now holds two more changes besides the floor of
+section 1. Its scoreboard predicts the marker-close case of the marker rule
+after drops (Leery-CATA block specification, sections 6.2 and 17.9) in the
+windows where it allows losses, and ``rst_ctl_n`` is held low for its
+minimum of 17.8 ns in time. The stimulus of every run is unchanged, and the
+scoreboard and the explicit close checks outside the lenient windows are as
+before. The RTL is release 1.1's.
+
+8.1 Prediction
+--------------
+
+For each carrier the testbench keeps the held marker, the last instant that
+left with ``out_marker``. A lane reset, a core reset or a carrier disable
+ends it. A marked instant is judged against it when it leaves, if its
+carrier was scored with loss allowed when it was sent or when it left,
+including the lenient continuation of a flush window. Every other instant
+keeps the check against its expected marker.
+
+The write of a marked instant lies at a core edge after
+:math:`t_s + W_{min}` and at or before :math:`t_s + W_{max}`, where
+:math:`t_s` is the lane edge that launches its word 0 (the testbench's send
+time, with no pin delay). The figures are those of specification section
+6.5, widened by 1 ps for the rounding of the periods to femtoseconds:
+
+.. math::
+
+   W_{min} = 4 T_L + 7 T_C - 0.35\ \mathrm{ns}, \qquad
+   W_{max} = 4 T_L + 9 T_C + 0.95\ \mathrm{ns}
+
+The held marker was granted G core edges before the edge t at which the
+testbench took it from the pins. G is the grant-to-pin latency of sections
+7.1 and 7.2 (7 to 9 edges at four lanes, 8 to 9 at two, while ``out_ready``
+is high from the grant on) and one edge more, because the output register
+loads at one edge and the transfer is sampled at the next: 8 to 10 at four
+lanes and 9 to 10 at two. The latest grant, t - 8 or t - 9, always holds,
+because the pipeline is never shorter. The earliest, t - 10, holds only if
+``out_ready`` was high at every edge from t - 10 to t. Otherwise the held
+marker may have waited in the FIFO, and no close is taken as certain.
+
+A marked instant written in the cycle in which the held marker is granted
+is recorded, so the outcomes are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Case
+     - Condition
+     - Accepted
+   * - close
+     - latest write edge strictly before the earliest grant edge
+     - ``out_marker`` 0, ``MARKER_CLOSE[c]`` set at the write
+   * - recorded
+     - earliest write edge at or after the latest grant edge, or no marker
+       held
+     - ``out_marker`` 1, and the instant becomes the held marker
+   * - either
+     - any other, and every write window that meets a lane or core reset
+       or a flush
+     - either value; a close seen sets ``MARKER_CLOSE[c]`` from its write
+       window
+
+A write window that meets a stop of ``core_clk`` (up to 128 core cycles
+after it, while the elastic buffer drains its backlog) or of the lane's
+clock has no upper bound, because section 6.5 holds only in steady flow.
+
+A STATUS read returns the bits as they stand after every core edge before
+the ctl edge at which ``rvalid`` rises. A W1C write clears at the first core
+edge after the ctl edge at which ``bvalid`` rises, and a core reset has
+cleared by the 12th core edge after its port falls. A ``MARKER_CLOSE`` bit
+is expected at 1 when a certain close was written before the read and no
+clear can lie between. It is left unjudged when a judged write, or a marked
+instant of a lenient window that has not yet left and that a held marker
+could close, may have set it. Otherwise the run's own expectation stands.
+The same rule serves the W1C check that reads one ctl edge after the write.
+
+The width of the accepted-either window is the width of the write window,
+two core cycles and 1.30 ns, plus that of the grant window. It is listed
+below as the runs print it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Core period
+     - ``DEROT_LANES``
+     - Write window
+     - Grant window
+     - Either accepted
+   * - 0.8889 ns
+     - 4
+     - 3.46 cycles
+     - 2 cycles
+     - 5.46 cycles
+   * - 0.8889 ns
+     - 2
+     - 3.46 cycles
+     - 1 cycle
+     - 4.46 cycles
+   * - 0.8138 ns
+     - 4
+     - 3.60 cycles
+     - 2 cycles
+     - 5.60 cycles
+   * - 0.8138 ns
+     - 2
+     - 3.60 cycles
+     - 1 cycle
+     - 4.60 cycles
+
+A marked instant written in the held marker's grant cycle and one written a
+cycle earlier both fall in that window, so the runs cannot separate a
+design without the same-cycle term from a correct one.
+
+8.2 ctl reset length
+--------------------
+
+Wherever the testbench held ``rst_ctl_n`` for its minimum, it now holds it
+low for 17.8 ns from an offset after a ctl edge that its seeded generator
+draws: in ``resets_min`` alone in traffic, together with every other
+reset, and across the FREQ write at eight offsets. The offset is drawn
+again while either end would fall within 0.05 ns of a core edge, where the
+port would race the clock in simulation. The pulse spans 10 or 11 ctl edges
+at both periods (10.94 cycles at 1.6276 ns, 10.01 at 1.7778 ns). At the
+start of ``resets_min`` the port is low from time 0 for 17.8 ns, so that
+pulse has the phase of the clock start at every seed. The 20-cycle ctl
+reset of ``resets_alone`` is not a minimum and stays. The checks that
+count ctl edges after the port rises, no AXI ready or valid before the
+fifth, pass in every run below. The offsets take values from the generator,
+so the later random stimulus of ``resets_min`` differs from that of the
+floor-only patch.
+
+8.3 Hunks
+---------
+
+The hunks of ``fast/tb.patch`` are listed below in file order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Place
+     - What it does
+   * - ``instant_t``, ``drive_lane``
+     - record whether each instant was sent in a lenient window
+   * - new section ahead of ``accept``
+     - the prediction: edge history, held markers, clock-stop and flush
+       spans, the judgment of a marked instant, the STATUS model and the
+       FIGURE line
+   * - ``accept``
+     - judges marked instants by the prediction where asked, otherwise
+       checks the expected marker as before; every instant that leaves with
+       ``out_marker`` becomes the held marker
+   * - ``score_output``, three calls of ``accept``
+     - ask for the prediction in the lenient branch, and in the strict
+       branch for instants sent in a lenient window
+   * - output monitor
+     - keeps each core edge's time, the last edge with ``out_ready`` low,
+       and the edges of pending STATUS clears
+   * - after the ctl monitor
+     - take the ctl edges of STATUS reads and W1C writes
+   * - ``reg_expect``
+     - adjusts expected value and mask of a STATUS read by the prediction
+   * - ``w1c_read_next_edge``
+     - the same for the read one ctl edge after a W1C write
+   * - ``flush_carrier``
+     - ends the held marker
+   * - ``ctl_reset_for`` (new)
+     - ``rst_ctl_n`` low for a time from a seeded phase
+   * - ``test_workload``
+     - the throughput floor of section 1, unchanged
+   * - ``resets_min`` and ``ctl_reset_during_freq_write``, four hunks
+     - 17.8 ns in place of 10 ctl cycles
+   * - ``finish_bench``
+     - prints the FIGURE line and the window width
+   * - package, reset lengths
+     - ``RESET_MIN_CTL_NS`` = 17.8 in place of ``RESET_MIN_CTL_CYC`` = 10
+   * - package, after the latency bounds
+     - grant-to-transfer edges and the write latency of section 6.5
+   * - package, floor
+     - the throughput floor of section 1, unchanged
+
+8.4 Runs
+--------
+
+The runs are listed below. Every simulator run used one copy made with
+``make fast-src`` from the working tree with this patch, and ran at the
+default seed unless stated. The 14 runs of a set are those of section 2.
+
+=====  ===================================  ===========  =========================================
+Run    Simulator and runs                   Core period  Result
+=====  ===================================  ===========  =========================================
+V6     Verilator, 14 runs                   0.8138 ns    all pass
+P5     four-state simulator, 14 runs        0.8138 ns    all pass
+V7     Verilator, ``DEROT_LANES`` = 2,      0.8138 ns    both pass
+       ``workload`` and ``stalls``
+P6     four-state simulator, as V7          0.8138 ns    both pass
+V8     Verilator, 14 runs                   0.8889 ns    all pass
+P7     four-state simulator, 14 runs        0.8889 ns    all pass
+V9     Verilator, as V7                     0.8889 ns    both pass
+P8     four-state simulator, as V7          0.8889 ns    both pass
+V10    Verilator, ``stalls`` at seeds 1     0.8138 ns    all 40 pass, two certain closes each
+       to 20, four and two lanes
+P9     four-state simulator, as V10         0.8138 ns    all 40 pass, two certain closes each
+V11    Verilator, ``resets_min`` and        both         all 20 pass
+       ``resets_alone`` at seeds 1 to 5
+L2     Verilator with late-take models,     0.8138 ns    all 128 pass, every clear reopens by
+       as L1                                             lane edge 10
+D4     Verilator, ``stalls`` on a copy      both         both pass (section 8.6)
+       with the stall as a setting
+B2     sign-off, groups lock, design and    0.8138 ns    every run passes; bench fails on the
+       bench                                             pending row of ``stalls`` alone
+=====  ===================================  ===========  =========================================
+
+The commands were the following, with COPY the patched copy and DIR a
+folder of its own for each set. P6, P8 and the two-lane half of P9 ran
+through the four-state two-lane target of ``tools/sim.mk`` (part of
+``sim-lanes2``) with the same settings.
+
+.. code-block:: text
+
+   make fast-src FAST_SRC=COPY
+   make -f tools/sim.mk sim-bench SIM_SRC=COPY SIM_DIR=DIR CORE_PERIOD=P RUNS="..."        # V6, V8
+   make -f tools/sim.mk sim-bench-fourstate SIM_SRC=COPY SIM_DIR=DIR CORE_PERIOD=P RUNS="..."  # P5, P7
+   make -f tools/sim.mk sim-lanes2-verilator SIM_SRC=COPY SIM_DIR=DIR CORE_PERIOD=P      # V7, V9
+   DIR/verilator/Vleery_cata_tb +test=stalls +seed=N +period_ns=0.8138 [+derot_lanes=2]  # V10
+   make -f tools/sim.mk sim-bench-fourstate ... RUNS=stalls SEED=N CORE_PERIOD=0.8138    # P9
+   make -f tools/sim.mk sim-eco1-late-sync CORE_PERIOD=0.8138 LATE_JOBS=2 LATE_SRC=COPY LATE_DIR=DIR  # L2
+   make fast-bench                                                                        # B2
+
+L2 gave the same reopen bound as L1:
+
+.. code-block:: text
+
+   FIGURE reopen_lane_cycles_max 10 (first: 37.176 ns, resets_min seed 1; 875694 late takes; bound 12)
+   FIGURE reopen_lane_cycles_max 10 (wire: 37.123 ns, resets_min seed 1; 151273 late takes; bound 12)
+
+B2 ended with these lines:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 16 s
+   FAIL  bench        20 of 21 items passed, 86 s
+           fail pending/run/test=stalls: nothing fails under the pending row leery_cata-fast:bench:run/test=stalls: remove the row
+   figures: bench_instants_per_10k_cycles=4001 bench_marker_closes_seen=2 bench_marker_closes_certain=2 bench_marker_closes_uncertain=0
+
+8.5 Figures and closes
+----------------------
+
+Every run that judged a marked instant prints three FIGURE lines and the
+width of its window. Sign-off run B2 read them as
+``bench_marker_closes_seen=2``, ``bench_marker_closes_certain=2`` and
+``bench_marker_closes_uncertain=0``, from ``stalls``, with minimum 0 over
+the runs from ``stopped_clock``. A single line with the certain and
+uncertain counts in parentheses was first tried and was refused by sign-off
+("is not 'FIGURE name number'"), so each value has its own line. The lines
+of the default seed are listed below.
+
+=================  ===========  ===============  ======  ======  =======  =========
+Run                Core period  ``DEROT_LANES``  Judged  Closes  Certain  Uncertain
+=================  ===========  ===============  ======  ======  =======  =========
+``stalls``         0.8138 ns    4                10      2       2        0
+``stalls``         0.8138 ns    2                15      2       2        0
+``stalls``         0.8889 ns    4                8       0       0        0
+``stalls``         0.8889 ns    2                16      0       0        0
+``stopped_clock``  0.8138 ns    4                8       0       0        0
+``stopped_clock``  0.8889 ns    4                7       0       0        0
+=================  ===========  ===============  ======  ======  =======  =========
+
+No other run judged a marked instant. The ``axi`` run's lenient window
+delivers none. At 0.8138 ns and four lanes the two closes are those of
+section 4, each certain by more than 20 ns:
+
+.. code-block:: text
+
+   NOTE  29897.791 ns [stalls] carrier 3 instant 3478 (marked 1, sent 28689.349 ns) closed, predicted: written from 28710.966 to 28713.896 ns, the held marker of instant 2930, granted from 28738.940 to 28740.568 ns
+   NOTE  30511.396 ns [stalls] carrier 2 instant 3448 (marked 1, sent 28445.809 ns) closed, predicted: written from 28467.427 to 28470.356 ns, the held marker of instant 2900, granted from 29329.759 to 29331.387 ns
+   FIGURE marker_closes_seen 2
+   FIGURE marker_closes_certain 2
+   FIGURE marker_closes_uncertain 0
+   NOTE  44367.205 ns [stalls] 10 marked instants judged by the close prediction, either outcome accepted over 5.60 core cycles (write window 3.60, grant window 2)
+   NOTE  44367.205 ns [stalls] MARKER_CLOSE bits read with a judged write before them: 4, of which 4 expected set and 0 not judged
+
+The two STATUS reads after the ``DL_OVERFLOW`` clear expect bits 6 and 7 at
+1 (``0x000000c0``), as the design gives. At two lanes the closes are
+carrier 3's instant 5670 and carrier 2's 5640. Over seeds 1 to 20 (V10, P9)
+every run saw two certain closes and no uncertain one: carriers 2 and 3 at
+instants 3448 and 3478 in 18 seeds and 2900 and 2930 in 2 at four lanes,
+and at one of five pairs of instants at two lanes.
+
+Against the floor-only patch's logs at the same periods, every SUMMARY line
+of V6, V8, P5 and P7 is the same, instant counts included, except two. ``stalls``
+at 0.8138 ns has the same counts with no error in place of four, and
+``resets_min`` has other counts at both periods, because the ctl reset's
+offsets take values from the generator. The workload figures are those of
+section 3: 4,001.0 and 4,370.1 at four lanes, 4,000.8 and 4,370.0 at two.
+
+8.6 Probes
+----------
+
+Run D4 used a further copy in which the stall past the limit takes its
+length from a setting (not kept). Both runs passed.
+
+======================  ===========  ======  =======  ==========================================
+Stall                   Core period  Result  Closes   Close
+======================  ===========  ======  =======  ==========================================
+5,800 cycles            0.8889 ns    pass    1        carrier 3, instant 3478, certain
+6,554 cycles            0.8138 ns    pass    0        none, as in the 0.8889 ns run
+======================  ===========  ======  =======  ==========================================
+
+The 5,800-cycle stall at 0.8889 ns, which fails the unpatched run (section
+4), gives:
+
+.. code-block:: text
+
+   NOTE  30307.490 ns [stalls] carrier 3 instant 3478 (marked 1, sent 28697.485 ns) closed, predicted: written from 28719.628 to 28722.708 ns, the held marker of instant 2930, granted from 29062.141 to 29063.919 ns
+   FIGURE marker_closes_seen 1
+   FIGURE marker_closes_certain 1
+   FIGURE marker_closes_uncertain 0
+
+8.7 Not run and weaknesses
+--------------------------
+
+* Gate simulation, and sign-off's coverage and mutant checks, were not run
+  with this patch. The mutants of the marker rule are run on their own.
+* In B2 every run of the bench group passed. The group still fails on the
+  pending row of ``stalls`` in ``signoff/pending``, which sign-off refuses
+  once nothing fails under it, until the row is removed.
+* No run reached the accepted-either case: every judged instant was a
+  certain close or certainly recorded, and no STATUS bit was left unjudged.
+  The code of that case and of the masked bits is therefore not exercised
+  by a run.
+* The accepted-either window is 4.46 to 5.60 core cycles wide, so a design
+  without the same-cycle term of the marker rule passes every run here.
+* Only carriers 2 and 3 of ``stalls`` close, after the stall past the
+  limit. A close is certain only where ``out_ready`` was high over the held
+  marker's last ten edges before it left.
+* The write window holds in steady flow only. Windows that meet a clock
+  stop lose their upper bound, and those that meet a reset or a flush are
+  uncertain, which ``stopped_clock`` reaches without a close.
+* The ctl reset at the start of ``resets_min`` has the phase of the clock
+  start at every seed.
+* The late-take runs in the four-state simulator, and the runs from random
+  register values, were not run on this copy.
 
 9 Write latency probes
 ======================
