@@ -23,6 +23,15 @@ testbench's R16 and W1C runs, the checks, the scripts of the hand-off and
 the documents. The records are ``runs/signoff_04_closure.rst``,
 ``runs/backend_06_closure.rst`` and ``runs/verification_r16_mutants.rst``.
 
+The picture below shows the routed layout of B16: the lane clusters and
+output logic in the south band, the eight delay-line banks as four facing
+pairs with their channels in the middle band, and the register block and
+loops in the north band.
+
+.. image:: routed.png
+   :width: 600
+   :alt: Routed layout of leery_cata, release 1.0
+
 2 Delivered views
 =================
 
@@ -136,3 +145,9 @@ record of S06 (``record``, 16 figures). The ``lock`` check had no locked
 copy beside the build to compare, and ``frozen``, ``antenna``, ``levels``
 and ``faults`` had nothing to judge. The report's lines are in
 ``runs/excerpts/signoff_07_release.txt``.
+
+S06 also had no locked copy to compare. The clean rebuild S08 (``make
+signoff-base SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+``ea07cb6``) compared the locked limits as well and gave SIGNOFF PASS with
+29 checks, ``lock`` 2 of 2 and ``rebuilt`` 14 of 14, with every figure equal
+to S06's (``runs/excerpts/signoff_08.txt``).

@@ -20,12 +20,16 @@ as they are.
 
 The release 1.0 RTL is locked, and release 1.1 is the patch
 ``eco/eco1/rtl.patch`` applied to a copy of it. The layout is flow run E2, a
-scripted ECO on the routed database of release 1.0 (flow run B16), recorded
-in ``runs/eco1.rst``. From a clean checkout with an empty build folder,
-``make signoff SIGNOFF_FLAGS=--record`` at commit ``7b01d3c`` rebuilt
-B16 and E2 and signed off both configurations (run S10). In the same build
-folder, ``signoff run signoff/leery_cata_eco1.toml --release`` judged the
-release bars (run S11).
+scripted ECO stage (``make eco1-layout``) on the routed database of release
+1.0 (flow run B16), recorded in ``runs/eco1.rst``. The RTL and testbench
+patches, the ECO layout stage, the proof of the clear handshake and the
+frozen table are in ``eco/eco1/``, and the sign-off configuration is
+``signoff/leery_cata_eco1.toml``. From a clean checkout with an empty build
+folder, ``make signoff SIGNOFF_FLAGS=--record`` at commit ``7b01d3c``
+rebuilt B16 and E2 and signed off both configurations, with release 1.0's
+figures unchanged (run S10). In the same build folder, ``signoff run
+signoff/leery_cata_eco1.toml --release`` judged the release bars (run
+S11).
 
 2 Changes
 =========
@@ -183,4 +187,35 @@ hand-off views that S10 built were equal to the committed ones in
 the record of S10 (``record``, 16 figures). ``antenna``, ``levels`` and
 ``faults`` had nothing to judge. The commits between S10 and S11 changed
 only records, documents and a test script, no input of the layout or the
-views. The report's lines are in ``runs/excerpts/eco1/signoff_11_release.txt``.
+views. The report's lines are in
+``runs/excerpts/eco1/signoff_11_release.txt``.
+
+After S11 the proof model was corrected to the RTL, which raised the proved
+reopen bound to 22 rounds (review row V1), and bench runs with late
+synchronizer takes were added to check the bound of 12 lane cycles
+(section 4). Neither changes the layout or the views of release 1.1.
+
+7 Make targets
+==============
+
+The targets of release 1.1 are listed below. ``make signoff`` runs
+``signoff-eco1`` after release 1.0.
+
+==========================  ==================================================
+Target                      What it does
+==========================  ==================================================
+``make eco1-layout``        the ECO layout on release 1.0's routed database
+``make signoff-eco1``       the ECO layout, its frozen table, hand-off views,
+                            equivalence, own checks, whole global route,
+                            proof and sign-off run
+``make eco1-bench``         the sign-off command's lock, design and bench
+                            checks on the patched copy
+``make eco1-proof``         the clear handshake proof (about 12 minutes);
+                            ``eco1-proof-1v0`` shows release 1.0 failing it
+``make eco1-checks``        the own checks on the ECO layout;
+                            ``eco1-whole-route`` routes B16 and E2 globally
+                            in whole, which must end with no overflow
+``make eco1-handoff``       the hand-off views into ``build/handoff_eco1``
+                            (``-update`` copies them into ``handoff_eco1/``,
+                            ``-check`` times them against the flat netlist)
+==========================  ==================================================

@@ -22,13 +22,13 @@ The RTL is release 1.1's, the locked release 1.0 RTL with the ECO 1 patch,
 synthesized afresh from the patched copy. No restructuring was needed. The
 layout is flow variant ``compact`` (``flow/compact/``), run C43, from that
 netlist through floorplan, placement, scan, clock trees, routing, repair and
-GDS. The first landings of release 2.0 shipped run C1, and later ones run
-C9; C43 differs from C9 in the height of the elastic buffers, the width of
-the M6 supply straps and two steps of the route stage's repair (section 2),
-and C9 from C1 in the orientation of two elastic buffers and in the
-repair's treatment of the reset stages' scan multiplexers. Its floorplan trials and the attempts that went to GDS are recorded in
-``runs/compact_01_floorplan.rst``, and its reviews in the design review
-table (rows C1 to C6 and D1 to D11).
+GDS. The first landings of release 2.0 shipped run C1, and later ones run C9;
+C43 differs from C9 in the height of the elastic buffers, the width of the M6
+supply straps and two steps of the route stage's repair (section 2), and C9
+from C1 in the orientation of two elastic buffers and in the repair's
+treatment of the reset stages' scan multiplexers. Its floorplan trials and the
+attempts that went to GDS are recorded in ``runs/compact_01_floorplan.rst``,
+and its reviews in the design review table (rows C1 to C6 and D1 to D11).
 
 2 Floorplan
 ===========
@@ -55,8 +55,15 @@ traced. The route stage repairs setup again after its slew repair
 their 600 ps limit in C36 and C37, and moves an input's lone buffer to the
 pin where setup repair had left it more than 60 um away
 (``PORT_BUFFER_REACH``), which had put one port's view 5.7 ps off the flat
-netlist in C39. The picture ``doc/compact_routed.png`` shows the routed
-layout of C43.
+netlist in C39.
+
+The picture below shows the routed layout of C43 in its smaller outline,
+with the loops in the channels, a thin north band and the elastic buffers
+on the core's south edge.
+
+.. image:: compact_routed.png
+   :width: 540
+   :alt: Routed layout of leery_cata, release 2.0
 
 3 Targets
 =========
@@ -118,13 +125,12 @@ on the macros' typical-only views and the specification's macro powers.
 
 The views of C43 are in ``handoff_compact/``, built by ``make
 compact-handoff`` and listed under ``[[rebuilt]]`` in
-``signoff/leery_cata_compact.toml``: the LEF, the Liberty models of both
-modes at SS, FF and TT, the self-contained constraints, the pointer-bus
-report and the manifest. The scan-mode models leave ``scan_en`` free and
-carry its checks (section 5); the scan constraints hold it at 1. The views of releases 1.0 and 1.1 stay in
-``handoff/`` and ``handoff_eco1/``. The integration notes
-(``doc/integration.rst``, section 10) give the new outline and pin
-positions.
+``signoff/leery_cata_compact.toml``: the LEF, the Liberty models of both modes
+at SS, FF and TT, the self-contained constraints, the pointer-bus report and
+the manifest. The scan-mode models leave ``scan_en`` free and carry its checks
+(section 5); the scan constraints hold it at 1. The views of releases 1.0 and
+1.1 stay in ``handoff/`` and ``handoff_eco1/``. The integration notes
+(``doc/integration.rst``, section 10) give the new outline and pin positions.
 
 5 Closed and open
 =================
@@ -145,16 +151,16 @@ C39, C43). The margin is thin: one cell more or less moved it between none
 and one or two edges (C42 against C43).
 
 The abstract check of the views (``make compact-handoff-check``, part of
-``make signoff-compact``, ``runs/excerpts/compact/handoff_check.txt``)
-passes on the views of C43: every port of both modes at SS and FF is within
-2.99 ps in setup (``scan_in[0]``) and 1.52 ps in hold (``ref_time[17]``) of
-the flat netlist (C9's views: 2.89 and 2.69 ps; C1's: 1.55 and 1.29 ps). On
-C39's views it failed at ``ref_time[13]`` (5.69 ps in setup at FF, 5.02 ps
-in hold at SS), where setup repair had left the port driving a 100 um wire
-to one buffer; C43 moves such a buffer to its pin (section 2). On C1's views of S14 it failed at
-one port, where the scan model at SS gave ``s_axi_bready`` 5.90 ps less
-hold slack than the flat netlist. A model probe (removed after this release) showed that
-the flow's model writer departs from the flat figure only while
+``make signoff-compact``, ``runs/excerpts/compact/handoff_check.txt``) passes
+on the views of C43: every port of both modes at SS and FF is within 2.99 ps
+in setup (``scan_in[0]``) and 1.52 ps in hold (``ref_time[17]``) of the flat
+netlist (C9's views: 2.89 and 2.69 ps; C1's: 1.55 and 1.29 ps). On C39's views
+it failed at ``ref_time[13]`` (5.69 ps in setup at FF, 5.02 ps in hold at SS),
+where setup repair had left the port driving a 100 um wire to one buffer; C43
+moves such a buffer to its pin (section 2). On C1's views of S14 it failed at
+one port, where the scan model at SS gave ``s_axi_bready`` 5.90 ps less hold
+slack than the flat netlist. A model probe (removed after this release) showed
+that the flow's model writer departs from the flat figure only while
 ``scan_en`` is held at 1 (``runs/compact_02_signoff.rst``, section 3), so
 release 2.0's scan models are written with ``scan_en`` left free; their
 headers say so, and the top holds the port as the hand-off constraints do.
@@ -188,36 +194,40 @@ C43 was laid out in the working tree with the settings of
 ``flow/compact/config.mk``, and its DEF equalled the trial's (md5
 0af9fcf7). ``make signoff-compact`` passed its own steps, the whole route
 among them, and its sign-off run passed 29 checks and failed ``record``
-only, on the wire length of the new layout (run S24). After the views were
-renewed from S24 and their abstract check passed, the sign-off run with
-``--record`` gave SIGNOFF PASS with 29 checks, ``rebuilt`` comparing C43's
-views, and wrote 2.0's new rows to ``runs/signoff.csv`` (run S25). The
-earlier layout C39 was signed off in the same way (run S23) before its
-views failed the abstract check. From a clean checkout of commit 54d7993
-with an empty build folder and the locked files beside it, ``make signoff
-SIGNOFF_FLAGS=--record`` rebuilt releases 1.0, 1.1 and 2.0 with C43's DEF
-unchanged and gave SIGNOFF PASS for all three (29, 30 and 29 checks), with
-every figure and record row equal to the committed ones; its whole-route
-steps passed for all three layouts, and ``make signoff`` ended with no
-failure (run S26). On the build of S26, ``signoff run
-signoff/leery_cata_compact.toml --release`` gave SIGNOFF PASS with 30
-checks, ``record`` comparing with the rows of S25 (run S27).
+only, on the wire length of the new layout, 453.4 mm against C9's recorded
+468.5 mm (run S24). After the views were renewed from S24 and their
+abstract check passed, the sign-off run with ``--record`` gave SIGNOFF PASS
+with 29 checks, ``rebuilt`` 14 of 14 on C43's views, and wrote 2.0's new
+rows to ``runs/signoff.csv`` (run S25). The earlier layout C39 was signed
+off in the same way (run S23) before its views failed the abstract check.
+
+From a clean checkout of commit ``54d7993`` with an empty build folder and the
+locked files beside it, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt
+releases 1.0, 1.1 and 2.0 in 67 minutes with C43's DEF unchanged and gave
+SIGNOFF PASS for all three (29, 30 and 29 checks), and every figure, record
+row and committed excerpt came out unchanged. Its whole-route steps passed for
+all three layouts, and ``make signoff`` ended with no failure (run S26). On
+the build of S26, ``signoff run signoff/leery_cata_compact.toml --release``
+gave SIGNOFF PASS with 30 checks, ``record`` comparing with the rows of S25
+(run S27). CI (``.ci/run`` with an empty home folder) passed in 793 s on a
+clean clone of ``54d7993``, and the release 2.0 commits after it add only run
+records and documents.
 
 Before C43, C9 was laid out in the working tree with the settings of
-``flow/compact/config.mk``, and its DEF equalled the trial's (md5
-e7669f2f). ``make signoff-compact`` gave SIGNOFF PASS with 30 checks (run
-S19), and after the views were renewed from it, the sign-off run gave
-SIGNOFF PASS with 30 checks, ``rebuilt`` comparing C9's views (run S20). From a clean checkout of commit 3c4db65 with an empty build
-folder and the locked files beside it, ``make signoff
-SIGNOFF_FLAGS=--record`` rebuilt releases 1.0, 1.1 and 2.0 with C9's DEF
-unchanged and gave SIGNOFF PASS for all three (29, 30 and 29 checks), with
-1.0's and 1.1's figures unchanged and 2.0's equal to S19's; ``record``
+``flow/compact/config.mk``, and its DEF equalled the trial's (md5 e7669f2f).
+``make signoff-compact`` gave SIGNOFF PASS with 30 checks (run S19), and after
+the views were renewed from it, the sign-off run gave SIGNOFF PASS with 30
+checks, ``rebuilt`` comparing C9's views (run S20). From a clean checkout of
+commit 3c4db65 with an empty build folder and the locked files beside it,
+``make signoff SIGNOFF_FLAGS=--record`` rebuilt releases 1.0, 1.1 and 2.0 with
+C9's DEF unchanged and gave SIGNOFF PASS for all three (29, 30 and 29 checks),
+with 1.0's and 1.1's figures unchanged and 2.0's equal to S19's; ``record``
 wrote 2.0's new rows to ``runs/signoff.csv`` (run S21). On the build of S21,
-``signoff run signoff/leery_cata_compact.toml --release`` gave SIGNOFF
-PASS with 30 checks, ``record`` comparing with the rows of S21 (run S22).
+``signoff run signoff/leery_cata_compact.toml --release`` gave SIGNOFF PASS
+with 30 checks, ``record`` comparing with the rows of S21 (run S22).
 Sign-off's bars left C9's open overflow item out, since it is the project's
-own check, and ``make signoff`` then ended with a failure from its
-whole-route step. The runs and their excerpts are listed in
+own check, and ``make signoff`` then ended with a failure from its whole-route
+step. The runs and their excerpts are listed in
 ``runs/compact_02_signoff.rst``.
 
 Before C9, from a clean checkout of commit 72061a5 with an empty build
@@ -230,3 +240,26 @@ the same results with the earlier scan models. The clean run S13, at commit
 2976ac5, failed sign-off's ``rebuilt`` check on the hand-off constraints,
 which sign-off's timer had stamped with the date, and its floorplan check
 found no build folder; both were mended before S14.
+
+7 Make targets
+==============
+
+The targets of release 2.0 are listed below. ``make signoff`` runs
+``signoff-compact`` after releases 1.0 and 1.1.
+
+==========================  ==================================================
+Target                      What it does
+==========================  ==================================================
+``make compact-layout``     the compact flow from the patched netlist to GDS;
+                            ``compact-whole-route`` routes C43 globally in
+                            whole
+``make signoff-compact``    the layout, floorplan check, hand-off views and
+                            their abstract check, equivalence, own checks,
+                            whole global route and sign-off run
+``make compact-ci``         the compact placement with its checks and early
+                            sign-off
+``make compact-handoff``    the hand-off views into ``build/handoff_compact``
+                            (``-update`` copies them into
+                            ``handoff_compact/``, ``-check`` times them
+                            against the flat netlist)
+==========================  ==================================================

@@ -21,15 +21,16 @@ as they are. The macro powers for IR analysis scale with the clock, to
 3.3 mW per bank and 1.32 mW per elastic buffer.
 
 The RTL is release 1.1's without change, synthesized afresh against the
-grade's constraints (``constraints/leery_cata_fast.sdc``, which reads
-release 1.1's). The testbench is release 1.1's with one patch of its own,
-``fast/tb.patch``, which derives the workload run's throughput floor from
-the core period (4,369 at 0.8889 ns, 4,000 at 0.8138 ns) and changes
-nothing else. The layout is flow variant ``fast`` (``flow/fast/``), run F4,
-from that netlist through floorplan, placement, scan, clock trees, routing,
-repair and GDS, on release 1.0's floorplan (flow run B16). Its runs are
-recorded in ``runs/fast_01_bench.rst`` and ``runs/fast_02_layout.rst``, and
-the review of the plan's grade in the design review table (rows F1 to F6).
+grade's constraints (``constraints/leery_cata_fast.sdc``, which reads release
+1.1's) into 37,705 cells (``make fast-synth``). The testbench is release 1.1's
+with one patch of its own, ``fast/tb.patch``, which derives the workload run's
+throughput floor from the core period (4,369 at 0.8889 ns, 4,000 at 0.8138 ns)
+and changes nothing else. The layout is flow variant ``fast``
+(``flow/fast/``), run F4, from that netlist through floorplan, placement,
+scan, clock trees, routing, repair and GDS, on release 1.0's floorplan (flow
+run B16). Its runs are recorded in ``runs/fast_01_bench.rst`` and
+``runs/fast_02_layout.rst``, and the review of the plan's grade in the design
+review table (rows F1 to F6).
 
 2 Layout
 ========
@@ -46,6 +47,8 @@ corner, across the east bank and with the gate clocked 127 ps before its
 registers. With the margins, the repair sized that path and the rest
 further and used fewer SLVT cells (10.1% against 18.0%). No RTL change was
 needed, and neither the placement nor the tree was changed by hand.
+
+The picture below shows the routed layout of F4.
 
 .. image:: fast_routed.png
    :width: 600
@@ -160,23 +163,57 @@ release 3.0 ships the same function (``doc/release_1.1.rst``, section 5).
 
 F4 was laid out in the working tree with the settings of
 ``flow/fast/config.mk``, and its DEF equalled the trial's (md5 1c202724).
-The whole sign-off run S30 passed 24 checks and failed ``bench``,
-``gatesim``, ``coverage`` and ``mutants`` on the ``stalls`` run, and
-``rebuilt`` and ``record``, since the views and the record row did not
+The whole sign-off run S30, made after commit ``23831a5`` with the layout
+settings that commit ``afc62ac`` holds, passed 24 checks and failed
+``bench``, ``gatesim``, ``coverage`` and ``mutants`` on the ``stalls`` run,
+and ``rebuilt`` and ``record``, since the views and the record row did not
 exist yet. The views were then built from S30 and their abstract check
-passed. The sign-off run with ``--record`` then gave SIGNOFF OPEN with 25
-checks passed, ``rebuilt`` 14 of 14 on F4's views and the testbench groups
-open as ``signoff/pending`` lists them, and wrote 3.0's rows to
-``runs/signoff.csv`` (run S31). The earlier layout F1 was signed off the
-same way (run S29), with the same results at +3.4 ps setup and +2.4 ps
-hold. From a clean checkout of commit b27a5f5 with an empty build folder
-and the locked files beside it, ``make signoff SIGNOFF_FLAGS=--record``
-rebuilt all four releases with F4's DEF unchanged and ended with no
-failure. It gave SIGNOFF OPEN for 3.0 with 25 checks passed and the four
-testbench groups open, every figure and record row equal to S31's, and
-SIGNOFF PASS for releases 1.0, 1.1 and 2.0 with their DEFs and figures
-unchanged (run S32). On the build of S32, ``signoff run
-signoff/leery_cata_fast.toml --release`` failed on ``bench``, ``gatesim``,
-``coverage`` and ``mutants`` alone, which the release bars do not let stay
-open, with 26 checks passed and ``record`` 16 of 16 (run S33). The runs and
-their excerpts are listed in ``runs/fast_03_signoff.rst``.
+passed. The sign-off run with ``--record`` at commit ``afc62ac`` gave
+SIGNOFF OPEN with 25 checks passed, ``rebuilt`` 14 of 14 on F4's views and
+the testbench groups open as ``signoff/pending`` lists them, and wrote
+3.0's rows to ``runs/signoff.csv`` (run S31). The earlier layout F1 was
+signed off the same way (run S29), with the same results at +3.4 ps setup
+and +2.4 ps hold.
+
+From a clean checkout of commit ``b27a5f5`` with an empty build folder and the
+locked files beside it, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt all
+four releases in 84 minutes with every final DEF unchanged (B16, E2, C43 and
+F4) and ended with no failure, its whole-route steps passing for all four
+layouts. It gave SIGNOFF OPEN for 3.0 with 25 checks passed and the four
+testbench groups open, and SIGNOFF PASS for release 1.0 (29 checks), 1.1 (30)
+and 2.0 (29). Every figure, record row and committed excerpt came out
+unchanged, those of 3.0 equal to S31's (run S32). On the build of S32,
+``signoff run signoff/leery_cata_fast.toml --release`` failed on ``bench``,
+``gatesim``, ``coverage`` and ``mutants`` alone, which the release bars do not
+let stay open, with 26 checks passed and ``record`` 16 of 16 (run S33). The
+commits after ``b27a5f5`` add the SLVT excerpt target, documents and run
+records. The runs and their excerpts are listed in
+``runs/fast_03_signoff.rst``.
+
+7 Make targets
+==============
+
+The targets of release 3.0 are listed below. ``make signoff`` runs
+``signoff-fast`` after the other releases.
+
+==========================  ==================================================
+Target                      What it does
+==========================  ==================================================
+``make fast-synth``         synthesis of the patched copy at 813.8 ps
+``make fast-layout``        the fast flow from that netlist to GDS on release
+                            1.0's floorplan, with the scan check
+``make signoff-fast``       the layout, floorplan check, hand-off views and
+                            their abstract check, equivalence, own checks,
+                            whole global route and sign-off run
+``make fast-ci``            the fast placement with its checks and early
+                            sign-off
+``make fast-path-classes``  worst path, depth and wire of each tight path
+                            class at a stage (``PATH_CLASS_STAGE=3_place``
+                            by default)
+``make fast-sim``           testbench runs at 0.8138 ns in both simulators
+                            (``fast-sim-1v1`` at 0.8889 ns,
+                            ``fast-sim-late-sync``, ``fast-floor-bad``)
+``make fast-handoff``       the hand-off views into ``build/handoff_fast``
+                            (``-update`` copies them into ``handoff_fast/``,
+                            ``-check`` times them against the flat netlist)
+==========================  ==================================================
