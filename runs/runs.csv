@@ -119,3 +119,5 @@ S30,sign-off of F4 (working tree),24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signo
 S31,recorded sign-off of F4 with its views (working tree),24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signoff_31_f4.txt
 S32,clean recorded sign-off of all four releases with F4 as release 3.0,24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signoff_32.txt
 S33,release bars of release 3.0 (build of S32),24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signoff_33_release.txt
+S34,sign-off of F4 with the marker-close prediction (working tree),24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signoff_34_f4.txt
+S35,recorded sign-off of F4 with the marker-close prediction (working tree),24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signoff_35_f4.txt

@@ -42,6 +42,9 @@ leery_cata-eco1,synth_cells,36938
 leery_cata-eco1,timed_endpoints,38482
 leery_cata-eco1,wire_length_um,453874
 leery_cata-fast,bench_instants_per_10k_cycles,4001
+leery_cata-fast,bench_marker_closes_certain,2
+leery_cata-fast,bench_marker_closes_seen,2
+leery_cata-fast,bench_marker_closes_uncertain,0
 leery_cata-fast,cell_area_um2,6808.9
 leery_cata-fast,core_area_um2,33634.3
 leery_cata-fast,die_area_um2,35283.6
