@@ -31,6 +31,10 @@ BENCH_FILES  := $(SRC_PREFIX)tb/leery_tb_pkg.sv $(SRC_PREFIX)tb/leery_cata_tb.sv
 BENCH_TOP    := leery_cata_tb
 VECTORS      := tests/cases/sincos.hex tests/cases/derot.hex tests/cases/loops.hex tests/cases/freq.hex
 
+# Extra sources compiled with the bench, such as a bound checker. Lines that
+# a checker prints after BENCH PASS are judged by its own runner.
+SIM_EXTRA_FILES ?=
+
 # The sign-off bench takes twelve runs at most, so core_stop_held runs here
 # only; its sequence is also part of stopped_clock.
 RUNS         ?= workload slow_lanes stalls repeated_stalls delays loops \
@@ -82,9 +86,9 @@ sim-vectors:
 # Verilator, chosen lane count
 #------------------------------------------------------------------------------
 
-$(SIM_DIR)/verilator/V$(BENCH_TOP): $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
+$(SIM_DIR)/verilator/V$(BENCH_TOP): $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) $(SIM_EXTRA_FILES)
 	@mkdir -p $(SIM_DIR)
-	$(VERILATOR) $(VERILATOR_OPTS) -Mdir $(SIM_DIR)/verilator $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) \
+	$(VERILATOR) $(VERILATOR_OPTS) -Mdir $(SIM_DIR)/verilator $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) $(SIM_EXTRA_FILES) \
 	  > $(SIM_DIR)/verilator.build.log 2>&1 || (tail -n 30 $(SIM_DIR)/verilator.build.log; exit 1)
 
 sim-bench: $(SIM_DIR)/verilator/V$(BENCH_TOP) $(VECTORS)
@@ -105,7 +109,7 @@ sim-bench-fourstate: $(VECTORS)
 	@mkdir -p $(SIM_DIR)/poppy/logs; rm -f $(SIM_DIR)/poppy/logs/failed
 	@for run in $(RUNS); do \
 	  log=$(SIM_DIR)/poppy/logs/$$run.log; \
-	  $(POPPY) sim $(POPPY_OPTS) $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) \
+	  $(POPPY) sim $(POPPY_OPTS) $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) $(SIM_EXTRA_FILES) --top $(BENCH_TOP) \
 	    +test=$$run $(RUN_ARGS) > $$log 2>&1; echo $$? > $$log.rc; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && [ "$$(cat $$log.rc)" = "0" ]; then echo "PASS  $$run"; \
@@ -130,7 +134,7 @@ sim-known-miss-poppy: $(VECTORS)
 	@for entry in $(KNOWN_MISS_RUNS); do \
 	  run=$${entry%%:*}; lines=$${entry##*:}; \
 	  log=$(SIM_DIR)/poppy/logs/$$run.log; \
-	  $(POPPY) sim $(POPPY_OPTS) $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) \
+	  $(POPPY) sim $(POPPY_OPTS) $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) $(SIM_EXTRA_FILES) --top $(BENCH_TOP) \
 	    +test=$$run $(RUN_ARGS) > $$log 2>&1; echo $$? > $$log.rc; \
 	  $(call KNOWN_MISS_JUDGE,Poppy,$(SIM_DIR)/poppy/logs/failed.miss); \
 	done; test ! -e $(SIM_DIR)/poppy/logs/failed.miss
@@ -151,9 +155,9 @@ $(LANES2_DIR)/leery_cata.sv: $(SRC_PREFIX)rtl/leery_cata.sv
 	sed 's/\(parameter[[:space:]]\+int[[:space:]]\+DEROT_LANES[[:space:]]*=[[:space:]]*\)4/\12/' $< > $@
 	grep -q 'DEROT_LANES[[:space:]]*=[[:space:]]*2' $@
 
-$(LANES2_DIR)/verilator/V$(BENCH_TOP): $(LANES2_DIR)/leery_cata.sv $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
+$(LANES2_DIR)/verilator/V$(BENCH_TOP): $(LANES2_DIR)/leery_cata.sv $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) $(SIM_EXTRA_FILES)
 	$(VERILATOR) $(VERILATOR_OPTS) -Mdir $(LANES2_DIR)/verilator \
-	  $(filter-out $(SRC_PREFIX)rtl/leery_cata.sv,$(SIM_RTL_FILES)) $(LANES2_DIR)/leery_cata.sv $(MACRO_MODELS) $(BENCH_FILES) \
+	  $(filter-out $(SRC_PREFIX)rtl/leery_cata.sv,$(SIM_RTL_FILES)) $(LANES2_DIR)/leery_cata.sv $(MACRO_MODELS) $(BENCH_FILES) $(SIM_EXTRA_FILES) \
 	  > $(LANES2_DIR)/verilator.build.log 2>&1 || (tail -n 30 $(LANES2_DIR)/verilator.build.log; exit 1)
 
 sim-lanes2-verilator: $(LANES2_DIR)/verilator/V$(BENCH_TOP) $(VECTORS)
@@ -170,7 +174,7 @@ sim-lanes2-poppy: $(VECTORS)
 	@mkdir -p $(LANES2_DIR)/logs; rm -f $(LANES2_DIR)/logs/failed.poppy
 	@for run in $(LANES2_RUNS); do \
 	  log=$(LANES2_DIR)/logs/$$run.poppy.log; \
-	  $(POPPY) sim $(POPPY_OPTS) $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) $(SRC_PREFIX)tb/leery_cata_lanes2.sv \
+	  $(POPPY) sim $(POPPY_OPTS) $(SIM_RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) $(SIM_EXTRA_FILES) $(SRC_PREFIX)tb/leery_cata_lanes2.sv \
 	    --top leery_cata_lanes2 +test=$$run +derot_lanes=2 $(RUN_ARGS) > $$log 2>&1; echo $$? > $$log.rc; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && [ "$$(cat $$log.rc)" = "0" ]; then echo "PASS  $$run (2 lanes, Poppy)"; \
