@@ -804,3 +804,81 @@ below keep that result, each with the run or check that answers it.
        no instant in the second staging entry; W5 with the late-take
        models, 21.969 to 23.382 ns at 0.8138 ns and 22.494 to 23.983 ns at
        0.8889 ns (``runs/fast_01_bench.rst``)
+   * - G2
+     - The held marker was the last recorded marker not yet delivered. A
+       lane reset flushes a recorded marker that never leaves
+       (``lane_reset_marker``), so the prediction would have kept the
+       flushed marker, expected a close of the restart marker and failed a
+       correct design, and it would have accepted a design without the
+       flush rule of section 6.2.
+     - serious
+     - The held marker is the last one that left with ``out_marker``,
+       ended by a lane reset, a core reset or a carrier disable. A write
+       window that meets a reset or a flush accepts either outcome. The
+       prediction applies only where the scoreboard allows losses, and the
+       explicit close checks of the runs stay elsewhere.
+     - ``lane_reset_marker``, ``resets_min``, ``resets_alone``,
+       ``stopped_clock`` and ``delays`` pass with the patch at 0.8138 and
+       0.8889 ns in both simulators (runs V6, P5, V8 and P7 of
+       ``runs/fast_01_bench.rst``)
+   * - G3
+     - STATUS was predicted when the closed instant left, but
+       ``MARKER_CLOSE`` is set at its write, up to about 4 us earlier. A
+       read between write and delivery would have expected 0 from a
+       correct design, and a W1C in that time would have been undone by
+       the prediction.
+     - moderate
+     - Each close sets the bit from its write window. A STATUS read judges
+       a bit only when every write that may have set it lies certainly
+       before the read and after the bit's last W1C, and accepts either
+       value where a window straddles the read or a W1C (specification
+       section 17.9).
+     - ``stalls`` at 0.8138 ns: four ``MARKER_CLOSE`` bits read after
+       their closes, all expected and read at 1 (STATUS ``0x000000c0``
+       after the ``DL_OVERFLOW`` clear); at 0.8889 ns no close and STATUS
+       0, as in release 1.1 (runs V6 and V8)
+   * - G4
+     - The window in which either outcome is accepted is at least two
+       cycles wide, so a design without the same-cycle term of the marker
+       rule passes every run. The grant-to-pin figure of 7 to 9 cycles
+       holds only while ``out_ready`` is high from the grant, and the
+       testbench samples the transfer one edge after the pins change.
+     - moderate
+     - A close is certain only when ``out_ready`` was high from the
+       earliest possible grant to the transfer, and the grant window is
+       8 to 10 edges before the transfer at four lanes and 9 to 10 at two.
+       A fourth mutant without the same-cycle term is answered by a bound
+       assertion of the marker rule on the scheduler in RTL simulation.
+     - mutants of ``bank_sched`` on a copy of the RTL, none in ``rtl/``:
+       a close recorded with no status bit, a close recorded with the bit
+       set, and a marker lost with the pointer free after a drop each fail
+       the patched ``stalls`` run at 0.8138 ns; the mutant without the
+       same-cycle term passes all 28 testbench runs, which never reach the
+       same-cycle case, and is killed by the bound assertion
+       ``tests/marker_rule.sv`` in the unit testbench
+       ``tests/marker_rule_tb.sv``, which builds that case (runs K3 and K6
+       of ``runs/fast_04_marker_mutants.rst``); the assertion never fired
+       on the unchanged RTL in 28 runs in both simulators
+   * - G5
+     - Rounding 17.8 ns to whole ctl cycles gives 10 cycles, 17.78 ns at
+       1.7778 ns, 22 ps under the minimum, and an 11-cycle pulse aligned to
+       ctl edges spans one edge more than a 17.8 ns pulse from the same
+       phase.
+     - minor
+     - ``rst_ctl_n`` is held low for 17.8 ns from a point of the ctl cycle
+       that the seed sets. The 22 ps shortfall of the release 1.0 and 1.1
+       testbench stays listed below.
+     - ``resets_min`` and ``resets_alone`` pass at both periods at the
+       default seed in both simulators and at seeds 1 to 5 in Verilator
+       (runs V6, P5, V8, P7 and V11)
+
+The reviewer also corrected the diagnosis: the scoreboard checks
+``out_marker`` in its lenient windows too, and both failures of the
+unpatched run fall inside such a window. Releases 1.0 and 1.1 keep their
+locked testbench, and two of its weaknesses stay listed. Its ``stalls`` run
+passes at 0.8889 ns only because both marked instants after the stall
+arrive at a full line and are dropped, with about 145 core cycles of stall
+to spare, so a stall of 5,800 cycles fails a correct design (probe runs D3
+and D4 of ``runs/fast_01_bench.rst``). Its ``rst_ctl_n`` pulse of 10 ctl
+cycles is 22 ps short of the 17.8 ns minimum, so the minimum is not tested
+at its length.

@@ -81,3 +81,25 @@ fast-sim-late-sync: $(FAST_TB_SRC)/files.f
 # The workload run must fail with the floor one instant too high
 fast-floor-bad:
 	sh tests/throughput_floor_bad.sh $(FAST_TB_DIR)_bad
+
+#==============================================================================
+# Marker rule mutants of release 3.0
+#==============================================================================
+# Each patch of tests/marker_mutants changes bank_sched in a copy of the 3.0
+# sources, which then runs with tests/marker_rule.sv bound to the scheduler.
+# The unit bench drives bank_sched alone and builds the same-cycle case,
+# which no run of the testbench reached at its default seed.
+MARKER_MUTANTS_DIR ?= $(FAST_BUILD)/marker_mutants
+
+.PHONY: fast-marker-mutants fast-marker-rule fast-marker-mutants-bad
+
+fast-marker-mutants:
+	bash tests/marker_mutants.sh $(MARKER_MUTANTS_DIR)
+
+# The unit bench alone, on the unchanged scheduler and on each mutant
+fast-marker-rule:
+	MARKER_RUN_SETS=unit bash tests/marker_mutants.sh $(MARKER_MUTANTS_DIR)_unit
+
+# A mutant that changes only a comment must survive and fail the runner
+fast-marker-mutants-bad:
+	sh tests/marker_mutants_bad.sh $(MARKER_MUTANTS_DIR)_bad
