@@ -103,7 +103,7 @@ vt-share: placed-views
 # Continuous integration and sign-off
 #==============================================================================
 ci: bench mutants known-miss mutant-answers eb-crossing ci-place check-floorplan early \
-  eq-placed vt-share eco1-bench eco1-proof-1v0 compact-ci fast-ci
+  eq-placed vt-share eco1-bench eco1-proof-1v0 compact-ci fast-ci fast-bench fast-marker-rule
 
 # Review row R16's failing run must fail exactly as listed, in both simulators
 known-miss:
