@@ -356,6 +356,14 @@ without ``out_marker`` and without a delay change. Reads resume when
 testbench's ``stalls`` run holds ``out_ready`` low past the limit and checks
 the bit and the recovery after the clear.
 
+Drops at a full line can also bring two marked instants that arrived 512 or
+more instants apart fewer than 512 apart in the line. The later one then
+meets the earlier marker unread, gets no ``out_marker`` and sets
+``MARKER_CLOSE[c]`` (Leery-CATA block specification, section 6.2). After an
+overflow, software should therefore expect ``MARKER_CLOSE`` beside
+``DL_OVERFLOW`` and clear both. Release 3.0's ``stalls`` run meets this case
+on carriers 2 and 3.
+
 
 5 Placement and pins
 ====================

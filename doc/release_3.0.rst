@@ -24,13 +24,17 @@ The RTL is release 1.1's without change, synthesized afresh against the
 grade's constraints (``constraints/leery_cata_fast.sdc``, which reads release
 1.1's) into 37,705 cells (``make fast-synth``). The testbench is release 1.1's
 with one patch of its own, ``fast/tb.patch``, which derives the workload run's
-throughput floor from the core period (4,369 at 0.8889 ns, 4,000 at 0.8138 ns)
-and changes nothing else. The layout is flow variant ``fast``
-(``flow/fast/``), run F4, from that netlist through floorplan, placement,
-scan, clock trees, routing, repair and GDS, on release 1.0's floorplan (flow
-run B16). Its runs are recorded in ``runs/fast_01_bench.rst`` and
-``runs/fast_02_layout.rst``, and the review of the plan's grade in the design
-review table (rows F1 to F6).
+throughput floor from the core period (4,369 at 0.8889 ns, 4,000 at 0.8138 ns),
+predicts the marker-close case after drops wherever the scoreboard allows
+losses, and holds ``rst_ctl_n`` low for its minimum of 17.8 ns in time
+(specification section 17.9). It changes nothing else. The layout is flow
+variant ``fast`` (``flow/fast/``), run F4, from that netlist through
+floorplan, placement, scan, clock trees, routing, repair and GDS, on release
+1.0's floorplan (flow run B16). Its runs are recorded in
+``runs/fast_01_bench.rst``, ``runs/fast_02_layout.rst`` and
+``runs/fast_04_marker_mutants.rst``, and the reviews of the plan's grade and
+of its testbench fix in the design review table (rows F1 to F6 and G1 to
+G5).
 
 2 Layout
 ========
@@ -130,33 +134,35 @@ budgets, macro powers and view names.
 Closed: the period, timing in both modes, the port budgets, trees, pointer
 buses, SLVT share, IR drop at the grade's macro powers, DRC, LVS, no
 global-route overflow, scan, gating, hold buffers, the equivalence of the
-final netlist with the RTL, the throughput floor at 0.8138 ns, and the
-hand-off views with their abstract check.
+final netlist with the RTL, the throughput floor at 0.8138 ns, every
+testbench run in both simulators and in gate simulation, coverage, the
+mutant check, and the hand-off views with their abstract check. Nothing of
+release 3.0 is open in ``signoff/pending``.
 
-Open in ``signoff/pending``: the ``stalls`` run of the locked testbench
-fails at 0.8138 ns on release 1.1's unchanged RTL, and with it the checks
-that run the testbench (``bench``, ``gatesim``, ``coverage`` and
-``mutants``). Its stall of 6,000 core cycles past the backpressure limit
-ends 450 ns sooner at the faster clock, before two marked instants of
-carriers 2 and 3 arrive. The design then writes them while the previous
-markers, sent during the stall, are still unread, and sets
-``MARKER_CLOSE[2]`` and ``MARKER_CLOSE[3]`` without their ``out_marker``,
-as the interface's rule for a marker closer than 512 instants requires. The
-run expects both markers delivered and ``STATUS`` clear. It fails in every
-seed tried (1 to 20) at 0.8138 ns and passes in every one at 0.8889 ns
-(``runs/fast_01_bench.rst``). The grade's testbench patch may change only
-the throughput floor, so the run stays in as a listed miss, and release 3.0
-is not signed off until that run is answered. Its release bars fail on
-these items (section 6).
+The locked testbench's ``stalls`` run failed at 0.8138 ns on release 1.1's
+unchanged RTL. Its stall of 6,000 core cycles past the backpressure limit
+ends 450 ns sooner at the faster clock, so two marked instants of carriers
+2 and 3 are written while the markers sent during the stall are still
+unread, and the design sets ``MARKER_CLOSE[2]`` and ``MARKER_CLOSE[3]``
+without their ``out_marker``, as the rule for a marker closer than 512
+instants requires, where the run expected both markers delivered
+(``runs/fast_01_bench.rst``, section 4). The grade's patch now predicts
+that case from the write latency of specification section 6.5 and the held
+marker's grant window, and the run passes at every seed from 1 to 20, at
+both lane counts and in both simulators, with two certain closes each
+(section 8 of that record). Three mutants of the marker rule fail it, and a
+fourth, without the rule's same-cycle term, is killed only by a bound check
+in a unit testbench, since no testbench run reaches that case
+(``runs/fast_04_marker_mutants.rst``).
 
-The testbench holds ``rst_ctl_n`` low for ten ctl cycles, 16.3 ns at the
-grade's period against the specification's minimum of 17.8 ns, so that
-minimum is not tested at this grade (specification section 17). Sign-off's
-``rtl`` check passes but is not a full proof: on F4, 1,042 of 28,132
-compare points, all in the derotator, rest on 20,000 random cycles. The
-final netlist was proved equal to the patched RTL in one step by the
-project's equivalence run. The open items of release 1.1 carry over, since
-release 3.0 ships the same function (``doc/release_1.1.rst``, section 5).
+The accepted-either window of the prediction is 5.6 core cycles wide at
+four lanes, and no run has reached it, so the code of that case is not
+exercised. Sign-off's ``rtl`` check passes but is not a full proof: on F4,
+1,042 of 28,132 compare points, all in the derotator, rest on 20,000 random
+cycles. The final netlist was proved equal to the patched RTL in one step by
+the project's equivalence run. The open items of release 1.1 carry over,
+since release 3.0 ships the same function (``doc/release_1.1.rst``,
+section 5).
 
 6 Sign-off runs
 ===============
@@ -213,6 +219,13 @@ Target                      What it does
 ``make fast-sim``           testbench runs at 0.8138 ns in both simulators
                             (``fast-sim-1v1`` at 0.8889 ns,
                             ``fast-sim-late-sync``, ``fast-floor-bad``)
+``make fast-bench``         sign-off's lock, design and testbench checks on
+                            the patched copy
+``make fast-marker-rule``   the unit testbench of the marker rule on the
+                            scheduler and on its four mutants
+                            (``fast-marker-mutants`` adds the ``stalls``
+                            run and the 14 runs, ``fast-marker-mutants-bad``
+                            a mutant that must survive)
 ``make fast-handoff``       the hand-off views into ``build/handoff_fast``
                             (``-update`` copies them into ``handoff_fast/``,
                             ``-check`` times them against the flat netlist)

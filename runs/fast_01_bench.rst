@@ -541,10 +541,15 @@ The 5,800-cycle stall at 0.8889 ns, which fails the unpatched run (section
 --------------------------
 
 * Gate simulation, and sign-off's coverage and mutant checks, were not run
-  with this patch. The mutants of the marker rule are run on their own.
-* In B2 every run of the bench group passed. The group still fails on the
+  in this section. The whole sign-off run S34 ran them with this patch on
+  the layout of F4: ``gatesim`` passed 24 of 24 items on the synthesized and
+  final netlists, ``coverage`` 3 of 3 and ``mutants`` 2 of 2
+  (``runs/fast_03_signoff.rst``). The mutants of the marker rule are run on
+  their own (``runs/fast_04_marker_mutants.rst``).
+* In B2 every run of the bench group passed. The group still failed on the
   pending row of ``stalls`` in ``signoff/pending``, which sign-off refuses
-  once nothing fails under it, until the row is removed.
+  once nothing fails under it. The row was then removed, and ``make
+  fast-bench`` passed the three groups (bench 20 of 20).
 * No run reached the accepted-either case: every judged instant was a
   certain close or certainly recorded, and no STATUS bit was left unjudged.
   The code of that case and of the masked bits is therefore not exercised
