@@ -1054,5 +1054,7 @@ The views come from flow run F4 in release 1.0's outline, with release
 name the grade's clocks. The abstract check of the views passes: every port
 of both modes at SS and FF is within 4.89 ps in setup (``s_axi_bready``,
 scan mode at SS) and 2.94 ps in hold of the flat netlist, against a bound
-of 5 ps (``runs/excerpts/fast/handoff_check.txt``). The block's own figures
+of 5 ps (``runs/excerpts/fast/handoff_check.txt``). The views were built
+from sign-off run S30 and rebuilt unchanged by the clean run S36 at commit
+``f5f2334``, whose sign-off of release 3.0 passed. The block's own figures
 of the layout are in the release 3.0 document, section 3.

@@ -65,7 +65,8 @@ The targets of the block specification are listed below with the figure of
 this release and the run that gave it. F4 figures come from the project's
 own scripts on the routed layout (``make fast-checks`` and the steps of
 ``make signoff-fast``), S30 figures from the sign-off command in the
-working tree (section 6).
+working tree. The clean run S36 at commit ``f5f2334`` gave every one of them
+again (section 6).
 
 =================================  ==================  =====================  ==========================================
 Target                             Limit               Measured               Run
@@ -191,10 +192,23 @@ and 2.0 (29). Every figure, record row and committed excerpt came out
 unchanged, those of 3.0 equal to S31's (run S32). On the build of S32,
 ``signoff run signoff/leery_cata_fast.toml --release`` failed on ``bench``,
 ``gatesim``, ``coverage`` and ``mutants`` alone, which the release bars do not
-let stay open, with 26 checks passed and ``record`` 16 of 16 (run S33). The
-commits after ``b27a5f5`` add the SLVT excerpt target, documents and run
-records. The runs and their excerpts are listed in
-``runs/fast_03_signoff.rst``.
+let stay open, with 26 checks passed and ``record`` 16 of 16 (run S33).
+
+With the testbench patch that predicts the marker-close case (commit
+``e3a0853``), the whole sign-off run on F4 in the working tree passed
+``bench``, ``gatesim``, ``coverage`` and ``mutants`` and failed ``record``
+alone, on the three new figures of closes (run S34). The same run with
+``--record`` gave SIGNOFF PASS with 29 checks and wrote their rows (S35).
+From a clean checkout of commit ``f5f2334`` with an empty build folder,
+``make signoff SIGNOFF_FLAGS=--record`` rebuilt all four releases in 78
+minutes with every final DEF unchanged (F4 md5 1c202724) and gave SIGNOFF
+PASS for 1.0 (29 checks), 1.1 (30), 2.0 (29) and 3.0 (29), with every
+figure, record row and committed excerpt unchanged (run S36). On that
+build, ``signoff run signoff/leery_cata_fast.toml --release`` gave SIGNOFF
+PASS with 30 checks and ``record`` 19 of 19 (run S37). CI (``.ci/run``,
+empty home folder) passed in 909 s on a clean clone of ``f5f2334``. The
+commits after ``f5f2334`` change only documents and run records. The runs
+and their excerpts are listed in ``runs/fast_03_signoff.rst``.
 
 7 Make targets
 ==============

@@ -57,6 +57,17 @@ S35    ``e3a0853``  the same with ``--record``: SIGNOFF PASS, 29 checks,
        working      ``record`` wrote the three rows of closes (seen 2,
        tree         certain 2, uncertain 0) beside the unchanged rows of 3.0
                     (``runs/excerpts/fast/signoff_35_f4.txt``)
+S36    ``f5f2334``  clean checkout, empty build folder, ``make signoff
+                    SIGNOFF_FLAGS=--record``, 78 minutes: every final DEF
+                    unchanged (B16, E2, C43, F4 md5 1c202724), SIGNOFF PASS
+                    for 1.0 (29 checks), 1.1 (30), 2.0 (29) and 3.0 (29),
+                    every figure, record row and excerpt unchanged, ``make
+                    signoff`` exit 0 (``runs/excerpts/fast/signoff_36.txt``
+                    and the ``signoff_36.txt`` of each release)
+S37    ``f5f2334``  ``signoff run signoff/leery_cata_fast.toml --release`` on
+                    the build of S36: SIGNOFF PASS with 30 checks, ``record``
+                    19 of 19 against the rows of S35
+                    (``runs/excerpts/fast/signoff_37_release.txt``)
 =====  ===========  ===========================================================
 
 2 Open items

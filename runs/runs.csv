@@ -121,3 +121,5 @@ S32,clean recorded sign-off of all four releases with F4 as release 3.0,24.5,0,9
 S33,release bars of release 3.0 (build of S32),24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signoff_33_release.txt
 S34,sign-off of F4 with the marker-close prediction (working tree),24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signoff_34_f4.txt
 S35,recorded sign-off of F4 with the marker-close prediction (working tree),24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signoff_35_f4.txt
+S36,clean recorded sign-off of all four releases with the marker-close prediction,24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signoff_36.txt
+S37,release bars of release 3.0 (build of S36),24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signoff_37_release.txt
