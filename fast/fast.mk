@@ -30,7 +30,7 @@ fast-synth: $(FAST_NETLIST)
 # Synthesis reads a copy of its own, so that bench runs on the shared copy
 # go on undisturbed; only the RTL patches restart it.
 FAST_SYNTH_SRC   = $(FAST_SYNTH_OUT)/src
-FAST_RTL_PATCHES = $(wildcard $(ECO1_DIR)/rtl.patch $(FAST_DIR)/rtl.patch)
+FAST_RTL_PATCHES = $(wildcard $(ECO1_DIR)/rtl.patch $(ECO2_DIR)/rtl.patch $(FAST_DIR)/rtl.patch)
 
 $(FAST_NETLIST): $(FAST_RTL_PATCHES) $(RTL_FILES) rtl/files.f tools/synth.tcl \
   $(FAST_SDC) constraints/leery_cata.sdc

@@ -111,8 +111,8 @@ reason   = "buffer clear request and answer levels of each side"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_lane_rx*.eb_overflow"]
-reason = "elastic buffer overflow toggle, one change for each dropped instant, made sticky in the core"
+from   = ["u_lane_rx*.eb_overflow", "u_lane_drain*.eb_overflow_ack"]
+reason = "elastic buffer overflow toggle and its acknowledge, each change of the toggle made sticky in the core"
 
 #==============================================================================
 # Frozen start

@@ -3,10 +3,14 @@
 # Patched sources of release 1.1
 #==============================================================================
 
-# The patches apply with patch -p1 to a copy holding rtl/ and tb/
+# The patches apply with patch -p1 to a copy holding rtl/ and tb/, ECO 1's
+# first and ECO 2's on top. ECO2_RTL= leaves ECO 2's RTL mend out, for the
+# runs that must fail without it.
 ECO1_DIR      := eco/eco1
+ECO2_DIR      := eco/eco2
 ECO1_SRC      ?= build/eco1/src
-ECO1_PATCHES  := $(wildcard $(ECO1_DIR)/rtl.patch $(ECO1_DIR)/tb.patch)
+ECO2_RTL      ?= $(ECO2_DIR)/rtl.patch
+ECO1_PATCHES  := $(wildcard $(ECO1_DIR)/rtl.patch $(ECO1_DIR)/tb.patch $(ECO2_RTL) $(ECO2_DIR)/tb.patch)
 
 .PHONY: eco1-src
 

@@ -75,6 +75,7 @@ module one_lane (
   logic [5:0]  marker_index;
   logic        marker_ack;
   logic        eb_overflow;
+  logic        eb_overflow_ack;
 
   // ---------------------------------------------------------------------------
   // Resets
@@ -130,6 +131,7 @@ module one_lane (
     .core_clear_req   (core_clear_req),
     .core_clear_ack   (core_clear_ack),
     .marker_ack       (marker_ack),
+    .eb_overflow_ack  (eb_overflow_ack),
     .eb_write_enable  (eb_write_enable),
     .eb_write_address (eb_write_address),
     .eb_write_data    (eb_write_data),
@@ -161,6 +163,7 @@ module one_lane (
     .core_clear_req     (core_clear_req),
     .core_clear_ack     (core_clear_ack),
     .marker_ack         (marker_ack),
+    .eb_overflow_ack    (eb_overflow_ack),
     .instant_valid      (),
     .instant_data       (),
     .instant_marked     (),
