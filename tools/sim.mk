@@ -252,7 +252,7 @@ LATE_LOGS     := $(foreach config,$(LATE_CONFIGS),$(foreach seed,$(LATE_SEEDS),$
 
 .PHONY: sim-eco1-late-sync sim-eco1-late-sync-fourstate late-sync-logs
 
-$(LATE_SRC)/files.f: $(wildcard rtl/*.sv rtl/files.f tb/*.sv) eco/eco1/rtl.patch eco/eco1/tb.patch
+$(LATE_SRC)/files.f: $(wildcard rtl/*.sv rtl/files.f tb/*.sv) $(wildcard eco/eco*/*.patch)
 	$(MAKE) -f eco/eco1/eco1.mk eco1-src ECO1_SRC=$(LATE_SRC)
 
 # The reset synchronizer cell is replaced, so only the clock gate is taken
