@@ -443,7 +443,7 @@ The control register holds the fields below. Its reset value is 0x0000_00F7.
      - RW
      - 1
      - error reports are integrated; at 0 they are ignored and
-       :math:`acc_c` holds
+       :math:`acc_c` holds, though a ``FREQ_c`` write still loads it
    * - 3
      - reserved
      - RO
@@ -455,7 +455,8 @@ The control register holds the fields below. Its reset value is 0x0000_00F7.
      - 0xF
      - carrier c is written, read and used as a reference only while bit c is
        1; at 0 its delay line is held empty, its instants are dropped without
-       ``DL_OVERFLOW`` and ``DELAY_APP_c`` reads 0
+       ``DL_OVERFLOW`` and ``DELAY_APP_c`` reads 0. Delay-line writes and read
+       grants follow the bit from the write's core edge (section 4.1)
    * - 31:8
      - reserved
      - RO
@@ -546,6 +547,10 @@ The state register shows live core state. Its value after ``rst_core_n`` is 0.
      - 0
      -
 
+``REF_CARRIER`` and ``REF_VALID`` follow a change of x (``ARRIVAL_c``),
+``LOOP_VALID`` or ``CARRIER_EN`` with the same latency as the delay target
+(Leery-CATA block specification, section 4.5).
+
 3.6 Gains (0x010 to 0x018)
 --------------------------
 
@@ -632,7 +637,8 @@ value takes its unstrobed bytes from the read value at the ctl edge of the
 write. A write with only strobe 3 set loads nothing. ``DELAY_APP_c``,
 ``ARRIVAL_c`` and ``FREQ_c`` of carrier c also return to 0 when carrier c is
 flushed by ``rst_rxN_n``. ``DELAY_APP_c`` also reads 0 while
-``CARRIER_EN[c]`` is 0, and ``ARRIVAL_c`` while ``TL_ENABLE`` is 0.
+``CARRIER_EN[c]`` is 0, from the write's core edge of a ``CARRIER_EN`` write
+that clears bit c, and ``ARRIVAL_c`` while ``TL_ENABLE`` is 0.
 
 
 4 Transfers and ordering
@@ -664,7 +670,8 @@ The slave takes one write and one read at a time.
 
 While ``rst_ctl_n`` is low and until the register block runs again, the
 ready and valid outputs are 0. A transaction in progress at the reset is
-abandoned without a response.
+abandoned without a response. A write whose address and data were both taken
+before ``rst_ctl_n`` falls is still performed, without a response.
 
 4.2 Requests that meet
 ----------------------
@@ -708,7 +715,8 @@ listed below.
        the old word; a later read returns the loaded word and the reports
        added since
    * - ``FREQ_c`` write while the core or carrier c is in reset
-     - answered OKAY, no effect
+     - answered OKAY. The load is dropped if carrier c is flushed at any of
+       the three core edges after the write's core edge
    * - bank read and write in one cycle
      - the write is performed and the read is not granted in that cycle; the
        scheduler grants another eligible carrier or none, and the refused read
@@ -726,7 +734,8 @@ listed below.
        granted in the cycle of the write, the new marker is not recorded (no
        ``out_marker``, no delay change) and ``MARKER_CLOSE[c]`` is set;
        otherwise it is tracked as usual
-   * - instant arriving at a full delay line (occupancy 512)
+   * - instant arriving at a full delay line (occupancy 512, counted before
+       a read granted in the same cycle)
      - the instant is dropped, unread instants are kept, and
        ``DL_OVERFLOW[c]`` is set; a marker on the dropped instant is lost
    * - word arriving at a full elastic buffer (64 words)
