@@ -494,8 +494,10 @@ The status register holds sticky bits, set by the core and cleared by writing
      - ``EB_OVERFLOW[c]``
      - W1C
      - 0
-     - lane c dropped an instant at a full elastic buffer while the core side
-       was open; set again by each later dropped instant
+     - lane c dropped an instant at a full elastic buffer, or a marked
+       instant that met an unacknowledged marker request, and the report
+       reached the core side while open (Leery-CATA block specification,
+       section 5.1); set again by each later dropped instant
    * - 31:12
      - reserved
      - RO
@@ -740,7 +742,14 @@ listed below.
        ``DL_OVERFLOW[c]`` is set; a marker on the dropped instant is lost
    * - word arriving at a full elastic buffer (64 words)
      - the word and the rest of its instant are dropped, so pairing stays
-       intact, and ``EB_OVERFLOW[c]`` is set if the core side is open
+       intact, and ``EB_OVERFLOW[c]`` is set if the core side is open, once
+       ``core_clk`` runs and for any number of drops
+   * - marked word arriving while the lane's previous marker request is
+       unacknowledged
+     - the word and the rest of its instant are dropped as at a full elastic
+       buffer, and ``EB_OVERFLOW[c]`` is set if the core side is open; this
+       happens only shortly after a ``core_clk`` restart (Leery-CATA block
+       specification, section 5.3)
    * - instant of a disabled carrier (``CARRIER_EN[c]`` = 0)
      - dropped without ``DL_OVERFLOW``
    * - marker arrival and ``ref_sym`` in one core cycle

@@ -126,6 +126,11 @@ the integration notes:
 
 * a ``core_clk`` stop within about 25 ns of a core reset is handled by an
   integration rule, not by the RTL (review row R16);
+* after a ``core_clk`` stop, an even number of instants dropped at a full
+  elastic buffer during the stop leaves ``EB_OVERFLOW`` at 0, and a marker
+  written before the acknowledge of the previous one returns leaves
+  unmarked (Leery-CATA block specification, section 15). The release 1.0
+  RTL is frozen, and release 1.1 mends both;
 * paths through the SRAM macros, power and IR drop rest on the macros'
   typical-only views and the specification's macro powers, so they are
   estimates;

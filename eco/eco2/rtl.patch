@@ -106,7 +106,16 @@ diff -ru a/rtl/lane_rx.sv b/rtl/lane_rx.sv
  
    logic [6:0]  read_binary;
    logic [6:0]  write_binary;
-@@ -119,6 +121,12 @@
+@@ -71,6 +73,8 @@
+   logic        first_word;
+   logic        write_word;
+   logic        marker_pending;
++  logic        marker_blocked;
++  logic        instant_room;
+   logic        marker_send;
+ 
+   assign clear = lane_reset | core_reset;
+@@ -119,6 +123,12 @@
      .q   (marker_ack_sync)
    );
  
@@ -119,7 +128,36 @@ diff -ru a/rtl/lane_rx.sv b/rtl/lane_rx.sv
    // ---------------------------------------------------------------------------
    // Clear handshake
    // ---------------------------------------------------------------------------
-@@ -253,13 +261,27 @@
+@@ -187,12 +197,16 @@
+   // ---------------------------------------------------------------------------
+   // After a clear nothing is taken until a marked word, which lands on index 0.
+   // The room test is made on the first word for the whole instant, so an
+-  // instant is either written or dropped as a pair.
++  // instant is either written or dropped as a pair. A marked instant that
++  // meets an unacknowledged request is dropped as at a full buffer, so that
++  // no marked word is ever written without its request.
+   assign accept         = open & ~hold & capture_valid & (~hunting | capture_marker);
+   assign first_word     = hunting | ~second_word;
+-  assign write_word     = accept & (first_word ? room_for_pair : ~dropping);
+   assign marker_pending = marker_req ^ marker_ack_sync;
+-  assign marker_send    = write_word & first_word & capture_marker & ~marker_pending;
++  assign marker_blocked = capture_marker & marker_pending & ~hunting;
++  assign instant_room   = room_for_pair & ~marker_blocked;
++  assign write_word     = accept & (first_word ? instant_room : ~dropping);
++  assign marker_send    = write_word & first_word & capture_marker;
+ 
+   always_ff @(posedge clk) begin
+     if (clear) begin
+@@ -202,7 +216,7 @@
+     end else if (accept) begin
+       hunting     <= 1'b0;
+       second_word <= first_word;
+-      dropping    <= first_word ? ~room_for_pair : dropping;
++      dropping    <= first_word ? ~instant_room : dropping;
+     end
+   end
+ 
+@@ -253,13 +267,27 @@
    // ---------------------------------------------------------------------------
    // Overflow event
    // ---------------------------------------------------------------------------
@@ -134,7 +172,7 @@ diff -ru a/rtl/lane_rx.sv b/rtl/lane_rx.sv
 +  logic overflow_send;
 +  logic overflow_missed;
 +
-+  assign overflow_drop    = accept & first_word & ~room_for_pair;
++  assign overflow_drop    = accept & first_word & ~instant_room;
 +  assign overflow_pending = eb_overflow ^ eb_overflow_ack_sync;
 +  assign overflow_send    = (overflow_drop | overflow_missed) & ~overflow_pending;
 +
