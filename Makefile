@@ -22,9 +22,11 @@ include tools/fast.mk
 include flow/flow.mk
 include flow/handoff.mk
 include eco/eco1/eco1.mk
+include eco/eco2/eco2.mk
 include eco/eco1/layout.mk
 include eco/eco1/formal.mk
 include flow/compact/compact.mk
+include eco/eco2/layout.mk
 include fast/fast.mk
 include flow/fast/fast.mk
 

@@ -3,7 +3,7 @@
 # Sign-off configuration of release 2.0, compact derivative
 #==============================================================================
 
-include = "signoff/leery_cata.limits.toml"
+include = ["signoff/leery_cata.limits.toml", "eco/eco2/frozen_eco2_2v0.toml"]
 name    = "leery_cata-compact"
 design  = "eco/eco1/design.json"
 
@@ -12,8 +12,8 @@ related_clocks = [["core_clk", "ctl_clk"]]
 
 [files]
 synth = "build/eco1/synth/leery_cata.v"
-def   = "build/flow/results/asap7/leery_cata/compact/6_final.def"
-gds   = "build/flow/results/asap7/leery_cata/compact/6_final.gds"
+def   = "build/flow/results/asap7/leery_cata/eco2_2v0/6_final.def"
+gds   = "build/flow/results/asap7/leery_cata/eco2_2v0/6_final.gds"
 
 #==============================================================================
 # Outline
@@ -120,8 +120,38 @@ reason   = "buffer clear request and answer levels of each side"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_lane_rx*.eb_overflow"]
-reason = "elastic buffer overflow toggle, one change for each dropped instant, made sticky in the core"
+from   = ["u_lane_rx*.eb_overflow", "u_lane_drain*.eb_overflow_ack"]
+reason = "elastic buffer overflow toggle and its acknowledge, each change of the toggle made sticky in the core"
+
+#==============================================================================
+# Frozen start
+#==============================================================================
+# The [frozen] table is in eco/eco2/frozen_eco2_2v0.toml, written by
+# eco/eco1/frozen_except.py from the compact layout of release 1.1's netlist
+# before ECO 2 (flow run C43) as make rebuilds it and the ECO 2 layout: no
+# start cell moves, and only the cells that the patch removes are excepted.
+
+#==============================================================================
+# ECO targets
+#==============================================================================
+# ECO 2 changes the overflow report and the marker request and take of the
+# four buffers, a few hundred gates at most of the 43,600 placed cells; each
+# figure is held to about 2% of the layout, as ECO 1's was.
+[[goal]]
+figure = "cells_added"
+max    = 1000
+
+[[goal]]
+figure = "cells_removed"
+max    = 1000
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2500
 
 #==============================================================================
 # Hand-off views

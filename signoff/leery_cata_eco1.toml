@@ -1,9 +1,9 @@
 #==============================================================================
 # leery_cata_eco1.toml
-# Sign-off configuration of release 1.1, ECO 1
+# Sign-off configuration of release 1.1, ECO 1 and ECO 2
 #==============================================================================
 
-include = ["signoff/leery_cata.limits.toml", "eco/eco1/frozen.toml"]
+include = ["signoff/leery_cata.limits.toml", "eco/eco2/frozen_eco2_1v1.toml"]
 name    = "leery_cata-eco1"
 design  = "eco/eco1/design.json"
 
@@ -12,8 +12,8 @@ related_clocks = [["core_clk", "ctl_clk"]]
 
 [files]
 synth = "build/eco1/synth/leery_cata.v"
-def   = "build/flow/results/asap7/leery_cata/eco1/6_final.def"
-gds   = "build/flow/results/asap7/leery_cata/eco1/6_final.gds"
+def   = "build/flow/results/asap7/leery_cata/eco2_1v1/6_final.def"
+gds   = "build/flow/results/asap7/leery_cata/eco2_1v1/6_final.gds"
 
 #==============================================================================
 # Modes
@@ -117,17 +117,18 @@ reason = "elastic buffer overflow toggle and its acknowledge, each change of the
 #==============================================================================
 # Frozen start
 #==============================================================================
-# The [frozen] table is in eco/eco1/frozen.toml, written by
-# eco/eco1/frozen_except.py from release 1.0's routed layout as make
-# rebuilds it and the ECO layout: no start cell moves, and only the cells
-# that the patch removes are excepted.
+# The [frozen] table is in eco/eco2/frozen_eco2_1v1.toml, written by
+# eco/eco1/frozen_except.py from ECO 1's layout (flow run E2, itself held to
+# release 1.0's by make eco1-frozen-check) as make rebuilds it and the ECO 2
+# layout: no start cell moves, and only the cells that the patch removes are
+# excepted.
 
 #==============================================================================
 # ECO targets
 #==============================================================================
-# The patch changes the clear handshake of eight buffer sides, 14 reset
-# synchronizers and six port handshakes, a few hundred gates of the 43,000
-# placed cells; each figure is held to about 2% of the layout.
+# ECO 2 changes the overflow report and the marker request and take of the
+# four buffers, a few hundred gates at most of the 43,500 placed cells; each
+# figure is held to about 2% of the layout, as ECO 1's was.
 [[goal]]
 figure = "cells_added"
 max    = 1000

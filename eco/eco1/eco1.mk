@@ -26,19 +26,20 @@ eco1-src:
 #==============================================================================
 # Checks and sign-off of the ECO layout
 #==============================================================================
-# The project's checks run on the eco1 flow variant with these settings, and
-# write their excerpts beside release 1.0's, in runs/excerpts/eco1.
-ECO1_RESULTS     = $(FLOW_WORK)/results/asap7/leery_cata/eco1
+# The project's checks run on ECO 2's flow variant eco2_1v1 (the layout of
+# release 1.1) with these settings, and write their excerpts beside release
+# 1.0's, in runs/excerpts/eco1.
+ECO1_RESULTS     = $(FLOW_WORK)/results/asap7/leery_cata/eco2_1v1
 ECO1_SYNTH       = build/eco1/synth
 ECO1_CHECK_VARS  = FLOW_RESULTS=$(ECO1_RESULTS) CHECKS_DIR=build/eco1/checks \
   EXCERPTS=runs/excerpts/eco1 SYNTH_NETLIST=$(ECO1_SYNTH)/leery_cata.v RTL_DIR=$(ECO1_SRC)/rtl
-ECO1_HANDOFF_VARS = FLOW_VARIANT=eco1 HANDOFF_DIR=$(CURDIR)/build/handoff_eco1 HANDOFF_COMMIT=$(CURDIR)/handoff_eco1 \
+ECO1_HANDOFF_VARS = FLOW_VARIANT=eco2_1v1 HANDOFF_DIR=$(CURDIR)/build/handoff_eco1 HANDOFF_COMMIT=$(CURDIR)/handoff_eco1 \
   HANDOFF_RUN=$(ECO1_RUN) HANDOFF_SIGNOFF=$(CURDIR)/runs/excerpts/eco1/signoff_power.json \
   HANDOFF_SIGNOFF_RUN=$(ECO1_SIGNOFF_RUN)
 
 # The layout run and the sign-off run that the 1.1 views name
-ECO1_RUN         ?= E2
-ECO1_SIGNOFF_RUN ?= S09
+ECO1_RUN         ?= E7
+ECO1_SIGNOFF_RUN ?= S42
 
 # The crossing test drives release 1.0's lane ports, so it is left to the
 # 1.0 checks; the 1.1 crossings are proved in eco/eco1/formal.
@@ -50,7 +51,7 @@ ECO1_CHECKS      = bus-report clock-report scan-shift xcheck gating-report hold-
 # renews the committed file; eco1-frozen-check fails if a rebuilt layout
 # removes other cells.
 ECO1_FROZEN_ARGS = --start build/flow/results/asap7/leery_cata/base/6_final.def \
-  --start-path $(FLOW_RESULTS)/6_final.def --final $(ECO1_RESULTS)/6_final.def
+  --start-path $(ECO1_START).def --final $(ECO1_LAYOUT_RESULTS)/6_final.def
 
 eco1-frozen:
 	$(PYTHON) $(ECO1_DIR)/frozen_except.py $(ECO1_FROZEN_ARGS) --out $(ECO1_DIR)/frozen.toml
@@ -82,9 +83,10 @@ eco1-checks:
 # register by register. The ECO netlist against the RTL in one step ended
 # with no answer (runs/eco1.rst). The reopen bound is checked by the bench
 # runs with late synchronizer takes.
-signoff-eco1: eco1-layout
+signoff-eco1: eco1-layout eco2_1v1-layout
 	status=0; \
 	$(MAKE) eco1-frozen-check || status=1; \
+	$(MAKE) eco2_1v1-frozen-check || status=1; \
 	$(MAKE) eco1-handoff || status=1; \
 	$(PYTHON) scripts/vt_share.py $(ECO1_RESULTS)/6_final.def || status=1; \
 	RTL_LIST=$(ECO1_SRC)/files.f SYNTH_OUT=$(ECO1_SYNTH) \
@@ -93,6 +95,7 @@ signoff-eco1: eco1-layout
 	  $(call EQUIV_RUN,$(ECO1_RESULTS)/6_final.v,build/eco1/eq/final,scan) || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	$(MAKE) eco1-whole-route || status=1; \
+	$(MAKE) eco2_1v1-whole-route || status=1; \
 	$(MAKE) eco1-proof || status=1; \
 	$(MAKE) -f tools/sim.mk sim-eco1-late-sync || status=1; \
 	signoff run signoff/leery_cata_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff_eco1 || status=1; \

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 #==============================================================================
 # frozen_except.py
-# Frozen table of release 1.1 from the start and ECO layouts
+# Frozen table of an ECO release from the start and ECO layouts
 #==============================================================================
 
-"""Write the [frozen] table of the release 1.1 sign-off configuration.
+"""Write the [frozen] table of an ECO release's sign-off configuration.
 
 Every component of the start DEF that the ECO layout no longer holds is listed
 under except: the gates of the replaced cones and the flip-flops that the
@@ -47,6 +47,10 @@ def main():
     parser.add_argument("--start-path", required=True, help="start DEF to read")
     parser.add_argument("--final", required=True, help="ECO layout DEF to read")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release", default="1.1", help="release the table belongs to")
+    parser.add_argument("--change", default="ECO 1 on release 1.0",
+                        help="the ECOs and the layout they start from")
+    parser.add_argument("--target", default="eco1-frozen", help="make target that writes the table")
     args = parser.parse_args()
 
     start = components(args.start_path)
@@ -58,14 +62,14 @@ def main():
     lines = [
         "#" + "=" * 78,
         "# frozen.toml",
-        "# Frozen start of release 1.1, written by frozen_except.py",
+        f"# Frozen start of release {args.release}, written by frozen_except.py",
         "#" + "=" * 78,
         "",
-        "# Generated from the start and ECO layouts (make eco1-frozen); do not edit.",
+        f"# Generated from the start and ECO layouts (make {args.target}); do not edit.",
         "[frozen]",
         f'start  = "{args.start}"',
         'keep   = ["ports", "pins", "pin_order", "outline", "placement"]',
-        'reason = "ECO 1 on release 1.0: ports, pins, outline and placement of every kept cell '
+        f'reason = "{args.change}: ports, pins, outline and placement of every kept cell '
         'stay; the cells listed are the gates of the replaced cones and the flip-flops that '
         'the patch removes"',
         "except = [",

@@ -16,7 +16,8 @@ ECO1_LAYOUT_RESULTS =  $(FLOW_WORK)/results/asap7/leery_cata/eco1
 ECO1_LAYOUT_REPORTS =  $(FLOW_WORK)/reports/asap7/leery_cata/eco1
 ECO1_LAYOUT_LOGS    =  $(FLOW_WORK)/logs/asap7/leery_cata/eco1
 ECO1_LAYOUT_OBJECTS =  $(FLOW_WORK)/objects/asap7/leery_cata/eco1
-ECO1_START          =  $(FLOW_RESULTS)/6_final
+ECO1_BASE_RESULTS   =  $(FLOW_WORK)/results/asap7/leery_cata/base
+ECO1_START          =  $(ECO1_BASE_RESULTS)/6_final
 ECO1_MAX_CHAIN      := $(shell sed -n 's/^export SCAN_MAX_LENGTH *= *//p' $(FLOW_DIR)/config.mk)
 
 # Liberty of every cell that synthesis and repair may use, for the netlist
@@ -27,7 +28,7 @@ ECO1_MACRO_LEFS     =  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)
 
 ECO1_ORFS           =  $(ORFS) FLOW_VARIANT=eco1 \
   ECO1_START_DB=$(ECO1_START).odb ECO1_START_SDC=$(ECO1_START).sdc ECO1_START_SPEF=$(ECO1_START).spef \
-  ECO1_START_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv ECO1_START_NETLIST=$(ECO1_LAYOUT_OBJECTS)/start.v \
+  ECO1_START_CHAINS=$(ECO1_BASE_RESULTS)/scan_chains.tsv ECO1_START_NETLIST=$(ECO1_LAYOUT_OBJECTS)/start.v \
   ECO1_EDITS=$(ECO1_LAYOUT_OBJECTS)/edits.tcl ECO1_TOUCHED=$(ECO1_LAYOUT_OBJECTS)/touched_nets.txt \
   ECO1_NEW_CELLS=$(ECO1_LAYOUT_OBJECTS)/new_cells.txt ECO1_FLOW_DIR=$(FLOW_DIR) \
   ECO1_FLOW_SDC=$(FLOW_SDC) ECO1_HOLD_SDC=$(wildcard $(ECO1_HOLD_SDC))
@@ -54,7 +55,9 @@ $(ECO1_NETLIST): eco/eco1/rtl.patch eco/eco2/rtl.patch $(RTL_FILES) rtl/files.f 
 #------------------------------------------------------------------------------
 # Start netlist and patch
 #------------------------------------------------------------------------------
-$(ECO1_START).odb: $(HANDOVER)
+# The start's own paths, so that a sub-make with FLOW_RESULTS set to a later
+# layout for its checks leaves release 1.0's layout alone
+$(ECO1_START).odb: $(ECO1_BASE_RESULTS)/1_2_yosys.v $(ECO1_BASE_RESULTS)/1_2_yosys.sdc
 	$(ORFS) finish
 
 $(ECO1_LAYOUT_OBJECTS)/start.v: $(ECO1_START).odb $(ECO1_LAYOUT_DIR)/eco_netlist.tcl
@@ -62,17 +65,17 @@ $(ECO1_LAYOUT_OBJECTS)/start.v: $(ECO1_START).odb $(ECO1_LAYOUT_DIR)/eco_netlist
 
 eco1-diff: $(ECO1_LAYOUT_OBJECTS)/edits.tcl
 
-$(ECO1_LAYOUT_OBJECTS)/edits.tcl: $(ECO1_LAYOUT_OBJECTS)/start.v $(ECO1_NETLIST) $(FLOW_NETLIST) \
+$(ECO1_LAYOUT_OBJECTS)/edits.tcl: $(ECO1_LAYOUT_OBJECTS)/start.v $(ECO2_PRE_NETLIST) $(FLOW_NETLIST) \
   $(ECO1_LAYOUT_DIR)/netlist_diff.py
 	$(PYTHON) $(ECO1_LAYOUT_DIR)/netlist_diff.py --liberty $(ECO1_LIBERTY) --lef $(ECO1_MACRO_LEFS) \
-	  --released $(FLOW_NETLIST) --patched $(ECO1_NETLIST) --layout $(ECO1_LAYOUT_OBJECTS)/start.v \
+	  --released $(FLOW_NETLIST) --patched $(ECO2_PRE_NETLIST) --layout $(ECO1_LAYOUT_OBJECTS)/start.v \
 	  --edits $@ --report $(ECO1_LAYOUT_REPORTS)/eco1_diff.txt --proof $(ECO1_LAYOUT_OBJECTS)/patch_proof
 
 #------------------------------------------------------------------------------
 # Layout steps
 #------------------------------------------------------------------------------
 $(ECO1_LAYOUT_RESULTS)/eco1_1_edit.odb: $(ECO1_LAYOUT_OBJECTS)/edits.tcl $(ECO1_LAYOUT_DIR)/eco_edit.tcl \
-  $(ECO1_LAYOUT_DIR)/eco_procs.tcl $(FLOW_RESULTS)/scan_chains.tsv
+  $(ECO1_LAYOUT_DIR)/eco_procs.tcl $(ECO1_BASE_RESULTS)/scan_chains.tsv
 	$(call ECO1_SESSION,eco_edit.tcl,eco1_1_edit.log)
 
 $(ECO1_LAYOUT_RESULTS)/6_1_fill.odb: $(ECO1_LAYOUT_RESULTS)/eco1_1_edit.odb $(ECO1_LAYOUT_DIR)/eco_route.tcl \
@@ -106,7 +109,7 @@ eco1-picture: $(ECO1_LAYOUT_RESULTS)/6_final.odb
 # Every endpoint of the final netlist proved against the patched netlist
 eco1-netlist-check: $(ECO1_LAYOUT_RESULTS)/6_final.odb
 	$(PYTHON) $(ECO1_LAYOUT_DIR)/netlist_diff.py --check --liberty $(ECO1_LIBERTY) --lef $(ECO1_MACRO_LEFS) \
-	  --released $(FLOW_NETLIST) --patched $(ECO1_NETLIST) --layout $(ECO1_LAYOUT_RESULTS)/6_final.v \
+	  --released $(FLOW_NETLIST) --patched $(ECO2_PRE_NETLIST) --layout $(ECO1_LAYOUT_RESULTS)/6_final.v \
 	  --report $(ECO1_LAYOUT_REPORTS)/eco1_netlist_check.txt --proof $(ECO1_LAYOUT_OBJECTS)/check_proof
 
 eco1-layout: $(ECO1_LAYOUT_RESULTS)/6_final.gds eco1-scan-check eco1-netlist-check eco1-picture
@@ -114,7 +117,7 @@ eco1-layout: $(ECO1_LAYOUT_RESULTS)/6_final.gds eco1-scan-check eco1-netlist-che
 	  --start-def $(ECO1_START).def --final-def $(ECO1_LAYOUT_RESULTS)/6_final.def \
 	  --final-netlist $(ECO1_LAYOUT_RESULTS)/6_final.v --diff $(ECO1_LAYOUT_REPORTS)/eco1_diff.txt \
 	  --check $(ECO1_LAYOUT_REPORTS)/eco1_netlist_check.txt --logs $(ECO1_LAYOUT_LOGS) \
-	  --start-reports $(FLOW_REPORTS) --reports $(ECO1_LAYOUT_REPORTS) \
+	  --start-reports $(FLOW_WORK)/reports/asap7/leery_cata/base --reports $(ECO1_LAYOUT_REPORTS) \
 	  --chains $(ECO1_LAYOUT_RESULTS)/scan_chains.tsv --max-chain $(ECO1_MAX_CHAIN) \
 	  --picture $(ECO1_LAYOUT_REPORTS)/eco1_changed.png --out $(ECO1_LAYOUT_REPORTS)/eco1_summary.txt
 

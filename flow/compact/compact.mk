@@ -9,7 +9,7 @@ COMPACT_DIR      := $(FLOW_DIR)/compact
 COMPACT_RESULTS  =  $(FLOW_WORK)/results/asap7/leery_cata/compact
 COMPACT_REPORTS  =  $(FLOW_WORK)/reports/asap7/leery_cata/compact
 COMPACT_LOGS     =  $(FLOW_WORK)/logs/asap7/leery_cata/compact
-COMPACT_NETLIST  =  $(ECO1_NETLIST)
+COMPACT_NETLIST  =  $(ECO2_PRE_NETLIST)
 COMPACT_CONFIG   =  $(PROJECT_ROOT)/build/compact/config.mk
 
 COMPACT_ORFS     =  $(ORFS) -f $(COMPACT_DIR)/stages.mk FLOW_VARIANT=compact \
@@ -32,13 +32,14 @@ COMPACT_HANDOVER = $(COMPACT_RESULTS)/1_2_yosys.v $(COMPACT_RESULTS)/1_2_yosys.s
 #------------------------------------------------------------------------------
 # Checks, hand-off views and sign-off of release 2.0
 #------------------------------------------------------------------------------
-# The project's checks run on the compact variant with these settings and
-# write their excerpts in runs/excerpts/compact.
-COMPACT_RUN         ?= C43
-COMPACT_SIGNOFF_RUN ?= S24
-COMPACT_CHECK_VARS   = FLOW_RESULTS=$(COMPACT_RESULTS) CHECKS_DIR=build/compact/checks \
-  EXCERPTS=runs/excerpts/compact SYNTH_NETLIST=$(COMPACT_NETLIST) RTL_DIR=$(ECO1_SRC)/rtl
-COMPACT_HANDOFF_VARS = FLOW_VARIANT=compact HANDOFF_DIR=$(PROJECT_ROOT)/build/handoff_compact \
+# The project's checks run on ECO 2's flow variant eco2_2v0 (the layout of
+# release 2.0, eco/eco2/layout.mk) with these settings and write their
+# excerpts in runs/excerpts/compact.
+COMPACT_RUN         ?= E8
+COMPACT_SIGNOFF_RUN ?= S43
+COMPACT_CHECK_VARS   = FLOW_RESULTS=$(eco2_2v0_RESULTS) CHECKS_DIR=build/compact/checks \
+  EXCERPTS=runs/excerpts/compact SYNTH_NETLIST=$(ECO1_NETLIST) RTL_DIR=$(ECO1_SRC)/rtl
+COMPACT_HANDOFF_VARS = FLOW_VARIANT=eco2_2v0 HANDOFF_DIR=$(PROJECT_ROOT)/build/handoff_compact \
   HANDOFF_COMMIT=$(PROJECT_ROOT)/handoff_compact HANDOFF_RUN=$(COMPACT_RUN) \
   HANDOFF_SIGNOFF=$(PROJECT_ROOT)/runs/excerpts/compact/signoff_power.json \
   HANDOFF_SIGNOFF_RUN=$(COMPACT_SIGNOFF_RUN) \
@@ -53,19 +54,23 @@ $(eval $(call VARIANT_RULES,compact,COMPACT,COMPACT_DIR))
 
 .PHONY: signoff-compact
 
-# Every step runs, and the target fails if any of them failed. The final
-# netlist is proved equal to the patched RTL in one step, as release 1.0's
-# is to its RTL.
-signoff-compact: compact-layout
+# Every step runs, and the target fails if any of them failed. The ECO
+# netlist is proved equal to the patched RTL in two steps, as release 1.1's
+# is: the patched synthesis netlist against the RTL, and the ECO netlist
+# against that netlist register by register.
+signoff-compact: eco2_2v0-layout
 	status=0; \
 	$(MAKE) compact-floorplan-check || status=1; \
+	$(MAKE) eco2_2v0-frozen-check || status=1; \
 	$(MAKE) compact-handoff || status=1; \
 	$(MAKE) compact-handoff-check || status=1; \
-	$(PYTHON) scripts/vt_share.py $(COMPACT_RESULTS)/6_final.def || status=1; \
+	$(PYTHON) scripts/vt_share.py $(eco2_2v0_RESULTS)/6_final.def || status=1; \
 	RTL_LIST=$(ECO1_SRC)/files.f SYNTH_OUT=$(ECO1_SYNTH) \
-	  $(call EQUIV_RUN,$(COMPACT_RESULTS)/6_final.v,build/compact/eq/final,scan) || status=1; \
+	  $(call EQUIV_RUN,$(ECO1_SYNTH)/leery_cata.v,build/compact/eq/synth) || status=1; \
+	GOLDEN=$(ECO1_SYNTH)/leery_cata.v \
+	  $(call EQUIV_RUN,$(eco2_2v0_RESULTS)/6_final.v,build/compact/eq/final,scan) || status=1; \
 	$(MAKE) compact-checks || status=1; \
-	$(MAKE) compact-whole-route || status=1; \
+	$(MAKE) eco2_2v0-whole-route || status=1; \
 	signoff run signoff/leery_cata_compact.toml $(SIGNOFF_FLAGS) --out build/signoff_compact || status=1; \
 	exit $$status
 

@@ -51,8 +51,8 @@ fast-path-classes:
 #------------------------------------------------------------------------------
 # The project's checks run on the fast variant with these settings and write
 # their excerpts in runs/excerpts/fast.
-FAST_RUN            ?= F4
-FAST_SIGNOFF_RUN    ?= S30
+FAST_RUN            ?= F7
+FAST_SIGNOFF_RUN    ?= S44
 FAST_CHECK_VARS      = FLOW_RESULTS=$(FAST_RESULTS) CHECKS_DIR=build/fast/checks \
   EXCERPTS=runs/excerpts/fast SYNTH_NETLIST=$(FAST_NETLIST) RTL_DIR=$(FAST_SRC)/rtl CHECKS_SDC=$(FAST_SDC)
 FAST_HANDOFF_VARS    = FLOW_VARIANT=fast HANDOFF_DIR=$(PROJECT_ROOT)/build/handoff_fast \

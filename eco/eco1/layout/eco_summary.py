@@ -97,9 +97,11 @@ def main():
     parser.add_argument("--max-chain", type=int, required=True)
     parser.add_argument("--picture", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--title", default="Flow variant eco1 on the routed layout of release 1.0")
+    parser.add_argument("--log-prefix", default="eco1", help="name of the variant's step logs")
     arguments = parser.parse_args()
 
-    lines = ["Flow variant eco1 on the routed layout of release 1.0", ""]
+    lines = [arguments.title, ""]
 
     # Cells by comparing the netlists written before and after
     start = instances(arguments.start_netlist)
@@ -125,9 +127,9 @@ def main():
 
     # Patch, placement and routing from the step logs
     diff = read(arguments.diff)
-    edit_log = os.path.join(arguments.logs, "eco1_1_edit.log")
+    edit_log = os.path.join(arguments.logs, arguments.log_prefix + "_1_edit.log")
     edit = read(edit_log)
-    route_log = os.path.join(arguments.logs, "eco1_2_route.log")
+    route_log = os.path.join(arguments.logs, arguments.log_prefix + "_2_route.log")
     route = read(route_log)
     lines.append("2 Patch, placement and routing")
     for pattern in (r"^  changed\s+\d+ registers.*$", r"^Patch: .*$"):
