@@ -882,3 +882,241 @@ to spare, so a stall of 5,800 cycles fails a correct design (probe runs D3
 and D4 of ``runs/fast_01_bench.rst``). Its ``rst_ctl_n`` pulse of 10 ctl
 cycles is 22 ps short of the 17.8 ns minimum, so the minimum is not tested
 at its length.
+
+Elastic buffer mend after a core_clk stop
+=========================================
+
+The mend of the elastic buffer's overflow report and marker request (Leery-CATA
+block specification, sections 5.1 and 5.3, and Leery-CATA ports and registers,
+sections 3.4 and 4.2) was reviewed from those sections, the patched RTL of
+``lane_rx``, ``lane_drain`` and ``leery_cata``, and the constraints. In the
+patched RTL the lane sends a marker request only while its previous one is
+acknowledged, and a marked instant that meets an unacknowledged request is
+dropped as at a full buffer and reported on the overflow line. Stop, restart
+and reset cases were worked through the RTL edge by edge and then run in
+simulations of the whole block, whose harness was written for the review and
+not kept. The runs used Verilator, core periods of 0.8889 and 0.8138 ns, lanes
+at 4.068 ns and both lane counts. ``core_clk`` and ``ctl_clk`` stop together
+after a low phase, and every synchronizer takes a change at the first edge
+after it arrives. On the RTL without the mend the same harness reproduces the
+three faults that the mend answers: ``EB_OVERFLOW`` stays 0 after an even
+number of drops (Y1), a marker written soon after a restart is lost in 3,771 of
+the 4,182 runs of Y4, and M+32 is marked in place of M in 351 of 2,745
+lane-first runs (Y5).
+
+Runs Y16 to Y21 were made on the patched RTL as it now stands. In every run the
+harness counts the marked words written while a request is pending, the wrong
+words marked, the requests taken after their word was read and the marked
+instants dropped for a pending request. For each such drop it checks that the
+next change of the overflow line reaches the core while its side is open. In
+all 52,665 runs no marked word was written without its request, no wrong word
+was marked, no request was taken after its word was read and every marker
+dropped for a pending request was reported. In Y22 a copy of ``lane_rx`` that
+never drops a marked instant for a pending request writes such words, and the
+harness counts them. Rows J1 and J8 give the cases in which a marker is
+dropped, rows J2 to J4 stated limits and a document change, and rows J5 to J7
+cases that hold. The testbench, the proof of section 15.8, synthesis and the
+layout were not run for this review. Late synchronizer takes were not modelled,
+and unequal crossing delays only in runs Y8 and Y17.
+
+The results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - J1
+     - A marker launched just after a single stop meets an unacknowledged
+       request. Lane 0 runs at full rate with markers M1 and M2 512 instants
+       apart, ``AUTO_DELAY`` = 0 and the core at 0.8889 ns. The clocks stop at
+       8,577.00 ns, 160.3 ns before M1's word 0. The lane writes M1 with its
+       request, fills the buffer and drops the later instants. The clocks
+       restart at 12,901.09 ns, 1.87 ns before M2's word 0 is launched. Restart
+       edge 1 reads the one word that the core already saw, its Gray read
+       pointer gives the lane room at edge 2, and the core takes M1's request
+       at edge 3. M2 reaches the room test at 12,911.10 ns, before the
+       acknowledge has reached the lane.
+     - minor
+     - Stated. M2 is dropped with its instant, and the overflow line toggles
+       for the drop at 12,915.17 ns, when the acknowledge of its previous
+       change arrives. The core sees the change at 12,917.05 ns with its side
+       open and sets ``EB_OVERFLOW[0]``, which the drops of the stop had set
+       already. M1 leaves marked, and M2's symbol leaves without
+       ``out_marker``. Section 5.3 and section 4.2 of Leery-CATA ports and
+       registers state the drop. In the runs, the markers dropped with room had
+       their word 0 launched 0.17 to 1.87 ns after the restart at 0.8889 ns and
+       0.57 to 2.07 ns at 0.8138 ns. With the acknowledge's path 0.6 ns longer,
+       as the constraints allow, the latest launch was 2.77 and 2.97 ns after
+       the restart, where section 5.3 gives about 2 ns. A late take by the
+       lane's first stage of the acknowledge would widen the window by a lane
+       cycle, and was not run.
+     - Y16 repeats the 5,043 runs of Y9 at both periods and lane counts (20,172
+       runs). At each lane count M2 meets an unacknowledged request in 2,952
+       runs at 0.8889 ns and 3,198 at 0.8138 ns. In 378 and 288 of them the
+       buffer has room, so the request alone drops M2, and in the others the
+       buffer is full as well. Every drop is reported. It also repeats the
+       4,182 runs of Y4 with restarts 1 to 6 instants before M2 at 0.8889 ns
+       and four lanes, in which M2's word 0 is launched 3.7 to 52.4 ns after
+       the restart and M2 leaves marked in every run. Y17 repeats the 243 runs
+       of Y10 at both periods and lane counts. With the acknowledge's path 0.6
+       ns longer, 54 runs at 0.8889 ns and 99 at 0.8138 ns drop M2 with room,
+       and with equal paths none and 48, at either lane count.
+   * - J2
+     - A W1C is undone by drops made before it. Lane 0 runs at full rate with
+       the core side open and STATUS cleared. The clocks stop, the lane drops
+       two instants and then sends nothing. At the restart the core takes the
+       first change of ``eb_overflow`` and sets ``EB_OVERFLOW[0]`` at edge 3,
+       and the lane sends the held drop after the acknowledge, which sets the
+       bit again at edge 17 (18 at 0.8138 ns). A W1C of 0x100 that acts at a
+       core edge from 3 to 17 leaves the bit at 1 although no instant was
+       dropped after it. A marker dropped for a pending request is reported in
+       the same way.
+     - minor
+     - Stated. Section 5.1 says that a held drop reaches the core one round
+       trip of the acknowledge after the change before it, about 20 core cycles
+       with both clocks running, so that a W1C in that time or during a stop
+       can be followed by a set from an earlier drop. With three lane and three
+       core edges, a late take at each and both 0.6 ns paths, the round trip is
+       up to about 30 core edges, which the section does not give.
+     - Y20 includes 45 runs with 1, 2 and 5 drops and the W1C issued 0 to 14
+       ctl cycles after the restart. With 2 and 5 drops the bit returns
+       whenever the W1C acts at edges 7 to 17, and with one drop never.
+   * - J3
+     - Drops made while the core side is still closed set the bit. Lane 1 runs
+       at full rate, ``rst_rx1_n`` is low for 70 ns and the clocks stop 20.4 ns
+       after it rises, so that the lane side opens during the stop and the core
+       side stays closed (``BUFFER_OPEN[1]`` = 0). The lane writes the marked
+       instant M at index 0, fills the buffer, drops N instants and then sends
+       nothing. After the restart ``EB_OVERFLOW[1]`` reads 1 for N = 2 to 6.
+       For N = 1 it reads 0 in this case, where the core side opens at restart
+       edge 4, and 1 after a stop that lets it open at edge 1.
+     - minor
+     - Stated. Section 3.4 of Leery-CATA ports and registers sets the bit when
+       the report of a drop reaches the core side while it is open, and section
+       5.1 says the same of drops made while the core side is still closed. The
+       first change is seen before the side opens when the side opens at
+       restart edge 4, and the held drop that follows is seen after, which
+       gives the outcomes above.
+     - Y21 includes 42 runs with the stop at three points that open the core
+       side at restart edges 1, 3 and 4, N = 0 to 6 and two restart times. They
+       give 0 for N = 0 and 1 for N = 2 to 6, and for N = 1 the outcomes above.
+   * - J4
+     - The crossing table of specification section 11.2 listed the
+       ``eb_overflow`` toggle from rx_clkN to core_clk but not the acknowledge
+       that the mend adds, ``eb_overflow_ack`` from core_clk to rx_clkN through
+       ``u_sync_eb_overflow_ack`` in ``lane_rx``. The crossing lists of the
+       1.1, 2.0 and 3.0 sign-off configurations name it.
+     - minor
+     - Fixed. Section 11.2 has a row for ``eb_overflow_ack`` (core_clk to
+       rx_clkN, two-stage synchronizer). The constraints need no change,
+       because they set the 600 ps bound with no hold check from each lane
+       clock to core_clk and back. The drop for a pending request adds no
+       crossing, because it uses the acknowledge that the lane already
+       synchronizes.
+     - reading of the specification, the patched RTL, the sign-off
+       configurations and ``constraints/leery_cata.sdc``. Sign-off's crossing
+       check was not run.
+   * - J5
+     - ``EB_OVERFLOW`` after a stop with the core side open. Lane 0 at full
+       rate, STATUS cleared, the stop at 17 points of an instant, N = 1 to 6
+       drops, the restart 30, 45 or 60 ns after the last, and STATUS read 7 or
+       70 core cycles after the restart and 300 cycles later. Also a lane or
+       core reset of 70 ns that ends from 20 ns before to 40 ns after the
+       restart, while the lane holds a drop.
+     - none
+     - Holds. Every read returns ``EB_OVERFLOW[0]`` = 1 for every N, where the
+       RTL without the mend returns 0 for even N. After each reset STATUS reads
+       0, and a W1C followed by a later stop with drops sets the bit again. A
+       stale acknowledge in the lane after a clear cannot hold back a report,
+       because the lane's line returns to 0 at least one lane cycle before its
+       clear request, so the core's acknowledge returns to 0 ahead of its
+       answer (by reading).
+     - Y20, with 1,224 runs at both periods and four lanes, 726 reset runs and
+       124 with a W1C and a second stop after the reset at 0.8889 ns, and the
+       45 runs of row J2. Each run gives the same result as the matching run of
+       Y1 or Y2 on the mend, and no marker is dropped for a pending request.
+   * - J6
+     - Marker after a lane-first reopen. ``rst_rx1_n`` or ``rst_core_n`` is low
+       for 70 ns with markers 2,192 instants apart, the clocks stop 14 to 26 ns
+       after the port rises in 0.2 ns steps at up to nine lane and five core
+       phases, a marked instant M comes 60 ns after the stop, and the clocks
+       restart 40, 200 or 500 ns after M, with and without a full buffer.
+     - none
+     - Holds. In every run in which the lane side opened during the stop, M
+       leaves the drain first with its marker, carrier 1's first output instant
+       carries ``out_marker`` and no other instant is marked. This includes the
+       runs in which the core side opens at restart edge 3 or 4, where the take
+       and the first read share a cycle and the word at index 0 is marked
+       through the direct comparison. The marked word written first after the
+       clear never meets a pending request.
+     - Y21 repeats the 16,470 runs of Y5 at 0.8889 ns and four lanes. The 7,830
+       runs in which the lane side opened during the stop, 2,610 of them with
+       drops, give the results above, and the others end as in Y5. The runs of
+       Y5 at 0.8138 ns and at two lanes and the 8,856 runs checked at the
+       output port were not repeated.
+   * - J7
+     - The new crossing paths and the reset and unknown-value hazards.
+       ``marker_index`` now reaches ``read_marked`` and ``index_loaded``
+       through the comparison of the take cycle, ``eb_overflow_ack`` is a new
+       crossing, ``index_take`` now depends on ``hold``, which rises
+       asynchronously, and ``eb_overflow_ack`` and its synchronizer have no
+       reset. The drop rule makes the lane's write enable and overflow line
+       depend on the synchronized marker acknowledge.
+     - none
+     - Holds. The index is loaded with the request and changes only after the
+       lane has taken the acknowledge, which leaves at the take edge, so it is
+       stable from before the request's first stage until two lane edges after
+       the take. The take edge comes two core edges after that stage, so the
+       index has more than a core period of margin beyond the 600 ps bound of
+       the constraints, which also covers the acknowledge. A flip-flop that
+       takes the rise of ``hold`` in the take cycle is cleared two edges later,
+       and the other side of the buffer clears too. The drop rule is logic on
+       the lane clock after the acknowledge's synchronizer and adds no
+       flip-flop, and its terms are known once the lane's state is.
+     - reading of the patched RTL and the constraints, and Y7 (four-state check
+       of the mend's state after the power-up reset), which was run on a
+       version of the patch with the same flip-flops and not repeated. Placed
+       timing of the new paths and the scan chains of the mend were not
+       examined.
+   * - J8
+     - A marker meets an unacknowledged request up to 64 core cycles after a
+       second stop. Lane 0 runs at full rate with markers M1, M2 and M3 512
+       instants apart and the core at 0.8889 ns. The clocks stop at 8,501.82
+       ns, 235.5 ns before M1's word 0, and the lane writes M1 at index 0 with
+       61 words ahead of it. They restart at 12,894.26 ns for eight core edges,
+       in which the core takes M1's request and holds its index, and the lane
+       writes M2 at index 2 and sends its request. The clocks stop again and
+       restart at 17,018.21 ns, 50.4 ns before M3's word 0. The core takes M2's
+       request only after it has read M1, so M3 reaches the room test at
+       17,076.73 ns, 65.8 core cycles after the restart, while M2's request is
+       unacknowledged.
+     - minor
+     - Stated. M3 is dropped with its instant, and the core sees the overflow
+       line's change for it 2.15 ns later with its side open. M1 and M2 leave
+       marked. Section 5.3 gives this window, which lasts until the core has
+       read the index that it held, up to 64 core cycles. The window ends when
+       the acknowledge of the next take reaches the lane, about two lane cycles
+       after that read. The latest word 0 of a dropped marker in the runs was
+       launched 50.4 ns (56.7 core cycles) after the restart, so the end of the
+       64-cycle window was not reached. An earlier version of the patch queued
+       M3's index in this case and marked M3+32.
+     - Y18 repeats the 1,296 runs of Y13, with two stops, the first 22 to 29
+       instants before M1, a run of 3 to 32 core edges shortly before M2 and
+       the restart shortly before M3. M3 is dropped for a pending request with
+       room in 364 runs, 9.8 to 22.3 core cycles after the restart, and a
+       marker meets a pending request at a full buffer in 542 more. In 4,032
+       further runs the second restart comes 2 to 8 instants before M3, and 456
+       of them drop M3 with room, up to 65.8 core cycles after the restart. In
+       450 runs with M1 61 or 62 words deep and a run of 3 or 4 edges no marker
+       meets a pending request. Y19 repeats the 1,944 runs of Y14, with three
+       stops. It drops M3 and M4 with room in 1,404 runs and M4 alone in 540,
+       15.6 to 22.3 core cycles after the last restart. Every drop is reported,
+       and no run marks a wrong word. Y22 runs the 1,296 runs of Y18 on a copy
+       of ``lane_rx`` without the drop rule. It writes M3 with a request
+       pending in 364 runs, leaves a marked instant unmarked at the drain in
+       358 and marks a wrong word in 6, and the harness reports each.
