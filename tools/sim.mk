@@ -10,6 +10,7 @@
 #   make -f tools/sim.mk sim-lanes2       workload and stalls at DEROT_LANES = 2, both simulators
 #   make -f tools/sim.mk sim-vectors      regenerate tests/cases from the model
 #   make -f tools/sim.mk sim-eco1         release 1.1 runs from the patched copy, both simulators
+#   make -f tools/sim.mk sim-eco2-miss    stopped_clock without ECO 2's RTL patch, which must fail
 #   make -f tools/sim.mk sim-eco1-late-sync  release 1.1 reset runs with late synchronizer takes
 #   make -f tools/sim.mk sim-eco1-late-sync-fourstate  the same in Poppy (four-state)
 #   make -f tools/sim.mk sim-random-start sign-off runs in Verilator from random register values
@@ -197,6 +198,60 @@ ECO1_RUNS     ?= $(RUNS) core_stop_released
 sim-eco1:
 	$(MAKE) -k -f tools/sim.mk sim-bench sim-bench-fourstate SIM_SRC=$(ECO1_SRC) SIM_DIR=$(ECO1_SIM_DIR) \
 	  RUNS="$(ECO1_RUNS)" $(if $(SEED),SEED=$(SEED))
+
+#------------------------------------------------------------------------------
+# Release 1.1 without ECO 2's RTL patch, both simulators
+#------------------------------------------------------------------------------
+
+# stopped_clock on a copy without the patch must fail its checks A, B and C:
+# BENCH FAIL, exit status 0, at least one ERROR line of each check and no
+# other ERROR line. Verilator compiles this copy without C++ optimization,
+# which builds in about a minute where the optimized build takes three to
+# four, and the run then takes about 20 s instead of 3 s.
+ECO2_MISS_DIR    ?= build/eco2_miss
+ECO2_MISS_SRC    := $(ECO2_MISS_DIR)/src
+ECO2_MISS_BIN    := $(ECO2_MISS_DIR)/verilator/V$(BENCH_TOP)
+ECO2_MISS_RTL     = $(addprefix $(ECO2_MISS_SRC)/,$(shell cat rtl/files.f))
+ECO2_MISS_BENCH   = $(ECO2_MISS_SRC)/tb/leery_tb_pkg.sv $(ECO2_MISS_SRC)/tb/leery_cata_tb.sv
+ECO2_MISS_CHECKS := A B C
+ECO2_MISS_CFLAGS := OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
+
+.PHONY: sim-eco2-miss
+
+$(ECO2_MISS_SRC)/files.f: $(wildcard rtl/*.sv rtl/files.f tb/*.sv) $(wildcard eco/eco*/*.patch)
+	$(MAKE) -f eco/eco1/eco1.mk eco1-src ECO1_SRC=$(ECO2_MISS_SRC) ECO2_RTL=
+
+$(ECO2_MISS_BIN): $(ECO2_MISS_SRC)/files.f $(MACRO_MODELS)
+	$(VERILATOR) $(VERILATOR_OPTS) -MAKEFLAGS "$(ECO2_MISS_CFLAGS)" -Mdir $(ECO2_MISS_DIR)/verilator \
+	  $(ECO2_MISS_RTL) $(MACRO_MODELS) $(ECO2_MISS_BENCH) > $(ECO2_MISS_DIR)/verilator.build.log 2>&1 \
+	  || (tail -n 30 $(ECO2_MISS_DIR)/verilator.build.log; exit 1)
+
+# $(call ECO2_MISS_JUDGE,simulator name), inside the recipe with $$log set
+ECO2_MISS_JUDGE = \
+  last=$$(grep -v '^- ' $$log | tail -n 1); \
+  found=; missing=; \
+  for check in $(ECO2_MISS_CHECKS); do \
+    if grep -q "^ERROR.*(check $$check, " $$log; then found="$$found $$check"; else missing="$$missing $$check"; fi; \
+  done; \
+  other=$$(grep '^ERROR' $$log | grep -vc '(check [ABC], '); \
+  if [ "$$last" = "BENCH FAIL" ] && [ "$$(cat $$log.rc)" = "0" ] && [ -z "$$missing" ] && [ $$other -eq 0 ]; then \
+    echo "MISS  stopped_clock without ECO 2's RTL patch ($(1)): errors of checks$$found, as listed in tb/README.rst"; \
+  else \
+    echo "FAIL  stopped_clock without ECO 2's RTL patch ($(1)): last line '$$last', exit $$(cat $$log.rc), checks with no error:$${missing:- none}, $$other other ERROR lines"; \
+    status=1; \
+  fi
+
+sim-eco2-miss: $(ECO2_MISS_BIN) $(VECTORS)
+	@mkdir -p $(ECO2_MISS_DIR)/logs; status=0; \
+	log=$(ECO2_MISS_DIR)/logs/stopped_clock.verilator.log; \
+	$(ECO2_MISS_BIN) +test=stopped_clock $(RUN_ARGS) > $$log 2>&1; echo $$? > $$log.rc; \
+	$(call ECO2_MISS_JUDGE,Verilator); \
+	log=$(ECO2_MISS_DIR)/logs/stopped_clock.poppy.log; \
+	$(POPPY) sim --threads $(SIM_THREADS) --cache $(ECO2_MISS_DIR)/poppy/cache $(if $(SEED),--seed $(SEED)) \
+	  $(ECO2_MISS_RTL) $(MACRO_MODELS) $(ECO2_MISS_BENCH) --top $(BENCH_TOP) +test=stopped_clock $(RUN_ARGS) \
+	  > $$log 2>&1; echo $$? > $$log.rc; \
+	$(call ECO2_MISS_JUDGE,Poppy); \
+	exit $$status
 
 #------------------------------------------------------------------------------
 # Release 1.1 with late synchronizer takes, Verilator or Poppy
