@@ -35,7 +35,7 @@ FINAL      := $(FLOW_RESULTS)/6_final
 
 .PHONY: all ci bench mutants synth lanes eq eq-synth eq-placed placed-views \
   early vt-share final-views checks gating-report hold-report signoff signoff-excerpt \
-  known-miss mutant-answers tool-versions
+  known-miss eco2-miss mutant-answers tool-versions
 
 #==============================================================================
 # Synthesis
@@ -105,11 +105,16 @@ vt-share: placed-views
 # Continuous integration and sign-off
 #==============================================================================
 ci: bench mutants known-miss mutant-answers eb-crossing ci-place check-floorplan early \
-  eq-placed vt-share eco1-bench eco1-proof-1v0 compact-ci fast-ci fast-bench fast-marker-rule
+  eq-placed vt-share eco1-bench eco2-miss eco1-proof-1v0 compact-ci fast-ci fast-bench fast-marker-rule
 
 # Review row R16's failing run must fail exactly as listed, in both simulators
 known-miss:
 	$(MAKE) -f tools/sim.mk sim-known-miss
+
+# The ECO 2 checks of stopped_clock must fail on release 1.1 without its RTL
+# patch, in both simulators
+eco2-miss:
+	$(MAKE) -f tools/sim.mk sim-eco2-miss
 
 # Tests that kill three surviving mutants and proofs that two others are equal
 mutant-answers:
