@@ -123,3 +123,25 @@ S34,sign-off of F4 with the marker-close prediction (working tree),24.5,0,9.3,0,
 S35,recorded sign-off of F4 with the marker-close prediction (working tree),24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signoff_35_f4.txt
 S36,clean recorded sign-off of all four releases with the marker-close prediction,24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signoff_36.txt
 S37,release bars of release 3.0 (build of S36),24.5,0,9.3,0,0,6808.9,runs/excerpts/fast/signoff_37_release.txt
+E3,ECO GDS (ECO 1 and first ECO 2 patch on B16),34.1,0,5.2,0 in whole route,0,not measured,runs/eco2.rst
+C44,GDS (compact flow with the first ECO 2 patch),14.3,0,not measured,2 in whole route,0,not measured,runs/eco2.rst
+E4,ECO GDS (first ECO 2 patch on C43),14.8,0,4.3,0 in whole route,0,not measured,runs/eco2.rst
+F5,GDS (fast flow with the first ECO 2 patch),34.5,0,not measured,0 in whole route,0,not measured,runs/eco2.rst
+E5,ECO GDS (ECO 1 and second ECO 2 patch on B16; 1015 cells added),34.1,0,not measured,not run,0,not measured,runs/eco2.rst
+E6,ECO GDS (second ECO 2 patch on C43),14.8,0,not measured,3 in whole route,0,not measured,runs/eco2.rst
+C45,GDS (compact flow with the second ECO 2 patch),not measured,not measured,not measured,9 in whole route,not measured,not measured,runs/eco2.rst
+F6,GDS (fast flow with the second ECO 2 patch),19.8,0,not measured,0 in whole route,0,not measured,runs/eco2.rst
+E7,ECO GDS (ECO 2 on E2; release 1.1),27.3,0,5.5,0 in whole route,0,6778.2,runs/eco2.rst
+E8,ECO GDS (ECO 2 on C43; release 2.0),14.8,0,4.3,2 in whole route,0,6760.1,runs/eco2.rst
+F7,GDS (fast flow with ECO 2; release 3.0),18.6,0,not measured,0 after route repair (0 in whole route),0,6814.2,runs/eco2.rst
+S38,timing power and IR checks of E3 (--only),40.8,0,4.7,not checked,not checked,not measured,runs/eco2.rst
+S39,timing power and IR checks of E4 (--only),23.6,0,4.4,not checked,not checked,not measured,runs/eco2.rst
+S40,timing power and IR checks of F5 (--only),32.3,0,7.0,not checked,not checked,not measured,runs/eco2.rst
+S41,timing power and IR checks of F6 (--only),23.2,0,7.7,not checked,not checked,not measured,runs/eco2.rst
+S42,timing power and IR checks of E7 (--only),38.5,0,4.7,not checked,not checked,not measured,runs/eco2.rst
+S43,timing power and IR checks of E8 (--only),23.6,0,4.4,not checked,not checked,not measured,runs/eco2.rst
+S44,timing power and IR checks of F7 (--only),31.8,0,5.9,not checked,not checked,not measured,runs/eco2.rst
+S45,clean recorded sign-off of all four releases with ECO 2 (figures of release 1.1; 2.0 and 3.0 in their excerpts),38.5,0,4.7,0,0,6778.2,runs/excerpts/eco1/signoff_45.txt
+S46,release bars of release 1.1 (build of S45),38.5,0,4.7,0,0,6778.2,runs/excerpts/eco1/signoff_46_release.txt
+S47,release bars of release 2.0 (build of S45),23.6,0,4.4,0,0,6760.1,runs/excerpts/compact/signoff_47_release.txt
+S48,release bars of release 3.0 (build of S45),31.8,0,5.9,0,0,6814.2,runs/excerpts/fast/signoff_48_release.txt
