@@ -187,6 +187,16 @@ cycles once both of its clocks run and both of its ports are high. Release
 The core takes its first transfer at the 12th or 13th core edge after
 ``rst_core_n`` rises, seven edges later than in release 1.0.
 
+After any stop of ``core_clk``, releases 1.1, 2.0 and 3.0 report every
+instant dropped at a full elastic buffer in ``EB_OVERFLOW``. A marked instant
+that reaches a lane within a few nanoseconds after ``core_clk`` restarts can
+be dropped and reported as well (Leery-CATA block specification, section
+5.3). Software that reads ``EB_OVERFLOW`` after a restart can therefore see
+a drop of a marker, and the carrier's symbol that it started then leaves
+without ``out_marker``. Release 1.0 can lose the report of an even number
+of drops inside a stop, and leave a marker written soon after a restart
+unmarked without a status bit.
+
 
 3 Port timing
 =============
@@ -828,8 +838,8 @@ differences for the top are listed below.
      - ``handoff_eco1/``
      - ``handoff_compact/``
    * - layout run
-     - E2 (ECO on B16)
-     - C43 (laid out afresh; C9 and C1 in earlier 2.0 landings)
+     - E7 (ECO 2 on E2, ECO 1 on B16)
+     - E8 (ECO 2 on C43, which is laid out afresh)
    * - scan-mode models
      - ``scan_en`` held at 1
      - ``scan_en`` left free, with its checks; the top holds it
@@ -841,25 +851,24 @@ edge. Inside the block, the elastic buffers of lanes 1 to 3 are mirrored
 and all four stand on the core's south edge, and the M6 straps are 0.160 um
 wide (specification section 16.4); the top sees only the M7 straps.
 
-The figures of release 2.0 are those of flow run C43 and sign-off run S24
+The figures of release 2.0 are those of flow run E8 and sign-off run S45
 (``runs/excerpts/compact``): setup +23.6 ps at SS and hold +4.4 ps at FF
-over both modes, core clock skew 66.3 ps and insertion 291.2 ps at SS,
-pointer buses at most 98.2 ps with 25.6 ps of spread, static drop 1.25%,
-and 80.73 mW at the typical corner with the macro assumptions of section
+over both modes, core clock skew 66.4 ps and insertion 291.3 ps at SS,
+pointer buses at most 98.3 ps with 25.7 ps of spread, static drop 1.25%,
+and 80.75 mW at the typical corner with the macro assumptions of section
 6.2. A top that times the block flat keeps its own hold margin on the
 block's inputs, as for release 1.1 (+4.7 ps). The whole global route of
-C43 ends with no overflow, and the detailed route has no violation.
+E8 leaves two gcell edges one track over on M6 over two elastic buffers,
+and the detailed route has no violation.
 
-``make compact-handoff-check`` holds the views of C43 to the flat netlist
-within 2.99 ps in setup and 1.52 ps in hold at every port of both modes, at
-SS and FF (the bound is 5 ps). The scan-mode models of release 2.0 leave ``scan_en`` free,
-because the model writer gave one port's hold check 6.2 ps over the flat
-netlist's while the port was held at 1; a top that reads them holds
-``scan_en`` at 1 for shift, as the scan constraints do. The checks that the
-models carry on ``scan_en`` itself were not compared with the flat
-netlist. The hand-off constraints of release 2.0 are made in
-sign-off's timer and match the project's within 0.01 ps
-(``doc/release_2.0.rst``, section 5).
+``make compact-handoff-check`` holds the views of E8 to the flat netlist with
+no difference over both modes at SS and FF (the bound is 5 ps). The scan-mode
+models of release 2.0 leave ``scan_en`` free, because the model writer gave one
+port's hold check 6.2 ps over the flat netlist's while the port was held at 1;
+a top that reads them holds ``scan_en`` at 1 for shift, as the scan constraints
+do. The checks that the models carry on ``scan_en`` itself were not compared
+with the flat netlist. The hand-off constraints of release 2.0 are made in
+sign-off's timer (``doc/release_2.0.rst``, section 5).
 
 
 11 Release 3.0
@@ -1049,12 +1058,11 @@ The models and constraints of release 3.0 carry the periods of section 11.1
 and must not be mixed with those of the other releases, which carry
 888.9 and 1,777.8 ps.
 
-The views come from flow run F4 in release 1.0's outline, with release
-1.0's pin positions, bands and supply grid (sections 5 and 6), and their headers
-name the grade's clocks. The abstract check of the views passes: every port
-of both modes at SS and FF is within 4.89 ps in setup (``s_axi_bready``,
-scan mode at SS) and 2.94 ps in hold of the flat netlist, against a bound
-of 5 ps (``runs/excerpts/fast/handoff_check.txt``). The views were built
-from sign-off run S30 and rebuilt unchanged by the clean run S36 at commit
-``f5f2334``, whose sign-off of release 3.0 passed. The block's own figures
-of the layout are in the release 3.0 document, section 3.
+The views come from flow run F7 in release 1.0's outline, with release 1.0's
+pin positions, bands and supply grid (sections 5 and 6), and their headers name
+the grade's clocks. The abstract check of the views passes with no difference
+over both modes and corners, against a bound of 5 ps
+(``runs/excerpts/fast/handoff_check.txt``). The views were built from sign-off
+run S44 and rebuilt unchanged by the clean run S45 at commit ``0da9afe``, whose
+sign-off of release 3.0 passed, as did its release bars (S48). The block's own
+figures of the layout are in the release 3.0 document, section 3.

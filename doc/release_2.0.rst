@@ -18,17 +18,16 @@ the outline that the modem's next floorplan leaves each aligner: 211.25 by
 modes, constraints and every other target of the specification are those of
 release 1.1.
 
-The RTL is release 1.1's, the locked release 1.0 RTL with the ECO 1 patch,
-synthesized afresh from the patched copy. No restructuring was needed. The
-layout is flow variant ``compact`` (``flow/compact/``), run C43, from that
-netlist through floorplan, placement, scan, clock trees, routing, repair and
-GDS. The first landings of release 2.0 shipped run C1, and later ones run C9;
-C43 differs from C9 in the height of the elastic buffers, the width of the M6
-supply straps and two steps of the route stage's repair (section 2), and C9
-from C1 in the orientation of two elastic buffers and in the repair's
-treatment of the reset stages' scan multiplexers. Its floorplan trials and the
-attempts that went to GDS are recorded in ``runs/compact_01_floorplan.rst``,
-and its reviews in the design review table (rows C1 to C6 and D1 to D11).
+The RTL is release 1.1's, the locked release 1.0 RTL with the ECO 1 and
+ECO 2 patches. The layout is flow run E8, ECO 2 (``make eco2_2v0-layout``)
+on the routed database of flow run C43. C43 is flow variant ``compact``
+(``flow/compact/``) from release 1.1's netlist before ECO 2 through
+floorplan, placement, scan, clock trees, routing, repair and GDS, and make
+rebuilds it unchanged (DEF md5 0af9fcf7). ECO 2 adds 210 cells and removes
+106, moves no start cell and routes 588 nets again (``runs/eco2.rst``). C43's
+floorplan trials and the attempts that went to GDS are recorded in
+``runs/compact_01_floorplan.rst``, and its reviews in the design review
+table (rows C1 to C6 and D1 to D11).
 
 2 Floorplan
 ===========
@@ -59,7 +58,8 @@ netlist in C39.
 
 The picture below shows the routed layout of C43 in its smaller outline,
 with the loops in the channels, a thin north band and the elastic buffers
-on the core's south edge.
+on the core's south edge. ECO 2's cells lie in the lane clusters
+(``doc/eco2_2v0_changed.png``).
 
 .. image:: compact_routed.png
    :width: 540
@@ -69,61 +69,62 @@ on the core's south edge.
 =========
 
 The targets of the block specification are listed below with the figure of
-this release and the run that gave it. C43 figures come from the project's
-own scripts on the routed layout, S24 figures from the sign-off command
-(``make signoff-compact`` in the working tree; section 6 gives the clean
-runs).
+this release and the run that gave it. E8 figures come from the project's
+own scripts on the ECO layout, S45 figures from the sign-off command. The ECO
+targets are those of release 1.1's ECOs, about 2% of the layout each.
 
 =================================  ==================  =====================  ==========================================
 Target                             Limit               Measured               Run
 =================================  ==================  =====================  ==========================================
-Outline                            <= 28,000 um2,      211.25 x 132.03 um,    S24, ``goals``
+Outline                            <= 28,000 um2,      211.25 x 132.03 um,    S45, ``goals``
                                    1.6:1               27,891 um2
-Utilization                        62 to 74%           71.3% placed, 72.0%    C43 floorplan check; S24
+Utilization                        62 to 74%           71.3% placed, 72.1%    C43 floorplan check; S45
                                                        final
-Output rate, workload              >= 4,369 per 10k    4,370.1 per 10k        S24, bench run ``test=workload``
+Output rate, workload              >= 4,369 per 10k    4,370.1 per 10k        S45, bench run ``test=workload``
                                    core cycles         core cycles
-Setup, SS, 5% OCV, func            >= 0                +23.6 ps               S24
-Hold, FF, func and scan            >= 0                +4.4 ps, +4.4 ps       S24
-Setup, SS, scan (100 MHz)          >= 0                +4,368 ps              S24
-core_clk skew / insertion, SS      80 ps / 350 ps      66.3 ps / 291.2 ps     C43, ``scripts/clock_report.py``
-Lane clock skew / insertion, SS    80 ps / 350 ps      <= 32.3 ps / 103.2 ps  C43, ``scripts/clock_report.py``
-Pointer bus delay / spread         600 ps / 150 ps     <= 98.2 ps / 25.6 ps   C43, ``scripts/bus_report.py``, SS
-                                                       (FF: 48.9 / 11.9)
-SLVT share                         <= 25% of cells     6.93%                  C43, ``scripts/vt_share.py``
-Static IR drop                     3% per rail         1.25% (8.75 mV)        S24, fed at the M7 supply pins
-DRC, LVS, router violations        none                none                   S24; C43 detailed route
-Global-route overflow              none                none in the whole      C43, whole global route (``make
-                                                       route; 1 edge, 1       compact-whole-route``); C43 route
-                                                       track over, in the     stage after its repair
-                                                       route stage
-Scan chains                        16, <= 720, one     16: 195 per lane,      C43 chain list, ``scan_check.tcl``
+Setup, SS, 5% OCV, func            >= 0                +23.6 ps               S45
+Hold, FF, func and scan            >= 0                +4.4 ps, +4.4 ps       S45
+Setup, SS, scan (100 MHz)          >= 0                +4,368 ps              S45
+core_clk skew / insertion, SS      80 ps / 350 ps      66.4 ps / 291.3 ps     E8, ``scripts/clock_report.py``
+Lane clock skew / insertion, SS    80 ps / 350 ps      <= 34.7 ps / 104.7 ps  E8, ``scripts/clock_report.py``
+Pointer bus delay / spread         600 ps / 150 ps     <= 98.3 ps / 25.7 ps   E8, ``scripts/bus_report.py``, SS
+                                                       (FF: 49.0 / 12.0)
+SLVT share                         <= 25% of cells     6.93%                  E8, ``scripts/vt_share.py``
+Static IR drop                     3% per rail         1.25% (8.75 mV)        S45, fed at the M7 supply pins
+DRC, LVS, router violations        none                none                   S45; E8 detailed route
+Global-route overflow              none                2 edges, 1 track       E8, whole global route (``make
+                                                       over each, in the      eco2_2v0-whole-route``, which routes C43
+                                                       whole route (open)     with none)
+Scan chains                        16, <= 720, one     16: 198 per lane,      E8 chain list, ``scan_check.tcl``
                                    domain each         291 ctl, 694 to 713
                                                        core
-Every flip-flop scanned            all                 8,757 of 8,757         C43, ``scan_check.tcl`` and scan shift
-Clock gating, groups of 8 bits     all that hold       72.1% of flip-flops    C43, ``scripts/gating_report.py``
+Every flip-flop scanned            all                 8,769 of 8,769         E8, ``scan_check.tcl`` and scan shift
+Clock gating, groups of 8 bits     all that hold       72.0% of flip-flops    E8, ``scripts/gating_report.py``
                                                        by 161 gates, 5
                                                        groups listed
-Hold buffers                       a few percent       1,076 (2.5%)           C43, ``scripts/hold_report.py``
-Final netlist against the RTL      equal               equal, in one step     C43, equivalence of ``6_final.v`` with
-                                                                              the patched RTL
+Hold buffers                       a few percent       1,076 (2.5%)           E8, ``scripts/hold_report.py``
+Cells added / removed (ECO 2)      <= 1,000 each       210 / 106              S45, ``goals``
+Start cells moved (ECO 2)          0                   0                      S45, ``goals`` and ``frozen``
+Nets routed again (ECO 2)          <= 2,500            751                    S45, ``goals``
+Final netlist against the RTL      equal               equal, in two steps    E8 against the patched synthesis netlist,
+                                                                              which is proved equal to the RTL
 =================================  ==================  =====================  ==========================================
 
 The target of no global-route overflow is held to the whole global route,
 which takes every signal wire out of the final layout and routes it again
-with the flow's settings. The route stage's figure counts the gcell edges
-over capacity in the flow's own global route after its repair, whose routes
-guide the detailed router. C43's one edge there lies in the north band
-(11 routes on 10 tracks), and the detailed router left no violation.
+with the flow's settings. E8's two edges lie on M6 over the elastic buffers
+of lanes 1 and 3, where M6 has 6 tracks, and 13 of the 14 nets through them
+are unchanged from C43 (``runs/eco2.rst``, section 3). The ECO's incremental
+routes and the detailed router left no violation.
 
-Power is 80.73 mW at the typical corner (S24), of which 69.4 mW are the
+Power is 80.75 mW at the typical corner (S45), of which 69.4 mW are the
 macros' assumed power. Paths through the SRAM macros, power and IR drop rest
 on the macros' typical-only views and the specification's macro powers.
 
 4 Hand-off views
 ================
 
-The views of C43 are in ``handoff_compact/``, built by ``make
+The views of E8 are in ``handoff_compact/``, built by ``make
 compact-handoff`` and listed under ``[[rebuilt]]`` in
 ``signoff/leery_cata_compact.toml``: the LEF, the Liberty models of both modes
 at SS, FF and TT, the self-contained constraints, the pointer-bus report and
@@ -135,54 +136,34 @@ the manifest. The scan-mode models leave ``scan_en`` free and carry its checks
 5 Closed and open
 =================
 
-Release 2.0 has no open item in ``signoff/pending``. The target of no
-global-route overflow, which every layout up to C33 missed by one to 171
-gcell edges (C1, released in the first 2.0 landings, four; C9, released
-after it, two), is met by C43: its global route, made again in whole on the
-final layout, ends with no overflow (``runs/compact_01_floorplan.rst``). The
-edges of the earlier layouts all stood beside the elastic buffers, over
-which M6 is the only layer that runs east and west, and they moved from
-buffer to buffer as the buffers, clusters and units were moved (C5 to C25,
-C30 to C33). Turning the buffers a quarter cleared the route (C28) but left
-their pins unreachable by the router without breaking the M4 spacing rules
-(C26 to C29). The buffers on the core's south edge took the edges to two
-(C34), and with M6 straps of 0.160 um the whole route ended with none (C37,
-C39, C43). The margin is thin: one cell more or less moved it between none
-and one or two edges (C42 against C43).
+Release 2.0 has one open item in ``signoff/pending``: the target of no
+global-route overflow, which E8 misses by two gcell edges, one track over
+each, in its whole global route. C43 meets it. The edges of the earlier
+compact layouts all stood beside the elastic buffers, over which M6 is the
+only layer that runs east and west, and the buffers on the core's south
+edge with M6 straps of 0.160 um took the whole route to none (C37, C39,
+C43). The margin is thin: one cell more or less moved it between none and
+one or two edges (C42 against C43), and ECO 2's 210 cells move it to two,
+on nets that the ECO does not touch (``runs/compact_01_floorplan.rst``,
+``runs/eco2.rst``). More room over the buffers needs a new floorplan of the
+outline, which an ECO does not change.
 
 The abstract check of the views (``make compact-handoff-check``, part of
 ``make signoff-compact``, ``runs/excerpts/compact/handoff_check.txt``) passes
-on the views of C43: every port of both modes at SS and FF is within 2.99 ps
-in setup (``scan_in[0]``) and 1.52 ps in hold (``ref_time[17]``) of the flat
-netlist (C9's views: 2.89 and 2.69 ps; C1's: 1.55 and 1.29 ps). On C39's views
-it failed at ``ref_time[13]`` (5.69 ps in setup at FF, 5.02 ps in hold at SS),
-where setup repair had left the port driving a 100 um wire to one buffer; C43
-moves such a buffer to its pin (section 2). On C1's views of S14 it failed at
-one port, where the scan model at SS gave ``s_axi_bready`` 5.90 ps less hold
-slack than the flat netlist. A model probe (removed after this release) showed
-that the flow's model writer departs from the flat figure only while
-``scan_en`` is held at 1 (``runs/compact_02_signoff.rst``, section 3), so
-release 2.0's scan models are written with ``scan_en`` left free; their
-headers say so, and the top holds the port as the hand-off constraints do.
+on the views of E8 with no difference over both modes and both corners.
+Release 2.0's scan models are written with ``scan_en`` left free, because
+the flow's model writer departs from the flat figure only while
+``scan_en`` is held at 1 (``runs/compact_02_signoff.rst``, section 3);
+their headers say so, and the top holds the port as the hand-off
+constraints do. Release 2.0's constraints are made in sign-off's timer on
+the hand-off netlist (``scripts/handoff_constraints_netlist.tcl``, set in
+``flow/compact/compact.mk``), and the timing models by the flow's timer.
 
-The hand-off constraints of C1 were first made in the flow's timer, as for
-releases 1.0 and 1.1, and differed from the project's by up to 8.0 ps in
-scan mode: the port-budget helper that the constraints source takes the
-mean arrival over the rising-edge registers alone in that timer, and over
-every register with its active edge under the mode's case values in
-sign-off's timer, so the two picked other reference registers. Release
-2.0's constraints are now made in sign-off's timer on the hand-off netlist
-(``scripts/handoff_constraints_netlist.tcl``, set in
-``flow/compact/compact.mk``), and are within 0.01 ps of the project's in
-both modes. The timing models are still written by the flow's timer. The
-views of releases 1.0 and 1.1 are unchanged: the new settings of the
-hand-off scripts are empty for them.
-
-Sign-off's ``rtl`` check passes but is not a full proof, as in releases
-1.0 and 1.1: on C43, 1,041 of 28,132 compare points, all in the
-derotator, rest on random cycles (S24; 1,043 on C9 in S19, 1,042 on C1 in
-S12). The final netlist of C43 was proved equal to the patched RTL in one
-step by the project's equivalence run (S24's ``make signoff-compact``).
+Sign-off's ``rtl`` check passes but is not a full proof, as in releases 1.0 and
+1.1: 1,044 of 28,168 compare points, in the derotator, rest on 20,000 random
+cycles (S45; 1,045 for release 1.1). The final netlist of E8 was proved equal
+to the patched synthesis netlist register by register, and that netlist to the
+patched RTL, as for release 1.1, by ``make signoff-compact``.
 
 The open items of release 1.1 carry over, since release 2.0 ships the same
 function (``doc/release_1.1.rst``, section 5).
@@ -190,56 +171,21 @@ function (``doc/release_1.1.rst``, section 5).
 6 Sign-off runs
 ===============
 
-C43 was laid out in the working tree with the settings of
-``flow/compact/config.mk``, and its DEF equalled the trial's (md5
-0af9fcf7). ``make signoff-compact`` passed its own steps, the whole route
-among them, and its sign-off run passed 29 checks and failed ``record``
-only, on the wire length of the new layout, 453.4 mm against C9's recorded
-468.5 mm (run S24). After the views were renewed from S24 and their
-abstract check passed, the sign-off run with ``--record`` gave SIGNOFF PASS
-with 29 checks, ``rebuilt`` 14 of 14 on C43's views, and wrote 2.0's new
-rows to ``runs/signoff.csv`` (run S25). The earlier layout C39 was signed
-off in the same way (run S23) before its views failed the abstract check.
+From a clean checkout of commit ``0da9afe`` with an empty build folder and the
+locked files beside it, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt C43
+unchanged (DEF md5 0af9fcf7) and E8 (md5 bb95810b) and gave SIGNOFF PASS for
+release 2.0 with 30 checks, ``rebuilt`` 14 of 14 on E8's views, and wrote
+2.0's new rows to ``runs/signoff.csv`` (run S45). Its whole-route step passed
+for C43 and failed for E8 with the two edges of section 5, so ``make
+signoff`` ended with that failure, which sign-off's bars leave out as the
+project's own check. On the build of S45, ``signoff run
+signoff/leery_cata_compact.toml --release`` gave SIGNOFF PASS with 31
+checks and ``record`` 16 of 16 (run S47,
+``runs/excerpts/compact/signoff_47_release.txt``). The timing, power and IR
+figures equal those of the partial run S43 on the same layout.
 
-From a clean checkout of commit ``54d7993`` with an empty build folder and the
-locked files beside it, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt
-releases 1.0, 1.1 and 2.0 in 67 minutes with C43's DEF unchanged and gave
-SIGNOFF PASS for all three (29, 30 and 29 checks), and every figure, record
-row and committed excerpt came out unchanged. Its whole-route steps passed for
-all three layouts, and ``make signoff`` ended with no failure (run S26). On
-the build of S26, ``signoff run signoff/leery_cata_compact.toml --release``
-gave SIGNOFF PASS with 30 checks, ``record`` comparing with the rows of S25
-(run S27). CI (``.ci/run`` with an empty home folder) passed in 793 s on a
-clean clone of ``54d7993``, and the release 2.0 commits after it add only run
-records and documents.
-
-Before C43, C9 was laid out in the working tree with the settings of
-``flow/compact/config.mk``, and its DEF equalled the trial's (md5 e7669f2f).
-``make signoff-compact`` gave SIGNOFF PASS with 30 checks (run S19), and after
-the views were renewed from it, the sign-off run gave SIGNOFF PASS with 30
-checks, ``rebuilt`` comparing C9's views (run S20). From a clean checkout of
-commit 3c4db65 with an empty build folder and the locked files beside it,
-``make signoff SIGNOFF_FLAGS=--record`` rebuilt releases 1.0, 1.1 and 2.0 with
-C9's DEF unchanged and gave SIGNOFF PASS for all three (29, 30 and 29 checks),
-with 1.0's and 1.1's figures unchanged and 2.0's equal to S19's; ``record``
-wrote 2.0's new rows to ``runs/signoff.csv`` (run S21). On the build of S21,
-``signoff run signoff/leery_cata_compact.toml --release`` gave SIGNOFF PASS
-with 30 checks, ``record`` comparing with the rows of S21 (run S22).
-Sign-off's bars left C9's open overflow item out, since it is the project's
-own check, and ``make signoff`` then ended with a failure from its whole-route
-step. The runs and their excerpts are listed in
-``runs/compact_02_signoff.rst``.
-
-Before C9, from a clean checkout of commit 72061a5 with an empty build
-folder and the locked files beside it, ``make signoff
-SIGNOFF_FLAGS=--record`` rebuilt releases 1.0, 1.1 and 2.0 with C1's final
-DEF unchanged and gave SIGNOFF PASS for all three (29, 30 and 29 checks;
-run S16), and ``--release`` on that build passed with 30 checks (run S17).
-The earlier clean run S14 and its release run S15, at commit 74425a7, gave
-the same results with the earlier scan models. The clean run S13, at commit
-2976ac5, failed sign-off's ``rebuilt`` check on the hand-off constraints,
-which sign-off's timer had stamped with the date, and its floorplan check
-found no build folder; both were mended before S14.
+The earlier layouts of release 2.0 (C1, C9 and C43 before ECO 2) and their
+sign-off runs S12 to S27 are recorded in ``runs/compact_02_signoff.rst``.
 
 7 Make targets
 ==============
@@ -247,19 +193,24 @@ found no build folder; both were mended before S14.
 The targets of release 2.0 are listed below. ``make signoff`` runs
 ``signoff-compact`` after releases 1.0 and 1.1.
 
-==========================  ==================================================
-Target                      What it does
-==========================  ==================================================
-``make compact-layout``     the compact flow from the patched netlist to GDS;
-                            ``compact-whole-route`` routes C43 globally in
-                            whole
-``make signoff-compact``    the layout, floorplan check, hand-off views and
-                            their abstract check, equivalence, own checks,
-                            whole global route and sign-off run
-``make compact-ci``         the compact placement with its checks and early
-                            sign-off
-``make compact-handoff``    the hand-off views into ``build/handoff_compact``
-                            (``-update`` copies them into
-                            ``handoff_compact/``, ``-check`` times them
-                            against the flat netlist)
-==========================  ==================================================
+==============================  ==============================================
+Target                          What it does
+==============================  ==============================================
+``make compact-layout``         the compact flow from release 1.1's netlist
+                                before ECO 2 to GDS (C43);
+                                ``compact-whole-route`` routes it globally in
+                                whole
+``make eco2_2v0-layout``        ECO 2 on C43 (E8), the layout of release 2.0;
+                                ``eco2_2v0-whole-route`` routes C43 and E8
+                                globally in whole
+``make signoff-compact``        the layouts, floorplan check, frozen table,
+                                hand-off views and their abstract check,
+                                equivalence, own checks, whole global route
+                                and sign-off run
+``make compact-ci``             the compact placement with its checks and
+                                early sign-off
+``make compact-handoff``        the hand-off views into
+                                ``build/handoff_compact`` (``-update`` copies
+                                them into ``handoff_compact/``, ``-check``
+                                times them against the flat netlist)
+==============================  ==============================================
