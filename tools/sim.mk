@@ -11,6 +11,7 @@
 #   make -f tools/sim.mk sim-vectors      regenerate tests/cases from the model
 #   make -f tools/sim.mk sim-eco1         release 1.1 runs from the patched copy, both simulators
 #   make -f tools/sim.mk sim-eco2-miss    stopped_clock without ECO 2's RTL patch, which must fail
+#   make -f tools/sim.mk sim-eco3-miss    stopped_clock without ECO 3's RTL patch, which must fail
 #   make -f tools/sim.mk sim-eco1-late-sync  release 1.1 reset runs with late synchronizer takes
 #   make -f tools/sim.mk sim-eco1-late-sync-fourstate  the same in Poppy (four-state)
 #   make -f tools/sim.mk sim-random-start sign-off runs in Verilator from random register values
@@ -219,27 +220,31 @@ ECO2_MISS_CFLAGS := OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
 .PHONY: sim-eco2-miss
 
 $(ECO2_MISS_SRC)/files.f: $(wildcard rtl/*.sv rtl/files.f tb/*.sv) $(wildcard eco/eco*/*.patch)
-	$(MAKE) -f eco/eco1/eco1.mk eco1-src ECO1_SRC=$(ECO2_MISS_SRC) ECO2_RTL=
+	$(MAKE) -f eco/eco1/eco1.mk eco1-src ECO1_SRC=$(ECO2_MISS_SRC) ECO2_RTL= ECO3_RTL= ECO3_TB=
 
 $(ECO2_MISS_BIN): $(ECO2_MISS_SRC)/files.f $(MACRO_MODELS)
 	$(VERILATOR) $(VERILATOR_OPTS) -MAKEFLAGS "$(ECO2_MISS_CFLAGS)" -Mdir $(ECO2_MISS_DIR)/verilator \
 	  $(ECO2_MISS_RTL) $(MACRO_MODELS) $(ECO2_MISS_BENCH) > $(ECO2_MISS_DIR)/verilator.build.log 2>&1 \
 	  || (tail -n 30 $(ECO2_MISS_DIR)/verilator.build.log; exit 1)
 
-# $(call ECO2_MISS_JUDGE,simulator name), inside the recipe with $$log set
-ECO2_MISS_JUDGE = \
+# $(call MISS_JUDGE,simulator name,checks,patch name), inside the recipe with
+# $$log set. Errors of other checks count as other errors.
+MISS_JUDGE = \
   last=$$(grep -v '^- ' $$log | tail -n 1); \
-  found=; missing=; \
-  for check in $(ECO2_MISS_CHECKS); do \
+  found=; missing=; letters=; \
+  for check in $(2); do \
+    letters="$$letters$$check"; \
     if grep -q "^ERROR.*(check $$check, " $$log; then found="$$found $$check"; else missing="$$missing $$check"; fi; \
   done; \
-  other=$$(grep '^ERROR' $$log | grep -vc '(check [ABC], '); \
+  other=$$(grep '^ERROR' $$log | grep -vc "(check [$$letters], "); \
   if [ "$$last" = "BENCH FAIL" ] && [ "$$(cat $$log.rc)" = "0" ] && [ -z "$$missing" ] && [ $$other -eq 0 ]; then \
-    echo "MISS  stopped_clock without ECO 2's RTL patch ($(1)): errors of checks$$found, as listed in tb/README.rst"; \
+    echo "MISS  stopped_clock without $(3) ($(1)): errors of checks$$found, as listed in tb/README.rst"; \
   else \
-    echo "FAIL  stopped_clock without ECO 2's RTL patch ($(1)): last line '$$last', exit $$(cat $$log.rc), checks with no error:$${missing:- none}, $$other other ERROR lines"; \
+    echo "FAIL  stopped_clock without $(3) ($(1)): last line '$$last', exit $$(cat $$log.rc), checks with no error:$${missing:- none}, $$other other ERROR lines"; \
     status=1; \
   fi
+
+ECO2_MISS_JUDGE = $(call MISS_JUDGE,$(1),$(ECO2_MISS_CHECKS),ECO 2's RTL patch)
 
 sim-eco2-miss: $(ECO2_MISS_BIN) $(VECTORS)
 	@mkdir -p $(ECO2_MISS_DIR)/logs; status=0; \
@@ -251,6 +256,42 @@ sim-eco2-miss: $(ECO2_MISS_BIN) $(VECTORS)
 	  $(ECO2_MISS_RTL) $(MACRO_MODELS) $(ECO2_MISS_BENCH) --top $(BENCH_TOP) +test=stopped_clock $(RUN_ARGS) \
 	  > $$log 2>&1; echo $$? > $$log.rc; \
 	$(call ECO2_MISS_JUDGE,Poppy); \
+	exit $$status
+
+#------------------------------------------------------------------------------
+# Release 1.1 without ECO 3's RTL patch, both simulators
+#------------------------------------------------------------------------------
+
+# stopped_clock on a copy with ECO 2's RTL patch but not ECO 3's must fail
+# its checks D and E in the same way, with no error of checks A, B and C.
+# Verilator builds it as ECO 2's copy, and its run takes about 45 s.
+ECO3_MISS_DIR    ?= build/eco3_miss
+ECO3_MISS_SRC    := $(ECO3_MISS_DIR)/src
+ECO3_MISS_BIN    := $(ECO3_MISS_DIR)/verilator/V$(BENCH_TOP)
+ECO3_MISS_RTL     = $(addprefix $(ECO3_MISS_SRC)/,$(shell cat rtl/files.f))
+ECO3_MISS_BENCH   = $(ECO3_MISS_SRC)/tb/leery_tb_pkg.sv $(ECO3_MISS_SRC)/tb/leery_cata_tb.sv
+ECO3_MISS_CHECKS := D E
+
+.PHONY: sim-eco3-miss
+
+$(ECO3_MISS_SRC)/files.f: $(wildcard rtl/*.sv rtl/files.f tb/*.sv) $(wildcard eco/eco*/*.patch)
+	$(MAKE) -f eco/eco1/eco1.mk eco1-src ECO1_SRC=$(ECO3_MISS_SRC) ECO3_RTL=
+
+$(ECO3_MISS_BIN): $(ECO3_MISS_SRC)/files.f $(MACRO_MODELS)
+	$(VERILATOR) $(VERILATOR_OPTS) -MAKEFLAGS "$(ECO2_MISS_CFLAGS)" -Mdir $(ECO3_MISS_DIR)/verilator \
+	  $(ECO3_MISS_RTL) $(MACRO_MODELS) $(ECO3_MISS_BENCH) > $(ECO3_MISS_DIR)/verilator.build.log 2>&1 \
+	  || (tail -n 30 $(ECO3_MISS_DIR)/verilator.build.log; exit 1)
+
+sim-eco3-miss: $(ECO3_MISS_BIN) $(VECTORS)
+	@mkdir -p $(ECO3_MISS_DIR)/logs; status=0; \
+	log=$(ECO3_MISS_DIR)/logs/stopped_clock.verilator.log; \
+	$(ECO3_MISS_BIN) +test=stopped_clock $(RUN_ARGS) > $$log 2>&1; echo $$? > $$log.rc; \
+	$(call MISS_JUDGE,Verilator,$(ECO3_MISS_CHECKS),ECO 3's RTL patch); \
+	log=$(ECO3_MISS_DIR)/logs/stopped_clock.poppy.log; \
+	$(POPPY) sim --threads $(SIM_THREADS) --cache $(ECO3_MISS_DIR)/poppy/cache $(if $(SEED),--seed $(SEED)) \
+	  $(ECO3_MISS_RTL) $(MACRO_MODELS) $(ECO3_MISS_BENCH) --top $(BENCH_TOP) +test=stopped_clock $(RUN_ARGS) \
+	  > $$log 2>&1; echo $$? > $$log.rc; \
+	$(call MISS_JUDGE,Poppy,$(ECO3_MISS_CHECKS),ECO 3's RTL patch); \
 	exit $$status
 
 #------------------------------------------------------------------------------
