@@ -45,7 +45,7 @@ ECO1_SESSION        =  mkdir -p $(ECO1_LAYOUT_RESULTS) $(ECO1_LAYOUT_REPORTS) $(
 #------------------------------------------------------------------------------
 eco1-synth: $(ECO1_NETLIST)
 
-$(ECO1_NETLIST): eco/eco1/rtl.patch eco/eco2/rtl.patch $(RTL_FILES) rtl/files.f tools/synth.tcl $(FLOW_SDC)
+$(ECO1_NETLIST): eco/eco1/rtl.patch eco/eco2/rtl.patch eco/eco3/rtl.patch $(RTL_FILES) rtl/files.f tools/synth.tcl $(FLOW_SDC)
 	$(MAKE) --no-print-directory -f eco/eco1/eco1.mk eco1-src ECO1_SRC=$(ECO1_SOURCE)
 	mkdir -p $(ECO1_SYNTH_OUT)
 	$(call ECO1_SYNTH_RUN,$(ECO1_SYNTH_OUT),$(ECO1_SOURCE)/files.f) > $(ECO1_SYNTH_OUT)/synth.log 2>&1 \
