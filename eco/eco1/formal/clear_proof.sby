@@ -2,6 +2,7 @@
 control
 data
 release10
+marker_bad
 
 [options]
 control: mode prove
@@ -12,20 +13,25 @@ data: timeout 1500
 release10: mode bmc
 release10: depth 60
 release10: skip 40
+marker_bad: mode bmc
+marker_bad: depth 40
 
 [engines]
 control: abc pdr
 data: smtbmc z3
 release10: smtbmc z3
+marker_bad: abc bmc3
 
 [script]
 read_verilog -sv -formal free_choice.sv
 control: read_slang --ignore-assertions --top one_lane cell_model.sv sync_bit_model.sv sync_bus_model.sv reset_sync.sv lane_rx.sv lane_drain.sv one_lane.sv
 data: read_slang --ignore-assertions --top one_lane cell_model.sv sync_bit_model.sv sync_bus_model.sv reset_sync.sv lane_rx.sv lane_drain.sv one_lane.sv
 release10: read_slang --ignore-assertions --top one_lane cell_model.sv sync_bit_model.sv sync_bus_model.sv reset_sync.sv lane_rx.sv lane_drain.sv one_lane_1v0.sv
+marker_bad: read_slang --ignore-assertions --top one_lane cell_model.sv sync_bit_model.sv sync_bus_model.sv reset_sync.sv lane_rx.sv lane_drain.sv one_lane.sv
 control: read_slang --top clear_proof clear_proof.sv
 data: read_slang --top clear_proof clear_proof.sv
-release10: read_slang -G POWERUP_CORE_EDGES=4 -G POWERUP_LANE_EDGES=4 -G CORE_CLOCK_FREE=0 -G LANE_CLOCK_FREE=0 -G LANE_PORT_FREE=0 --top clear_proof clear_proof.sv
+marker_bad: read_slang --top clear_proof clear_proof.sv
+release10: read_slang -D RELEASE10 -G POWERUP_CORE_EDGES=4 -G POWERUP_LANE_EDGES=4 -G CORE_CLOCK_FREE=0 -G LANE_CLOCK_FREE=0 -G LANE_PORT_FREE=0 --top clear_proof clear_proof.sv
 hierarchy -top clear_proof
 proc
 opt_expr -mux_undef
@@ -47,8 +53,11 @@ control: select -assert-count 15 t:$assert
 data: chformal -assert -remove c:reopen_lane c:reopen_core %u
 data: chformal -assert2assume c:lane_clear_reached c:core_clear_reached %u c:core_after_lane_clear %u c:lane_after_core_clear %u c:core_after_lane_jump %u c:lane_after_core_jump %u c:lane_not_held %u c:lane_single_clear %u c:core_single_clear %u c:lane_stays_open %u c:lane_clear_held %u c:core_clear_held %u c:core_stays_open %u c:reopen_lane %u c:reopen_core %u
 data: select -assert-none t:$assert c:lane_clear_reached c:core_clear_reached %u c:core_after_lane_clear %u c:lane_after_core_clear %u c:core_after_lane_jump %u c:lane_after_core_jump %u c:lane_not_held %u c:lane_single_clear %u c:core_single_clear %u c:lane_stays_open %u c:lane_clear_held %u c:core_clear_held %u c:core_stays_open %u c:reopen_lane %u c:reopen_core %u %i
+data: select -assert-count 3 t:$assert c:marker_kept c:odd_entry_unmarked %u c:flag_settled %u %i
 release10: chformal -assert -remove t:$assert c:reopen_lane c:reopen_core %u %d
 release10: select -assert-count 2 t:$assert
+marker_bad: chformal -assert -remove t:$assert c:marker_kept %d
+marker_bad: select -assert-count 1 t:$assert
 opt_clean
 
 [files]
@@ -69,3 +78,7 @@ release10: one_lane_1v0.sv
 release10: rtl_1v0/reset_sync.sv
 release10: rtl_1v0/lane_rx.sv
 release10: rtl_1v0/lane_drain.sv
+marker_bad: one_lane.sv
+marker_bad: rtl_bad/reset_sync.sv
+marker_bad: rtl_bad/lane_rx.sv
+marker_bad: rtl_bad/lane_drain.sv

@@ -94,9 +94,12 @@ module clear_proof #(
   // ---------------------------------------------------------------------------
   // Lane under proof
   // ---------------------------------------------------------------------------
+  // The release 1.0 run defines RELEASE10, since that lane has no marker
+  // flags. It checks the reopen alone, so the flag outputs are tied.
   logic       eb_write_enable;
   logic [5:0] eb_write_address;
   logic       eb_write_first;
+  logic       eb_write_marker;
   logic       eb_read_enable;
   logic [5:0] eb_read_address;
   logic       lane_clear;
@@ -113,6 +116,8 @@ module clear_proof #(
   logic       lane_capture_valid;
   logic       lane_capture_marker;
   logic       lane_capture_first;
+  logic       lane_capture_data_marker;
+  logic [31:0] lane_word_marked;
   logic       core_clear;
   logic       core_open;
   logic       core_held;
@@ -122,6 +127,8 @@ module clear_proof #(
   logic       stretch_formed;
   logic [6:0] core_read_binary;
   logic [6:0] core_read_gray;
+  logic       core_can_read;
+  logic       core_read_marked;
   logic [6:0] core_write_binary;
   logic [6:0] core_write_gray_sync;
   logic [6:0] core_write_gray_stage1;
@@ -155,6 +162,13 @@ module clear_proof #(
     .lane_capture_valid      (lane_capture_valid),
     .lane_capture_marker     (lane_capture_marker),
     .lane_capture_first      (lane_capture_first),
+`ifndef RELEASE10
+    .lane_capture_data_marker (lane_capture_data_marker),
+    .eb_write_marker         (eb_write_marker),
+    .lane_word_marked        (lane_word_marked),
+    .core_can_read           (core_can_read),
+    .core_read_marked        (core_read_marked),
+`endif
     .core_clear           (core_clear),
     .core_open            (core_open),
     .core_held            (core_held),
@@ -169,6 +183,14 @@ module clear_proof #(
     .core_write_gray_stage1   (core_write_gray_stage1),
     .core_write_gray_previous (core_write_gray_previous)
   );
+
+`ifdef RELEASE10
+  assign lane_capture_data_marker = 1'b0;
+  assign eb_write_marker  = 1'b0;
+  assign lane_word_marked = '0;
+  assign core_can_read    = 1'b0;
+  assign core_read_marked = 1'b0;
+`endif
 
   // ---------------------------------------------------------------------------
   // Power-up
@@ -329,9 +351,12 @@ module clear_proof #(
   // One entry, chosen freely and then fixed, stands for every entry. It is
   // full while it holds a word that a live lane wrote and the core has not
   // read. A fall empties the record, so a word written before it never counts.
+  // The record also keeps the marker that the lane captured with the word,
+  // which the lane data carries in bit 1.
   logic [5:0] watch;
-  logic       write_live = 1'b0;
-  logic       entry_full = 1'b0;
+  logic       write_live   = 1'b0;
+  logic       entry_full   = 1'b0;
+  logic       entry_marked = 1'b0;
   logic       write_now;
   logic       write_watch;
   logic       read_now;
@@ -357,6 +382,9 @@ module clear_proof #(
       entry_full <= write_live;
     else if (read_watch)
       entry_full <= 1'b0;
+
+    if (write_watch)
+      entry_marked <= eb_write_marker;
   end
 
   always_comb begin
@@ -366,6 +394,36 @@ module clear_proof #(
       no_stale_read : assert (entry_full);
     if (write_now && write_live)
       even_index_first : assert (eb_write_first == !eb_write_address[0]);
+  end
+
+  // The core takes a word's mark from the lane's flag of its index, read with
+  // the word one edge before read_marked carries it.
+  always_comb begin
+    if (read_watch && entry_full)
+      marker_kept : assert (core_read_marked == entry_marked);
+    if ((powered || core_settled) && core_read_marked)
+      odd_entry_unmarked : assert (eb_read_enable && !eb_read_address[0]);
+  end
+
+  // The flag crosses to the core with no synchronizer, so the word's pointer
+  // must hold back the read until the flag has settled: no write of the flag
+  // at the edge before a read decision or at the decision's own edge.
+  logic flag_watch;
+  logic flag_watch_previous;
+  logic flag_watch_before;
+  logic read_decision_previous = 1'b0;
+
+  assign flag_watch = lane_word_marked[watch[5:1]];
+
+  always_ff @(posedge gclk) begin
+    flag_watch_previous    <= flag_watch;
+    flag_watch_before      <= flag_watch_previous;
+    read_decision_previous <= core_run && core_can_read && core_settled && (core_read_binary[5:0] == watch) && !watch[0];
+  end
+
+  always_comb begin
+    if (read_decision_previous)
+      flag_settled : assert ((flag_watch == flag_watch_previous) && (flag_watch_previous == flag_watch_before));
   end
 
   // ---------------------------------------------------------------------------
@@ -592,6 +650,29 @@ module clear_proof #(
     end else begin
       record_empty : assert (!entry_full && !write_live);
     end
+  end
+
+  // Marker flags against the record
+  always_comb begin
+    if (powerup_lane_edges != 5'd0) begin
+      capture_marked_first : assert (!lane_capture_data_marker || lane_capture_first);
+      if (lane_capture_valid)
+        capture_data_marker : assert (lane_capture_data_marker == lane_capture_marker);
+    end
+    if (powerup_lane_edges >= 5'd2)
+      write_marked_first : assert (!eb_write_marker || eb_write_first);
+    if (lane_settled && eb_write_enable && !eb_write_address[0])
+      flag_with_word : assert (lane_word_marked[eb_write_address[5:1]] == eb_write_marker);
+    if (lane_settled && lane_settled_previous && (flag_watch != flag_watch_previous))
+      flag_change_word : assert (eb_write_enable && (eb_write_address == {watch[5:1], 1'b0}));
+    if (entry_full) begin
+      if (watch[0])
+        record_odd_unmarked : assert (!entry_marked);
+      else
+        flag_record : assert (flag_watch == entry_marked);
+    end
+    if ((powered || core_settled) && eb_read_enable && (eb_read_address == watch) && entry_full)
+      record_read_pending : assert (core_read_marked == entry_marked);
   end
 
   // Word pairing

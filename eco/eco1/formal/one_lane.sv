@@ -22,6 +22,7 @@ module one_lane (
   output logic       eb_write_enable,
   output logic [5:0] eb_write_address,
   output logic       eb_write_first,
+  output logic       eb_write_marker,
   output logic       eb_read_enable,
   output logic [5:0] eb_read_address,
 
@@ -39,6 +40,8 @@ module one_lane (
   output logic       lane_capture_valid,
   output logic       lane_capture_marker,
   output logic       lane_capture_first,
+  output logic       lane_capture_data_marker,
+  output logic [31:0] lane_word_marked,
 
   output logic       core_clear,
   output logic       core_open,
@@ -49,6 +52,8 @@ module one_lane (
   output logic       stretch_formed,
   output logic [6:0] core_read_binary,
   output logic [6:0] core_read_gray,
+  output logic       core_can_read,
+  output logic       core_read_marked,
   output logic [6:0] core_write_binary,
   output logic [6:0] core_write_gray_sync,
   output logic [6:0] core_write_gray_stage1,
@@ -71,9 +76,7 @@ module one_lane (
   logic        lane_clear_ack;
   logic        core_clear_req;
   logic        core_clear_ack;
-  logic        marker_req;
-  logic [5:0]  marker_index;
-  logic        marker_ack;
+  logic [31:0] word_marked;
   logic        eb_overflow;
   logic        eb_overflow_ack;
 
@@ -124,13 +127,12 @@ module one_lane (
     .lane_reset       (lane_reset),
     .core_reset       (core_reset_lane),
     .hold             (lane_hold | core_hold_lane),
-    .lane_data        ({63'd0, lane_first}),
+    .lane_data        ({62'd0, lane_marker, lane_first}),
     .lane_valid       (lane_valid),
     .lane_marker      (lane_marker),
     .read_gray        (read_gray),
     .core_clear_req   (core_clear_req),
     .core_clear_ack   (core_clear_ack),
-    .marker_ack       (marker_ack),
     .eb_overflow_ack  (eb_overflow_ack),
     .eb_write_enable  (eb_write_enable),
     .eb_write_address (eb_write_address),
@@ -138,8 +140,7 @@ module one_lane (
     .write_gray       (write_gray),
     .lane_clear_req   (lane_clear_req),
     .lane_clear_ack   (lane_clear_ack),
-    .marker_req       (marker_req),
-    .marker_index     (marker_index),
+    .word_marked      (word_marked),
     .eb_overflow      (eb_overflow)
   );
 
@@ -151,8 +152,7 @@ module one_lane (
     .write_gray         (write_gray),
     .lane_clear_req     (lane_clear_req),
     .lane_clear_ack     (lane_clear_ack),
-    .marker_req         (marker_req),
-    .marker_index       (marker_index),
+    .word_marked        (word_marked),
     .eb_overflow        (eb_overflow),
     .ref_time           (24'd0),
     .eb_read_data       (64'd0),
@@ -162,7 +162,6 @@ module one_lane (
     .read_gray          (read_gray),
     .core_clear_req     (core_clear_req),
     .core_clear_ack     (core_clear_ack),
-    .marker_ack         (marker_ack),
     .eb_overflow_ack    (eb_overflow_ack),
     .instant_valid      (),
     .instant_data       (),
@@ -178,6 +177,7 @@ module one_lane (
   // State read by the properties
   // ---------------------------------------------------------------------------
   assign eb_write_first       = eb_write_data[0];
+  assign eb_write_marker      = eb_write_data[1];
   assign lane_clear           = u_lane_rx0.clear;
   assign lane_open            = u_lane_rx0.open;
   assign lane_held            = u_lane_rx0.hold;
@@ -192,6 +192,8 @@ module one_lane (
   assign lane_capture_valid      = u_lane_rx0.capture_valid;
   assign lane_capture_marker     = u_lane_rx0.capture_marker;
   assign lane_capture_first      = u_lane_rx0.capture_data[0];
+  assign lane_capture_data_marker = u_lane_rx0.capture_data[1];
+  assign lane_word_marked        = word_marked;
   assign core_clear           = u_lane_drain0.clear;
   assign core_open            = u_lane_drain0.open;
   assign core_held            = u_lane_drain0.hold;
@@ -211,6 +213,8 @@ module one_lane (
                                 && !u_rst_core_rx0.u_stage1.released && !u_rst_core_rx0.u_stage2.released;
   assign core_read_binary     = u_lane_drain0.read_binary;
   assign core_read_gray       = read_gray;
+  assign core_can_read        = u_lane_drain0.can_read;
+  assign core_read_marked     = u_lane_drain0.read_marked;
   assign core_write_binary    = u_lane_drain0.write_binary;
   assign core_write_gray_sync = u_lane_drain0.write_gray_sync;
   assign core_write_gray_stage1   = u_lane_drain0.u_sync_write_gray.stage1;
