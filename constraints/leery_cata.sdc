@@ -163,11 +163,11 @@ set_false_path -hold -from $reset_ports -to $reset_stages
 #==============================================================================
 # Crossings between the lane clocks and core_clk
 #==============================================================================
-# Gray pointers, marker toggles, cleared levels and reset synchronizers land
-# on two-stage synchronizers, and the held marker index is read only after
-# its request toggle has passed one. The lane clocks are asynchronous to the
-# core, so each direction is bounded by 600 ps from launch, without clock
-# latency, and hold is not checked.
+# Gray pointers, toggles, cleared levels and reset synchronizers land on
+# two-stage synchronizers, and marker data held in the lane is read only
+# behind one. The lane clocks are asynchronous to the core, so each
+# direction is bounded by 600 ps from launch, without clock latency, and
+# hold is not checked.
 foreach lane $lanes {
     foreach {launch capture} [list rx_clk$lane core_clk core_clk rx_clk$lane] {
         # Launch to first stage within 600 ps, for bus spread

@@ -955,6 +955,9 @@ The results are listed below.
        the restart, where section 5.3 gives about 2 ns. A late take by the
        lane's first stage of the acknowledge would widen the window by a lane
        cycle, and was not run.
+
+       ECO 3 replaced the marker request with a flag for each buffer index, so
+       M2 is now written and leaves marked wherever it finds room (row K2).
      - Y16 repeats the 5,043 runs of Y9 at both periods and lane counts (20,172
        runs). At each lane count M2 meets an unacknowledged request in 2,952
        runs at 0.8889 ns and 3,198 at 0.8138 ns. In 378 and 288 of them the
@@ -983,6 +986,10 @@ The results are listed below.
        can be followed by a set from an earlier drop. With three lane and three
        core edges, a late take at each and both 0.6 ns paths, the round trip is
        up to about 30 core edges, which the section does not give.
+
+       ECO 3 replaced the marker request with a flag for each buffer index, so
+       no marker is dropped for a pending request and only drops at a full
+       buffer are reported (row K7).
      - Y20 includes 45 runs with 1, 2 and 5 drops and the W1C issued 0 to 14
        ctl cycles after the restart. With 2 and 5 drops the bit returns
        whenever the W1C acts at edges 7 to 17, and with one drop never.
@@ -1018,6 +1025,10 @@ The results are listed below.
        clock to core_clk and back. The drop for a pending request adds no
        crossing, because it uses the acknowledge that the lane already
        synchronizes.
+
+       ECO 3 removed the request, its acknowledge, the held index and the drop
+       for a pending request, and row K9 gives the crossing of the flags that
+       replace them.
      - reading of the specification, the patched RTL, the sign-off
        configurations and ``constraints/leery_cata.sdc``. Sign-off's crossing
        check was not run.
@@ -1054,6 +1065,9 @@ The results are listed below.
        and the first read share a cycle and the word at index 0 is marked
        through the direct comparison. The marked word written first after the
        clear never meets a pending request.
+
+       ECO 3 replaced the take and the direct comparison with a flag for each
+       buffer index, which the core reads with the word at index 0 (row K6).
      - Y21 repeats the 16,470 runs of Y5 at 0.8889 ns and four lanes. The 7,830
        runs in which the lane side opened during the stop, 2,610 of them with
        drops, give the results above, and the others end as in Y5. The runs of
@@ -1078,6 +1092,9 @@ The results are listed below.
        and the other side of the buffer clears too. The drop rule is logic on
        the lane clock after the acknowledge's synchronizer and adds no
        flip-flop, and its terms are known once the lane's state is.
+
+       ECO 3 removed the request, the held index, the take and the drop rule,
+       and rows K3, K9 and K10 review the flags that replace them.
      - reading of the patched RTL and the constraints, and Y7 (four-state check
        of the mend's state after the power-up reset), which was run on a
        version of the patch with the same flip-flops and not repeated. Placed
@@ -1105,6 +1122,10 @@ The results are listed below.
        launched 50.4 ns (56.7 core cycles) after the restart, so the end of the
        64-cycle window was not reached. An earlier version of the patch queued
        M3's index in this case and marked M3+32.
+
+       ECO 3 replaced the marker request with a flag for each buffer index, so
+       M3 is now written and leaves marked wherever it finds room (rows K1 and
+       K4).
      - Y18 repeats the 1,296 runs of Y13, with two stops, the first 22 to 29
        instants before M1, a run of 3 to 32 core edges shortly before M2 and
        the restart shortly before M3. M3 is dropped for a pending request with
@@ -1120,3 +1141,253 @@ The results are listed below.
        of ``lane_rx`` without the drop rule. It writes M3 with a request
        pending in 364 runs, leaves a marked instant unmarked at the drain in
        358 and marks a wrong word in 6, and the harness reports each.
+
+Marker flags of the elastic buffer
+==================================
+
+ECO 3 replaces the marker request, its acknowledge and the core's held index
+with one flag for each even buffer index (``word_marked``), which ``lane_rx``
+loads on the lane clock with the first word of each instant and ``lane_drain``
+reads in the cycle in which it reads that word (Leery-CATA block specification,
+sections 5.1 and 5.3). The change was reviewed from those sections, the patched
+RTL of ``lane_rx``, ``lane_drain`` and ``leery_cata``, applied after the
+patches of ECO 1 and ECO 2, the constraints and the crossing lists of the
+sign-off configurations. The load, read, reload and clear of a flag were worked
+through the RTL edge by edge, and the harness of the ECO 2 review was run again
+with its request and acknowledge monitors replaced by a trace of the flags. For
+every instant that leaves the drain, the harness compares its mark with the
+marker that the lane wrote with its first word. A marked instant that was
+written and leaves unmarked is lost, and an unmarked one that leaves marked is
+wrong. Each marked instant that the lane does not write is counted with its
+cause: a full buffer, a buffer with room, or a lane side that is closed or
+held. The runs used Verilator with the RTL assertions on, except Z14, which
+used the four-state simulator, and core periods of 0.8889 and 0.8138 ns and
+lanes at 4.068 ns. ``core_clk`` and ``ctl_clk`` stop together after a low
+phase, and every synchronizer takes a change at the first edge after it
+arrives. Runs Z1 to Z13 include 60,237 runs of the ECO 3 RTL with the flags on
+time or at most 0.6 ns late. In them 357,387 marked instants were sent, 328,749
+were written and none was lost or wrong. Of the others, 21,078 met a full
+buffer and 7,560 came while the lane side was closed after a reset, and no
+instant was dropped with room. Every instant that left the drain had been
+written by the lane. On the ECO 2 RTL the same harness finds the markers
+dropped with room of the two-stop case (Z3), of row J1 (Z6), of the other
+two-stop runs (Z9) and of a marker on the next instant (Z13), and it finds two
+mutants of the flags in every run (Z4). Rows K1 to K7 give cases that hold, K8
+the outcome of markers closer than 512 instants, K9 the crossing and K10 the
+unknown values after power-up. The testbench, the clear proof of section 15.8,
+synthesis, the equivalence check, sign-off's crossing check and the layout were
+not run for this review. Late synchronizer takes were not run, and delays on
+the crossing paths were modelled only in Z7 and Z8. The harness was written for
+the review and not kept.
+
+The results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - K1
+     - The two-stop case of row J8 at the times of the fault that ECO 3
+       answers. Lane 0 runs at full rate with markers M1, M2 and M3 512
+       instants apart, ``AUTO_DELAY`` = 0 and ``DELAY_0`` = 0. The clocks stop
+       195 to 231 ns (24 to 28 instants) before M1's word 0, so that M1 is
+       written at index 0 behind 51 to 60 words and the buffer fills. They
+       restart 13.0 to 15.9 ns before M2's word 0, run for 30 to 34 ns, stop
+       again and restart 5.7 to 36.1 ns before M3's word 0 is launched. The
+       ECO 2 RTL still holds M1's index then and drops M3 although the buffer
+       has room.
+     - none
+     - Holds. The lane writes M3 with its flag whenever the buffer has room,
+       whatever the core holds. In the run with the first stop 215.10 ns
+       before M1, the restart 14.94 ns before M2 and a run of 32 ns, the
+       clocks restart at 17,056.89 ns and M3's word 0 is launched 11.70 ns
+       later. The lane loads flag 21 (index 42) with 1 at 17,076.73 ns, with
+       53 words ahead of M3. The core reads M1's flag at index 0 at 17,077.99
+       ns, M2's at index 10 at 17,086.88 ns and M3's at 17,115.33 ns, and all
+       three leave the drain marked. On the ECO 2 RTL the same run drops M3
+       at 17,076.73 ns with the same 53 words in the buffer.
+     - Z1 runs 1,920 cases at 0.8889 ns at each lane count: five first stops at
+       two offsets, four first restarts, three run lengths and 16 second
+       restarts. M1, M2 and M3 are written and leave marked in every run, 840
+       of them with M3 launched 9 to 23 ns after the second restart. Z2 repeats
+       Z1 at 0.8138 ns with the same result. Z3 runs Z1 on the ECO 2 RTL. At
+       each lane count it drops M3 with room in 947 runs, launched 5.70 to
+       25.98 ns after the second restart (683 of the 840), and no other
+       marker's outcome differs from Z1. Z4 runs 24 cases of Z1 on two mutants
+       of a copy of the ECO 3 RTL, one in which an unmarked word does not clear
+       its flag and one that reads the flag of the next index. The harness
+       reports wrong marks in all 24 runs of each, and lost markers in all 24
+       of the second.
+   * - K2
+     - A marker launched just after a single stop, the case of row J1, at
+       the times of runs Y16 and Y17.
+     - none
+     - Holds. M2 is written whenever the lane finds room for it and leaves
+       marked, and it is dropped only at a full buffer, where
+       ``EB_OVERFLOW[0]`` is set as before. No window after a restart
+       remains in which a marked instant with room is dropped.
+     - Z5 repeats the 5,043 runs of Y16 at both periods and lane counts
+       (20,172 runs). At each lane count M2 leaves marked in the 378 runs at
+       0.8889 ns and 288 at 0.8138 ns in which the ECO 2 RTL dropped it with
+       room, launched 0.17 to 1.87 ns and 0.57 to 2.07 ns after the restart.
+       It meets a full buffer in 3,873 and 4,116 runs, and every other result
+       equals Y16's. Z5 also repeats the 4,182 runs with restarts 1 to 6
+       instants before M2, with results equal to Y16's. Z6 runs the 5,043
+       runs on the ECO 2 RTL at 0.8889 ns and four lanes and finds the same
+       378 drops with room. Z7 repeats the 243 runs of Y17 at both periods
+       and lane counts, with the flags reaching the core 0.6 ns after their
+       launch and with equal paths. Both give the same results, and M2 leaves
+       marked in the runs that ECO 2 dropped with room (54 at 0.8889 ns and
+       99 at 0.8138 ns with its acknowledge 0.6 ns late, none and 48 with
+       equal paths).
+   * - K3
+     - Flag loaded and read at one moment. The core reads flag i/2 in the
+       cycle in which it reads index i, from the lane's flip-flops through a
+       multiplexer and with no synchronizer, while the lane loads other
+       flags. A flag read while it changes, or loaded again before the core
+       has read it, would lose a marker or mark a wrong instant.
+     - none
+     - Holds. The lane loads the flag at the edge that moves the binary write
+       pointer past the word, and the Gray pointer and the word follow one lane
+       edge later. The core samples the flag at the third core edge after its
+       first stage takes that pointer, no earlier than :math:`T_L + 3 T_C`
+       after the load (6.74 ns at 0.8889 ns and 6.51 ns at 0.8138 ns, with no
+       delay on the pointer's path), and the flag's own path must settle within
+       that time. This is :math:`T_L - T_C` (3.2 ns) more than the word has
+       between its write and its read. The flag is loaded again only with the
+       next first word at its index, once the lane's synchronized read pointer
+       has passed both words of the instant, at least :math:`2 T_C + 2 T_L`
+       (9.9 and 9.8 ns) after the sample, and the word at that index is
+       rewritten one lane edge after its flag. A first stage that takes a
+       pointer one edge late moves the sample or the reload later and widens
+       both margins. The multiplexer's select and the selected flag are stable
+       at the sample while other flags change, as in a two-clock buffer built
+       of flip-flops.
+     - Z8 delays every flag on its way to the core, with a marker on every
+       third instant for 2,000 instants, at 41 lane phases and both periods.
+       With delays of 6.0 to 6.7 ns at 0.8889 ns and 6.0 to 6.5 ns at 0.8138
+       ns no marker is lost or wrong in any of the 574 runs. From 6.8 and 6.6
+       ns every one of the 328 runs loses markers and marks wrong instants.
+       With 0 and 0.6 ns (164 runs) no marker is lost or wrong. The last
+       marked instant of each run was still in the buffer when it ended.
+   * - K4
+     - Markers after two and three stops, at the times of runs Y18 and Y19,
+       in which the ECO 2 RTL drops M3, M4 or both while the core holds the
+       index of an earlier marker.
+     - none
+     - Holds. Every marked instant that finds room is written and leaves
+       marked. The only marked instants not written are M2 and M3 where they
+       meet a full buffer.
+     - Z9 repeats the 1,296 runs of Y18. M3 leaves marked in the 364 runs in
+       which the ECO 2 RTL dropped it with room, M2 meets a full buffer in 822
+       runs and M3 in 306, and every other result equals Y18's. It also makes
+       4,032 runs with a first run of 3, 8, 16 or 32 core edges and the second
+       restart 2 to 8 instants before M3 at four offsets, in which M2 meets a
+       full buffer in 2,436 runs and no other marker is dropped. On the ECO 2
+       RTL the same 4,032 runs drop M3 with room in 636 runs, and no other
+       marker's outcome differs. Z10 repeats the 1,944 runs of Y19. M3 and M4
+       leave marked in the 1,404 runs and M4 in the 540 runs that the ECO 2 RTL
+       dropped with room, and M2 meets a full buffer in 540 runs.
+   * - K5
+     - A clear with stale flags. The flags have no reset and keep their
+       values through a lane or a core reset. After the clear the lane hunts
+       for a marked word, writes it at index 0 and goes on from there, while
+       flags of the buffer's earlier contents stand at the other indices.
+     - none
+     - Holds. Both pointers start again from 0, and the core reads index i
+       only once the synchronized write pointer has passed it, which needs a
+       write of index i after the clear. That write loaded the flag of an
+       even index, so no flag from before the clear is read, just as no word
+       from before it is read. The marked word that ends the hunt loads flag
+       0 with 1, and it finds the buffer empty, as after any clear (section
+       5.2). The port's hold reaches the write enable before the clear
+       does, so no flag is loaded at the edge of a clear.
+     - Z11 repeats the 726 reset runs of Y20 (a lane or core reset of 70 ns
+       that ends from 20 ns before to 40 ns after the restart) and the 124 runs
+       with a W1C and a second stop after the reset, and Z12 the 16,470 runs of
+       Y21 (a lane or core reset with a stop 14 to 26 ns after the port rises).
+       Every instant that leaves the drain was written by the lane, in Z12 no
+       instant leaves it after the restart ahead of M, no marker is lost or
+       wrong, and no hunting word meets a full buffer.
+   * - K6
+     - A lane-first reopen with a marked word waiting, the case of row J6.
+       The lane side opens during a stop, writes M at index 0 and fills the
+       buffer, and the core side opens at restart edge 1 to 4 and reads
+       index 0 at once.
+     - none
+     - Holds. M's flag was loaded before the core side opened, and the core
+       reads it with the word. No take or comparison is needed in the cycle
+       of the first read.
+     - Z12 has 7,830 runs in which the lane side opened during the stop, 2,610
+       of them with drops. In each of them M leaves the drain first and marked,
+       and carrier 1 delivers exactly one instant with ``out_marker``. In the
+       other 8,640 runs M arrives while the lane side is closed (7,560) or
+       clearing (1,080) and is not taken, as in Y21. Every result equals Y21's,
+       apart from the harness's count of drops, which now includes those made
+       after the restart. The 42 runs with 0 to 6 drops and the lane side
+       opening during the stop also equal Y21's. The runs of Y5 at 0.8138 ns
+       and at two lanes were not repeated.
+   * - K7
+     - ``EB_OVERFLOW`` after a stop, the cases of rows J2, J3 and J5. With
+       the drop for a pending request gone, only drops at a full buffer
+       change the overflow line.
+     - none
+     - Holds. The overflow report is unchanged apart from that drop, and no
+       marked instant is dropped with room.
+     - Z11 repeats the 1,224 runs of Y20 at both periods, its 726 reset runs,
+       124 runs with a second stop and 45 runs with a W1C. Every STATUS read
+       and every edge at which the core sets ``EB_OVERFLOW[0]`` equal Y20's.
+   * - K8
+     - Markers closer than 512 instants in normal running, outside the port
+       rule. Lane 0 runs at full rate with markers at M and M+k, k from 1 to
+       511, and ``DELAY_0`` at 0, 50, 100 or 400.
+     - none
+     - Stated. The elastic buffer passes M+k marked for every k, and the marker
+       rule of section 6.2 decides. M+k leaves with ``out_marker`` and sets no
+       status bit when k is larger than ``DELAY_0``, so for every k at
+       ``DELAY_0`` = 0. Otherwise M is still unread when M+k is written, so M+k
+       is not recorded, leaves without ``out_marker`` and sets
+       ``MARKER_CLOSE[0]``. The ECO 2 RTL dropped M+1 with its instant and set
+       ``EB_OVERFLOW[0]``, and passed M+2 and later markers as ECO 3 does.
+       Section 5.3 and the row "marked instant closer than 512 instants to the
+       previous one" of Leery-CATA ports and registers, section 4.2, give this
+       outcome.
+     - Z13 runs 12 values of k at four delays, both periods and both lane
+       counts (192 runs) with the outcomes above. On the ECO 2 RTL at four
+       lanes (96 runs) it differs only for k = 1, where M+1 is dropped with
+       room in all 8 runs.
+   * - K9
+     - The flag crossing. ``word_marked`` adds a 32-bit path per lane from
+       rx_clkN to core_clk, which ends at ``read_marked`` through a
+       multiplexer that the core's read pointer selects, and the request,
+       acknowledge and index crossings are gone.
+     - none
+     - Holds on reading. The constraints bound every path from each lane
+       clock to core_clk by 600 ps without a hold check, which covers the
+       flags, and row K3 shows that their order needs none of that bound.
+       Section 11.2 lists the flags as read with the word behind the
+       synchronized write pointer. The crossing lists of the 1.1, 2.0 and 3.0
+       sign-off configurations name ``u_lane_rx*.word_marked`` as a
+       qualified crossing in place of the request, acknowledge and index.
+     - reading of the patched RTL, ``constraints/leery_cata.sdc``, section
+       11.2 and the three configurations. Sign-off's crossing check, placed
+       timing of the flag paths and the scan chains of the new flip-flops
+       were not run or examined.
+   * - K10
+     - Unknown flags after power-up. The flags have no reset, so they are
+       unknown until the lane first writes them, and the core's read
+       multiplexer selects one of them in every cycle.
+     - none
+     - Holds. The flag's term is gated by ``can_read``, which is 0 until the
+       synchronized write pointer has passed the index, so no unknown value
+       reaches ``read_marked``.
+     - Z14 runs 24 cases of Z1, 24 of Z12 and 10 of Z13 in the four-state
+       simulator. The flags read as unknown after the power-up reset and
+       until their first write, no instant leaves the drain with an unknown
+       mark, and the results equal those of the same cases in Z1, Z12 and
+       Z13.

@@ -189,13 +189,12 @@ The core takes its first transfer at the 12th or 13th core edge after
 
 After any stop of ``core_clk``, releases 1.1, 2.0 and 3.0 report every
 instant dropped at a full elastic buffer in ``EB_OVERFLOW``. A marked instant
-that reaches a lane within a few nanoseconds after ``core_clk`` restarts can
-be dropped and reported as well (Leery-CATA block specification, section
-5.3). Software that reads ``EB_OVERFLOW`` after a restart can therefore see
-a drop of a marker, and the carrier's symbol that it started then leaves
-without ``out_marker``. Release 1.0 can lose the report of an even number
-of drops inside a stop, and leave a marker written soon after a restart
-unmarked without a status bit.
+that finds room in the buffer keeps its marker, whatever clock stops came
+before it, so the buffer loses a marker only with its instant, at a full
+buffer, and ``EB_OVERFLOW`` then reports the drop (Leery-CATA block
+specification, section 5.3). Release 1.0 can lose the report of an even
+number of drops inside a stop, and leave a marker written soon after a
+restart unmarked without a status bit.
 
 
 3 Port timing

@@ -494,8 +494,7 @@ The status register holds sticky bits, set by the core and cleared by writing
      - ``EB_OVERFLOW[c]``
      - W1C
      - 0
-     - lane c dropped an instant at a full elastic buffer, or a marked
-       instant that met an unacknowledged marker request, and the report
+     - lane c dropped an instant at a full elastic buffer, and the report
        reached the core side while open (Leery-CATA block specification,
        section 5.1); set again by each later dropped instant
    * - 31:12
@@ -731,11 +730,15 @@ listed below.
        or ``AUTO_DELAY`` write from the write's core edge and a
        ``CARRIER_EN`` write two core edges later (Leery-CATA block
        specification, section 4.5)
-   * - marked instant closer than 512 instants to the previous one
-     - if the previous marked instant is still in the delay line and is not
-       granted in the cycle of the write, the new marker is not recorded (no
+   * - marked instant closer than 512 instants to the previous one, down to
+       the next instant
+     - the elastic buffer passes it marked like any other instant. If the
+       previous marked instant is still in the delay line and is not granted
+       in the cycle of the write, the new marker is not recorded (no
        ``out_marker``, no delay change) and ``MARKER_CLOSE[c]`` is set;
-       otherwise it is tracked as usual
+       otherwise it is recorded as usual. A timing loop still busy with the
+       previous marker ignores its arrival (row "marker arrival while a
+       timing loop is busy")
    * - instant arriving at a full delay line (occupancy 512, counted before
        a read granted in the same cycle)
      - the instant is dropped, unread instants are kept, and
@@ -743,12 +746,9 @@ listed below.
    * - word arriving at a full elastic buffer (64 words)
      - the word and the rest of its instant are dropped, so pairing stays
        intact, and ``EB_OVERFLOW[c]`` is set if the core side is open, once
-       ``core_clk`` runs and for any number of drops
-   * - marked word arriving while the lane's previous marker request is
-       unacknowledged
-     - the word and the rest of its instant are dropped as at a full elastic
-       buffer, and ``EB_OVERFLOW[c]`` is set if the core side is open; this
-       happens only shortly after a ``core_clk`` restart (Leery-CATA block
+       ``core_clk`` runs and for any number of drops; a marker on the dropped
+       instant is lost. A marked instant that finds room keeps its marker
+       through the buffer after any clock stop (Leery-CATA block
        specification, section 5.3)
    * - instant of a disabled carrier (``CARRIER_EN[c]`` = 0)
      - dropped without ``DL_OVERFLOW``

@@ -40,9 +40,10 @@ EXCEPTIONS = [
      "function mode: scan shift and the test-mode reset bypass are off"),
     ("func", r"^set_max_delay -ignore_clock_latency -from \[get_clocks \{(rx_clk\d|core_clk)\}\]"
              r" -to \[get_clocks \{(rx_clk\d|core_clk)\}\] 600",
-     "lane and core clocks are asynchronous: Gray pointers, marker toggles, cleared "
-     "levels and reset synchronizers land on two-stage synchronizers, and launch to "
-     "first stage is held within 600 ps, which also bounds the bus spread"),
+     "lane and core clocks are asynchronous: Gray pointers, toggles, cleared levels "
+     "and reset synchronizers land on two-stage synchronizers, marker data held in "
+     "the lane is read only behind one, and launch to first stage is held within "
+     "600 ps, which also bounds the bus spread"),
     ("func", r"^set_max_delay -ignore_clock_latency -from \[list \[get_ports \{rst_",
      "asynchronous reset assertion, held within 600 ps from each reset port to the "
      "first two stages of its synchronizers"),
