@@ -23,10 +23,12 @@ include flow/flow.mk
 include flow/handoff.mk
 include eco/eco1/eco1.mk
 include eco/eco2/eco2.mk
+include eco/eco3/eco3.mk
 include eco/eco1/layout.mk
 include eco/eco1/formal.mk
 include flow/compact/compact.mk
 include eco/eco2/layout.mk
+include eco/eco3/layout.mk
 include fast/fast.mk
 include flow/fast/fast.mk
 
@@ -35,7 +37,7 @@ FINAL      := $(FLOW_RESULTS)/6_final
 
 .PHONY: all ci bench mutants synth lanes eq eq-synth eq-placed placed-views \
   early vt-share final-views checks gating-report hold-report signoff signoff-excerpt \
-  known-miss eco2-miss mutant-answers tool-versions
+  known-miss eco2-miss eco3-miss mutant-answers tool-versions
 
 #==============================================================================
 # Synthesis
@@ -105,16 +107,20 @@ vt-share: placed-views
 # Continuous integration and sign-off
 #==============================================================================
 ci: bench mutants known-miss mutant-answers eb-crossing ci-place check-floorplan early \
-  eq-placed vt-share eco1-bench eco2-miss eco1-proof-1v0 compact-ci fast-ci fast-bench fast-marker-rule
+  eq-placed vt-share eco1-bench eco2-miss eco3-miss eco1-proof-1v0 eco1-proof-marker-bad compact-ci fast-ci \
+  fast-bench fast-marker-rule
 
 # Review row R16's failing run must fail exactly as listed, in both simulators
 known-miss:
 	$(MAKE) -f tools/sim.mk sim-known-miss
 
-# The ECO 2 checks of stopped_clock must fail on release 1.1 without its RTL
-# patch, in both simulators
+# The ECO 2 and ECO 3 checks of stopped_clock must fail on release 1.1
+# without each ECO's RTL patch, in both simulators
 eco2-miss:
 	$(MAKE) -f tools/sim.mk sim-eco2-miss
+
+eco3-miss:
+	$(MAKE) -f tools/sim.mk sim-eco3-miss
 
 # Tests that kill three surviving mutants and proofs that two others are equal
 mutant-answers:
@@ -123,10 +129,13 @@ mutant-answers:
 # Own checks of the targets that the sign-off command does not measure
 checks: bus-report clock-report scan-shift xcheck eb-crossing gating-report hold-report
 
-# Clock-gated share by domain, failing on an ungated group that is not listed
+# Clock-gated share by domain, failing on an ungated group that is not listed.
+# A release adds its own exceptions with GATING_EXTRA.
+GATING_EXTRA ?=
+
 gating-report:
 	mkdir -p $(EXCERPTS) $(CHECKS_DIR)
-	$(PYTHON) scripts/gating_report.py $(FINAL).v --exceptions scripts/gating_exceptions.txt \
+	$(PYTHON) scripts/gating_report.py $(FINAL).v --exceptions scripts/gating_exceptions.txt $(GATING_EXTRA) \
 	  > $(CHECKS_DIR)/gating_report.txt; status=$$?; \
 	  { echo "Written by scripts/gating_report.py on $(notdir $(FINAL)).v (make gating-report)"; \
 	    cat $(CHECKS_DIR)/gating_report.txt; } > $(EXCERPTS)/gating_report.txt; \

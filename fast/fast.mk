@@ -40,25 +40,6 @@ $(FAST_NETLIST): $(FAST_RTL_PATCHES) $(RTL_FILES) rtl/files.f tools/synth.tcl \
 	  > $(FAST_SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(FAST_SYNTH_OUT)/synth.log; exit 1; }
 	grep -h 'FLOW-04[02]' $(FAST_SYNTH_OUT)/synth.log
 
-# Release 3.0's netlist before ECO 3, from which the fast variant lays out
-# flow run F7, the start of the grade's ECO
-FAST_PRE_BUILD   = $(FAST_BUILD)/pre
-FAST_PRE_SRC     = $(FAST_PRE_BUILD)/src
-FAST_PRE_SYNTH   = $(FAST_PRE_BUILD)/synth
-FAST_PRE_NETLIST = $(FAST_PRE_SYNTH)/leery_cata.v
-
-.PHONY: fast-pre-synth
-
-fast-pre-synth: $(FAST_PRE_NETLIST)
-
-$(FAST_PRE_NETLIST): $(filter-out $(ECO3_DIR)/%,$(FAST_RTL_PATCHES)) $(RTL_FILES) rtl/files.f tools/synth.tcl \
-  $(FAST_SDC) constraints/leery_cata.sdc
-	$(MAKE) --no-print-directory fast-src FAST_SRC=$(FAST_PRE_SRC) ECO3_RTL=
-	mkdir -p $(FAST_PRE_SYNTH)
-	$(call FAST_SYNTH_RUN,$(FAST_PRE_SYNTH),$(FAST_PRE_SRC)/files.f,$(FAST_SDC),$(FAST_CTL_PERIOD)) \
-	  > $(FAST_PRE_SYNTH)/synth.log 2>&1 || { tail -20 $(FAST_PRE_SYNTH)/synth.log; exit 1; }
-	grep -h 'FLOW-04[02]' $(FAST_PRE_SYNTH)/synth.log
-
 #==============================================================================
 # Bench runs of release 3.0
 #==============================================================================

@@ -60,10 +60,10 @@
 # Exceptions, numbered as in the body:
 #   1 to 8, such as
 #     set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -...
-#     Lane and core clocks are asynchronous: Gray pointers, marker toggles,
-#     cleared levels and reset synchronizers land on two-stage synchronizers,
-#     and launch to first stage is held within 600 ps, which also bounds the
-#     bus spread.
+#     Lane and core clocks are asynchronous: Gray pointers, toggles, cleared
+#     levels and reset synchronizers land on two-stage synchronizers, marker
+#     data held in the lane is read only behind one, and launch to first stage
+#     is held within 600 ps, which also bounds the bus spread.
 #   9
 #     set_max_delay -ignore_clock_latency -from [list [get_ports {rst_cor...
 #     Asynchronous reset assertion, held within 600 ps from each reset port to
@@ -1273,59 +1273,67 @@ set_output_delay -152.9210 -clock [get_clocks {core_clk}] -min -add_delay [get_p
 set_output_delay 24.9549 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {scan_out[8]}]
 set_output_delay -152.9210 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {scan_out[9]}]
 set_output_delay 24.9549 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {scan_out[9]}]
-# Exception 1. Lane and core clocks are asynchronous: Gray pointers, marker
+# Exception 1. Lane and core clocks are asynchronous: Gray pointers,
 # toggles, cleared levels and reset synchronizers land on two-stage
-# synchronizers, and launch to first stage is held within 600 ps, which also
-# bounds the bus spread.
+# synchronizers, marker data held in the lane is read only behind one, and
+# launch to first stage is held within 600 ps, which also bounds the bus
+# spread.
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {core_clk}]\
     -to [get_clocks {rx_clk0}] 600.0000
-# Exception 2. Lane and core clocks are asynchronous: Gray pointers, marker
+# Exception 2. Lane and core clocks are asynchronous: Gray pointers,
 # toggles, cleared levels and reset synchronizers land on two-stage
-# synchronizers, and launch to first stage is held within 600 ps, which also
-# bounds the bus spread.
+# synchronizers, marker data held in the lane is read only behind one, and
+# launch to first stage is held within 600 ps, which also bounds the bus
+# spread.
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {core_clk}]\
     -to [get_clocks {rx_clk1}] 600.0000
-# Exception 3. Lane and core clocks are asynchronous: Gray pointers, marker
+# Exception 3. Lane and core clocks are asynchronous: Gray pointers,
 # toggles, cleared levels and reset synchronizers land on two-stage
-# synchronizers, and launch to first stage is held within 600 ps, which also
-# bounds the bus spread.
+# synchronizers, marker data held in the lane is read only behind one, and
+# launch to first stage is held within 600 ps, which also bounds the bus
+# spread.
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {core_clk}]\
     -to [get_clocks {rx_clk2}] 600.0000
-# Exception 4. Lane and core clocks are asynchronous: Gray pointers, marker
+# Exception 4. Lane and core clocks are asynchronous: Gray pointers,
 # toggles, cleared levels and reset synchronizers land on two-stage
-# synchronizers, and launch to first stage is held within 600 ps, which also
-# bounds the bus spread.
+# synchronizers, marker data held in the lane is read only behind one, and
+# launch to first stage is held within 600 ps, which also bounds the bus
+# spread.
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {core_clk}]\
     -to [get_clocks {rx_clk3}] 600.0000
-# Exception 5. Lane and core clocks are asynchronous: Gray pointers, marker
+# Exception 5. Lane and core clocks are asynchronous: Gray pointers,
 # toggles, cleared levels and reset synchronizers land on two-stage
-# synchronizers, and launch to first stage is held within 600 ps, which also
-# bounds the bus spread.
+# synchronizers, marker data held in the lane is read only behind one, and
+# launch to first stage is held within 600 ps, which also bounds the bus
+# spread.
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {rx_clk0}]\
     -to [get_clocks {core_clk}] 600.0000
-# Exception 6. Lane and core clocks are asynchronous: Gray pointers, marker
+# Exception 6. Lane and core clocks are asynchronous: Gray pointers,
 # toggles, cleared levels and reset synchronizers land on two-stage
-# synchronizers, and launch to first stage is held within 600 ps, which also
-# bounds the bus spread.
+# synchronizers, marker data held in the lane is read only behind one, and
+# launch to first stage is held within 600 ps, which also bounds the bus
+# spread.
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {rx_clk1}]\
     -to [get_clocks {core_clk}] 600.0000
-# Exception 7. Lane and core clocks are asynchronous: Gray pointers, marker
+# Exception 7. Lane and core clocks are asynchronous: Gray pointers,
 # toggles, cleared levels and reset synchronizers land on two-stage
-# synchronizers, and launch to first stage is held within 600 ps, which also
-# bounds the bus spread.
+# synchronizers, marker data held in the lane is read only behind one, and
+# launch to first stage is held within 600 ps, which also bounds the bus
+# spread.
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {rx_clk2}]\
     -to [get_clocks {core_clk}] 600.0000
-# Exception 8. Lane and core clocks are asynchronous: Gray pointers, marker
+# Exception 8. Lane and core clocks are asynchronous: Gray pointers,
 # toggles, cleared levels and reset synchronizers land on two-stage
-# synchronizers, and launch to first stage is held within 600 ps, which also
-# bounds the bus spread.
+# synchronizers, marker data held in the lane is read only behind one, and
+# launch to first stage is held within 600 ps, which also bounds the bus
+# spread.
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {rx_clk3}]\
     -to [get_clocks {core_clk}] 600.0000

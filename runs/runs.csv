@@ -145,3 +145,23 @@ S45,clean recorded sign-off of all four releases with ECO 2 (figures of release 
 S46,release bars of release 1.1 (build of S45),38.5,0,4.7,0,0,6778.2,runs/excerpts/eco1/signoff_46_release.txt
 S47,release bars of release 2.0 (build of S45),23.6,0,4.4,0,0,6760.1,runs/excerpts/compact/signoff_47_release.txt
 S48,release bars of release 3.0 (build of S45),31.8,0,5.9,0,0,6814.2,runs/excerpts/fast/signoff_48_release.txt
+E9,ECO GDS (ECO 3 on E7),33.8,0,5.5,1 in whole route,0,not measured,runs/eco3.rst
+E10,ECO GDS (ECO 3 on E8; release 2.0),14.8,0,4.0,1 in whole route,0,not measured,runs/eco3.rst
+F8,GDS (fast flow with ECO 3; release 3.0),33.8,0,not measured,2 in whole route,0,not measured,runs/eco3.rst
+F9,GDS (F8 with placement density 0.60; probe in a copy),19.3,not measured,not measured,10 in whole route,not measured,not measured,runs/eco3.rst
+F10,GDS (F8 with global placement padding 1; probe in a copy),13.4,not measured,not measured,1 in whole route,not measured,not measured,runs/eco3.rst
+E11,ECO GDS (E9 with new-cell padding 2),33.5,0,5.5,0 in whole route,0,not measured,runs/eco3.rst
+E12,ECO GDS (E10 with new-cell padding 2),not measured,not measured,not measured,8 in whole route,not measured,not measured,runs/eco3.rst
+E13,ECO GDS (ECO 3 on F7 with new-cell padding 2),24.7,0,5.7,0 in whole route,0,not measured,runs/eco3.rst
+E14,ECO GDS (E11 with eight new flip-flops a clock leaf; release 1.1),33.5,0,5.5,0 in whole route,0,not measured,runs/eco3.rst
+E15,ECO GDS (E10 with eight new flip-flops a clock leaf),not measured,not measured,not measured,11 in whole route,not measured,not measured,runs/eco3.rst
+E16,ECO GDS (E13 with eight new flip-flops a clock leaf),-125.4,not measured,7.6,0 in whole route,0,not measured,runs/eco3.rst
+E17,ECO GDS (ECO 3 on F7 with eight new flip-flops a clock leaf),-52.3,not measured,7.6,1 in whole route,0,not measured,runs/eco3.rst
+E18,ECO GDS (ECO 3 on F7; in a copy),24.8,0,7.1,0 in whole route,0,not measured,runs/eco3.rst
+S49,timing power and IR checks of E9 (--only),40.8,0,4.7,not checked,not checked,not measured,runs/eco3.rst
+S50,timing power and IR checks of E10 (--only),23.6,0,4.0,not checked,not checked,not measured,runs/eco3.rst
+S51,timing power and IR checks of F8 (--only),26.0,0,6.3,not checked,not checked,not measured,runs/eco3.rst
+S52,timing power and IR checks of E11 (--only; clock slew 60.4 ps over),40.4,0,4.7,not checked,not checked,not measured,runs/eco3.rst
+S53,timing power and IR checks of E13 (--only; clock slew 76.0 ps over),31.7,0,5.7,not checked,not checked,not measured,runs/eco3.rst
+S54,timing power and IR checks of E14 (--only),40.6,0,4.7,not checked,not checked,not measured,runs/eco3.rst
+S55,timing and clock checks of E18 (--only; clock slew 73.8 ps over),31.7,0,5.9,not checked,not checked,not measured,runs/eco3.rst

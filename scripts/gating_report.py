@@ -485,7 +485,7 @@ def read_exceptions(path):
             words = text.split(None, 1)
             if len(words) < 2:
                 raise ReadError(f"{path}:{number}: an entry needs a group pattern and a reason")
-            entries.append((words[0], words[1], number))
+            entries.append((words[0], words[1], f"{path}:{number}"))
     return entries
 
 
@@ -495,8 +495,9 @@ def read_exceptions(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist", help="flat gate-level Verilog netlist (.v or .v.gz)")
-    parser.add_argument("--exceptions", default=os.path.join(os.path.dirname(__file__), "gating_exceptions.txt"),
-                        help="groups left ungated, a pattern and a reason a line")
+    parser.add_argument("--exceptions", nargs="+",
+                        default=[os.path.join(os.path.dirname(__file__), "gating_exceptions.txt")],
+                        help="files of groups left ungated, a pattern and a reason a line")
     parser.add_argument("--liberty", nargs="+", help="Liberty files (default: the ASAP7 SS views)")
     parser.add_argument("--min-bits", type=int, default=8, help="smallest group that must be gated (8)")
     parser.add_argument("--clocks", nargs="+", default=CLOCKS, help="clock ports, in report order")
@@ -505,7 +506,7 @@ def main():
     try:
         cells = read_liberty(args.liberty or default_liberty())
         design = Design(read_netlist(args.netlist), cells)
-        entries = read_exceptions(args.exceptions)
+        entries = [entry for path in args.exceptions for entry in read_exceptions(path)]
 
         memo = {}
         domains = collections.OrderedDict((clock, [0, 0, 0]) for clock in args.clocks)
@@ -572,9 +573,9 @@ def main():
             reason = "NOT LISTED"
         print(f"{group:44} {count:5d} {ungated:8d} {holding:8d}  {reason}")
 
-    stale = [(pattern, number) for pattern, _, number in entries if not matched[number]]
-    for pattern, number in stale:
-        print(f"STALE {args.exceptions}:{number}: {pattern} matches no ungated group that holds its value")
+    stale = [(pattern, place) for pattern, _, place in entries if not matched[place]]
+    for pattern, place in stale:
+        print(f"STALE {place}: {pattern} matches no ungated group that holds its value")
 
     ungated_bits = sum(ungated for _, ungated, _ in qualifying.values())
     if missing or stale:

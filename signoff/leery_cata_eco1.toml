@@ -3,7 +3,7 @@
 # Sign-off configuration of release 1.1, ECO 1 and ECO 2
 #==============================================================================
 
-include = ["signoff/leery_cata.limits.toml", "eco/eco2/frozen_eco2_1v1.toml"]
+include = ["signoff/leery_cata.limits.toml", "eco/eco3/frozen_eco3_1v1.toml"]
 name    = "leery_cata-eco1"
 design  = "eco/eco1/design.json"
 
@@ -12,8 +12,8 @@ related_clocks = [["core_clk", "ctl_clk"]]
 
 [files]
 synth = "build/eco1/synth/leery_cata.v"
-def   = "build/flow/results/asap7/leery_cata/eco2_1v1/6_final.def"
-gds   = "build/flow/results/asap7/leery_cata/eco2_1v1/6_final.gds"
+def   = "build/flow/results/asap7/leery_cata/eco3_1v1/6_final.def"
+gds   = "build/flow/results/asap7/leery_cata/eco3_1v1/6_final.gds"
 
 #==============================================================================
 # Modes
@@ -94,14 +94,9 @@ from   = ["u_lane_rx*.write_gray", "u_lane_drain*.read_gray"]
 reason = "7-bit Gray write and read pointers of the elastic buffers"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_lane_rx*.marker_req", "u_lane_drain*.marker_ack"]
-reason = "marker request and acknowledge toggles"
-
-[[crossing]]
 scheme = "qualified"
-from   = ["u_lane_rx*.marker_index"]
-reason = "marker index held by the lane side until acknowledged, and loaded by the core only after the synchronized request toggles"
+from   = ["u_lane_rx*.word_marked"]
+reason = "marker flag of each even buffer index, written with its word and read by the core with that word, only after the synchronized Gray write pointer has passed it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -117,18 +112,18 @@ reason = "elastic buffer overflow toggle and its acknowledge, each change of the
 #==============================================================================
 # Frozen start
 #==============================================================================
-# The [frozen] table is in eco/eco2/frozen_eco2_1v1.toml, written by
-# eco/eco1/frozen_except.py from ECO 1's layout (flow run E2, itself held to
-# release 1.0's by make eco1-frozen-check) as make rebuilds it and the ECO 2
-# layout: no start cell moves, and only the cells that the patch removes are
-# excepted.
+# The [frozen] table is in eco/eco3/frozen_eco3_1v1.toml, written by
+# eco/eco1/frozen_except.py from ECO 2's layout (flow run E7, ECO 2 on ECO 1's
+# layout E2, each held to its own start by make signoff-eco1) as make rebuilds
+# it and the ECO 3 layout: no start cell moves, and only the cells that the
+# patch removes are excepted.
 
 #==============================================================================
 # ECO targets
 #==============================================================================
-# ECO 2 changes the overflow report and the marker request and take of the
-# four buffers, a few hundred gates at most of the 43,500 placed cells; each
-# figure is held to about 2% of the layout, as ECO 1's was.
+# ECO 3 replaces the marker request of the four buffers by a flag per buffer
+# index, a few hundred gates of the 43,500 placed cells; each figure is held
+# to about 2% of the layout, as ECO 1's and ECO 2's were.
 [[goal]]
 figure = "cells_added"
 max    = 1000

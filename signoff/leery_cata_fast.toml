@@ -94,14 +94,9 @@ from   = ["u_lane_rx*.write_gray", "u_lane_drain*.read_gray"]
 reason = "7-bit Gray write and read pointers of the elastic buffers"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_lane_rx*.marker_req", "u_lane_drain*.marker_ack"]
-reason = "marker request and acknowledge toggles"
-
-[[crossing]]
 scheme = "qualified"
-from   = ["u_lane_rx*.marker_index"]
-reason = "marker index held by the lane side until acknowledged, and loaded by the core only after the synchronized request toggles"
+from   = ["u_lane_rx*.word_marked"]
+reason = "marker flag of each even buffer index, written with its word and read by the core with that word, only after the synchronized Gray write pointer has passed it"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -46,7 +46,7 @@ ECO1_HANDOFF_VARS = FLOW_VARIANT=eco3_1v1 HANDOFF_DIR=$(CURDIR)/build/handoff_ec
 
 # The layout run and the sign-off run that the 1.1 views name
 ECO1_RUN         ?= E11
-ECO1_SIGNOFF_RUN ?= S52
+ECO1_SIGNOFF_RUN ?= S54
 
 # The crossing test drives release 1.0's lane ports, so it is left to the
 # 1.0 checks; the 1.1 crossings are proved in eco/eco1/formal.

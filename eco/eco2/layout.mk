@@ -6,7 +6,8 @@
 # Included from the Makefile after flow/compact/compact.mk. Each start is a
 # layout of release 1.1's netlist before ECO 2: flow run E2 (ECO 1 on release
 # 1.0) for release 1.1 and the compact variant for release 2.0. The ECO runs
-# ECO 1's layout scripts on it, with the start's own settings.
+# ECO 1's layout scripts on it, with the start's own settings. ECO 3 takes
+# the same rules (eco/eco3/layout.mk).
 ECO2_LAYOUT_DIR := $(ECO1_LAYOUT_DIR)
 ECO2_MAX_CHAIN  := $(shell sed -n 's/^export SCAN_MAX_LENGTH *= *//p' $(FLOW_DIR)/config.mk)
 
@@ -14,11 +15,12 @@ ECO2_MAX_CHAIN  := $(shell sed -n 's/^export SCAN_MAX_LENGTH *= *//p' $(FLOW_DIR
 $(COMPACT_RESULTS)/6_final.odb: $(COMPACT_HANDOVER)
 	$(COMPACT_ORFS) finish
 
-# $(call ECO2_RULES,variant,start folder,start reports,flow command,release,picture,start run)
-# Rules of variant ECO2_<variant>: layout, checks of the layout, summary,
-# picture, whole global route of start and ECO layouts, and frozen table
-# (eco/eco2/frozen_<variant>.toml).
-define ECO2_RULES
+# $(call ECO_RULES,variant,start folder,start reports,flow command,release,picture,start run,
+#   netlist before the ECO,netlist after it,name prefix,ECO name,ECO folder)
+# Rules of a variant: layout, checks of the layout, summary, picture, whole
+# global route of start and ECO layouts, and frozen table (ECO
+# folder/frozen_<variant>.toml).
+define ECO_RULES
 $(1)_RESULTS = $$(FLOW_WORK)/results/asap7/leery_cata/$(1)
 $(1)_REPORTS = $$(FLOW_WORK)/reports/asap7/leery_cata/$(1)
 $(1)_LOGS    = $$(FLOW_WORK)/logs/asap7/leery_cata/$(1)
@@ -34,10 +36,10 @@ $(1)_SESSION = mkdir -p $$($(1)_RESULTS) $$($(1)_REPORTS) $$($(1)_LOGS) $$($(1)_
   $$($(1)_ORFS) flow-script FLOW_SCRIPT=$$(ECO2_LAYOUT_DIR)/$$(1) > $$($(1)_LOGS)/$$(2) 2>&1 \
   || { tail -30 $$($(1)_LOGS)/$$(2); exit 1; }
 $(1)_DIFF    = $$(PYTHON) $$(ECO2_LAYOUT_DIR)/netlist_diff.py --liberty $$(ECO1_LIBERTY) \
-  --lef $$(ECO1_MACRO_LEFS) --released $$(ECO2_PRE_NETLIST) --patched $$(ECO1_NETLIST) --name-prefix eco2_
+  --lef $$(ECO1_MACRO_LEFS) --released $(8) --patched $(9) --name-prefix $(10)
 $(1)_FROZEN  = --start build/flow/results/asap7/leery_cata/$(notdir $(2))/6_final.def \
   --start-path $$($(1)_START).def --final $$($(1)_RESULTS)/6_final.def --release $(5) \
-  --change "ECO 2 on flow run $(7)" --target $(1)-frozen
+  --change "$(11) on flow run $(7)" --target $(1)-frozen
 
 .PHONY: $(1)-layout $(1)-scan-check $(1)-netlist-check $(1)-picture $(1)-whole-route \
   $(1)-frozen $(1)-frozen-check
@@ -45,7 +47,7 @@ $(1)_FROZEN  = --start build/flow/results/asap7/leery_cata/$(notdir $(2))/6_fina
 $$($(1)_OBJECTS)/start.v: $$($(1)_START).odb $$(ECO2_LAYOUT_DIR)/eco_netlist.tcl
 	$$(call $(1)_SESSION,eco_netlist.tcl,$(1)_0_start.log)
 
-$$($(1)_OBJECTS)/edits.tcl: $$($(1)_OBJECTS)/start.v $$(ECO1_NETLIST) $$(ECO2_PRE_NETLIST) \
+$$($(1)_OBJECTS)/edits.tcl: $$($(1)_OBJECTS)/start.v $(8) $(9) \
   $$(ECO2_LAYOUT_DIR)/netlist_diff.py
 	$$($(1)_DIFF) --layout $$($(1)_OBJECTS)/start.v --edits $$@ \
 	  --report $$($(1)_REPORTS)/$(1)_diff.txt --proof $$($(1)_OBJECTS)/patch_proof
@@ -91,9 +93,11 @@ $(1)-layout: $$($(1)_RESULTS)/6_final.gds $(1)-scan-check $(1)-netlist-check $(1
 	  --start-reports $(3) --reports $$($(1)_REPORTS) \
 	  --chains $$($(1)_RESULTS)/scan_chains.tsv --max-chain $$(ECO2_MAX_CHAIN) \
 	  --picture $$($(1)_REPORTS)/$(1)_changed.png --out $$($(1)_REPORTS)/$(1)_summary.txt \
-	  --title "Flow variant $(1), ECO 2 on flow run $(7) (release $(5))" --log-prefix $(1)
+	  --title "Flow variant $(1), $(11) on flow run $(7) (release $(5))" --log-prefix $(1)
 
-# Passes when the final congestion report of each layout ends with no overflow
+# Passes when the final congestion report of the ECO layout ends with no
+# overflow. The start is routed the same way for comparison and is judged by
+# its own target.
 $(1)-whole-route: $$($(1)_RESULTS)/6_final.odb
 	mkdir -p $$($(1)_REPORTS)/whole_route
 	status=0; \
@@ -104,7 +108,10 @@ $(1)-whole-route: $$($(1)_RESULTS)/6_final.odb
 	    > $$($(1)_REPORTS)/whole_route/$$$$name.log 2>&1 || status=1; \
 	  overflow=$$$$(sed -n '/GRT-0096/,/^Total/p' $$($(1)_REPORTS)/whole_route/$$$$name.log \
 	    | awk '$$$$1 == "Total" {print $$$$NF}'); \
-	  if [ "$$$$overflow" = 0 ]; then echo "WHOLE ROUTE PASS $$$$name: no overflow"; \
+	  if [ "$$$$layout" = "$$($(1)_START)" ]; then \
+	    echo "WHOLE ROUTE START $$$$name: overflow '$$$$overflow', not judged here"; \
+	    [ -n "$$$$overflow" ] || status=1; \
+	  elif [ "$$$$overflow" = 0 ]; then echo "WHOLE ROUTE PASS $$$$name: no overflow"; \
 	  else echo "WHOLE ROUTE FAIL $$$$name: overflow '$$$$overflow'"; status=1; fi; \
 	done; exit $$$$status
 
@@ -112,15 +119,20 @@ $(1)-whole-route: $$($(1)_RESULTS)/6_final.odb
 # target renews the committed file, the second fails if a rebuilt layout
 # removes other cells.
 $(1)-frozen:
-	$$(PYTHON) $$(ECO1_DIR)/frozen_except.py $$($(1)_FROZEN) --out eco/eco2/frozen_$(1).toml
+	$$(PYTHON) $$(ECO1_DIR)/frozen_except.py $$($(1)_FROZEN) --out $(12)/frozen_$(1).toml
 
 $(1)-frozen-check:
-	mkdir -p build/eco2
-	$$(PYTHON) $$(ECO1_DIR)/frozen_except.py $$($(1)_FROZEN) --out build/eco2/frozen_$(1).toml
-	diff eco/eco2/frozen_$(1).toml build/eco2/frozen_$(1).toml
+	mkdir -p build/$(notdir $(12))
+	$$(PYTHON) $$(ECO1_DIR)/frozen_except.py $$($(1)_FROZEN) --out build/$(notdir $(12))/frozen_$(1).toml
+	diff $(12)/frozen_$(1).toml build/$(notdir $(12))/frozen_$(1).toml
 endef
 
-$(eval $(call ECO2_RULES,eco2_1v1,$(ECO1_LAYOUT_RESULTS),$(ECO1_LAYOUT_REPORTS),$(ORFS),1.1,eco2_1v1_changed.png,E2))
+$(eval $(call ECO_RULES,eco2_1v1,$(ECO1_LAYOUT_RESULTS),$(ECO1_LAYOUT_REPORTS),$(ORFS),1.1,eco2_1v1_changed.png,E2,\
+  $(ECO2_PRE_NETLIST),$(ECO3_PRE_NETLIST),eco2_,ECO 2,eco/eco2))
 
-$(eval $(call ECO2_RULES,eco2_2v0,$(COMPACT_RESULTS),$(COMPACT_REPORTS),$(ORFS) -f $(COMPACT_DIR)/stages.mk \
-  DESIGN_CONFIG=$(COMPACT_DIR)/config.mk SYNTH_NETLIST_FILES=$(COMPACT_NETLIST),2.0,eco2_2v0_changed.png,C43))
+# The compact variant's flow, for ECO 2's and ECO 3's layouts of release 2.0
+ECO_COMPACT_ORFS = $(ORFS) -f $(COMPACT_DIR)/stages.mk DESIGN_CONFIG=$(COMPACT_DIR)/config.mk \
+  SYNTH_NETLIST_FILES=$(COMPACT_NETLIST)
+
+$(eval $(call ECO_RULES,eco2_2v0,$(COMPACT_RESULTS),$(COMPACT_REPORTS),$(ECO_COMPACT_ORFS),2.0,eco2_2v0_changed.png,C43,\
+  $(ECO2_PRE_NETLIST),$(ECO3_PRE_NETLIST),eco2_,ECO 2,eco/eco2))

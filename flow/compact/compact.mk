@@ -32,14 +32,15 @@ COMPACT_HANDOVER = $(COMPACT_RESULTS)/1_2_yosys.v $(COMPACT_RESULTS)/1_2_yosys.s
 #------------------------------------------------------------------------------
 # Checks, hand-off views and sign-off of release 2.0
 #------------------------------------------------------------------------------
-# The project's checks run on ECO 2's flow variant eco2_2v0 (the layout of
-# release 2.0, eco/eco2/layout.mk) with these settings and write their
+# The project's checks run on ECO 3's flow variant eco3_2v0 (the layout of
+# release 2.0, eco/eco3/layout.mk) with these settings and write their
 # excerpts in runs/excerpts/compact.
-COMPACT_RUN         ?= E8
-COMPACT_SIGNOFF_RUN ?= S43
-COMPACT_CHECK_VARS   = FLOW_RESULTS=$(eco2_2v0_RESULTS) CHECKS_DIR=build/compact/checks \
-  EXCERPTS=runs/excerpts/compact SYNTH_NETLIST=$(ECO1_NETLIST) RTL_DIR=$(ECO1_SRC)/rtl
-COMPACT_HANDOFF_VARS = FLOW_VARIANT=eco2_2v0 HANDOFF_DIR=$(PROJECT_ROOT)/build/handoff_compact \
+COMPACT_RUN         ?= E10
+COMPACT_SIGNOFF_RUN ?= S50
+COMPACT_CHECK_VARS   = FLOW_RESULTS=$(eco3_2v0_RESULTS) CHECKS_DIR=build/compact/checks \
+  EXCERPTS=runs/excerpts/compact SYNTH_NETLIST=$(ECO1_NETLIST) RTL_DIR=$(ECO1_SRC)/rtl \
+  GATING_EXTRA=$(ECO3_DIR)/gating_exceptions.txt
+COMPACT_HANDOFF_VARS = FLOW_VARIANT=eco3_2v0 HANDOFF_DIR=$(PROJECT_ROOT)/build/handoff_compact \
   HANDOFF_COMMIT=$(PROJECT_ROOT)/handoff_compact HANDOFF_RUN=$(COMPACT_RUN) \
   HANDOFF_SIGNOFF=$(PROJECT_ROOT)/runs/excerpts/compact/signoff_power.json \
   HANDOFF_SIGNOFF_RUN=$(COMPACT_SIGNOFF_RUN) \
@@ -57,20 +58,22 @@ $(eval $(call VARIANT_RULES,compact,COMPACT,COMPACT_DIR))
 # Every step runs, and the target fails if any of them failed. The ECO
 # netlist is proved equal to the patched RTL in two steps, as release 1.1's
 # is: the patched synthesis netlist against the RTL, and the ECO netlist
-# against that netlist register by register.
-signoff-compact: eco2_2v0-layout
+# against that netlist register by register. Each ECO layout (E8, E10) is
+# held to its start by its frozen table.
+signoff-compact: eco2_2v0-layout eco3_2v0-layout
 	status=0; \
 	$(MAKE) compact-floorplan-check || status=1; \
 	$(MAKE) eco2_2v0-frozen-check || status=1; \
+	$(MAKE) eco3_2v0-frozen-check || status=1; \
 	$(MAKE) compact-handoff || status=1; \
 	$(MAKE) compact-handoff-check || status=1; \
-	$(PYTHON) scripts/vt_share.py $(eco2_2v0_RESULTS)/6_final.def || status=1; \
+	$(PYTHON) scripts/vt_share.py $(eco3_2v0_RESULTS)/6_final.def || status=1; \
 	RTL_LIST=$(ECO1_SRC)/files.f SYNTH_OUT=$(ECO1_SYNTH) \
 	  $(call EQUIV_RUN,$(ECO1_SYNTH)/leery_cata.v,build/compact/eq/synth) || status=1; \
 	GOLDEN=$(ECO1_SYNTH)/leery_cata.v \
-	  $(call EQUIV_RUN,$(eco2_2v0_RESULTS)/6_final.v,build/compact/eq/final,scan) || status=1; \
+	  $(call EQUIV_RUN,$(eco3_2v0_RESULTS)/6_final.v,build/compact/eq/final,scan) || status=1; \
 	$(MAKE) compact-checks || status=1; \
-	$(MAKE) eco2_2v0-whole-route || status=1; \
+	$(MAKE) eco3_2v0-whole-route || status=1; \
 	signoff run signoff/leery_cata_compact.toml $(SIGNOFF_FLAGS) --out build/signoff_compact || status=1; \
 	exit $$status
 

@@ -51,10 +51,11 @@ fast-path-classes:
 #------------------------------------------------------------------------------
 # The project's checks run on the fast variant with these settings and write
 # their excerpts in runs/excerpts/fast.
-FAST_RUN            ?= F7
-FAST_SIGNOFF_RUN    ?= S44
+FAST_RUN            ?= F8
+FAST_SIGNOFF_RUN    ?= S51
 FAST_CHECK_VARS      = FLOW_RESULTS=$(FAST_RESULTS) CHECKS_DIR=build/fast/checks \
-  EXCERPTS=runs/excerpts/fast SYNTH_NETLIST=$(FAST_NETLIST) RTL_DIR=$(FAST_SRC)/rtl CHECKS_SDC=$(FAST_SDC)
+  EXCERPTS=runs/excerpts/fast SYNTH_NETLIST=$(FAST_NETLIST) RTL_DIR=$(FAST_SRC)/rtl CHECKS_SDC=$(FAST_SDC) \
+  GATING_EXTRA=$(ECO3_DIR)/gating_exceptions.txt
 FAST_HANDOFF_VARS    = FLOW_VARIANT=fast HANDOFF_DIR=$(PROJECT_ROOT)/build/handoff_fast \
   HANDOFF_COMMIT=$(PROJECT_ROOT)/handoff_fast HANDOFF_RUN=$(FAST_RUN) \
   HANDOFF_SIGNOFF=$(PROJECT_ROOT)/runs/excerpts/fast/signoff_power.json \

@@ -245,7 +245,15 @@ foreach inst $::eco_new_cells {
 # Clock and scan enable of new flip-flops
 #------------------------------------------------------------------------------
 # A new flip-flop takes the clock leaf and scan_en net of the nearest
-# flip-flop that its clock reaches through buffers alone.
+# flip-flop that its clock reaches through buffers alone. With
+# ECO_LEAF_NEW_SINKS set, a leaf takes at most that many new flip-flops, so
+# that a unit of many new flip-flops spread by their padding does not load
+# one leaf buffer past the clock slew limit.
+set leaf_room ""
+if { [info exists ::env(ECO_LEAF_NEW_SINKS)] && $::env(ECO_LEAF_NEW_SINKS) != "" } {
+  set leaf_room $::env(ECO_LEAF_NEW_SINKS)
+}
+set new_on_leaf [dict create]
 set root_of [dict create]
 set flops {}
 foreach inst [$block getInsts] {
@@ -268,6 +276,11 @@ foreach item $::eco_new_registers {
     if { $other_root != $root } {
       continue
     }
+    set other_leaf [[[$other findITerm CLK] getNet] getId]
+    if { $leaf_room != "" && [dict exists $new_on_leaf $other_leaf] &&
+         [dict get $new_on_leaf $other_leaf] >= $leaf_room } {
+      continue
+    }
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
     if { $best == "" || $distance < $best_distance } {
       set best $other
@@ -282,6 +295,7 @@ foreach item $::eco_new_registers {
     [$inst findITerm $pin] connect $net
     eco_touch $net
   }
+  dict incr new_on_leaf [[[$best findITerm CLK] getNet] getId]
   utl::info FLW 1116 [format "%s on %s beside %s, %.1f um away" [$inst getName] \
     [[[$inst findITerm CLK] getNet] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
@@ -405,6 +419,14 @@ foreach inst [$block getInsts] {
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Where the start has few free sites near a unit, its new cells fill the
+# nearest patch of free rows, too densely for their wires. A padding of their
+# own spreads them.
+if { [info exists ::env(ECO_NEW_CELL_PADDING)] && $::env(ECO_NEW_CELL_PADDING) != "" } {
+  set_placement_padding -instances $::eco_new_cells \
+    -left $::env(ECO_NEW_CELL_PADDING) -right $::env(ECO_NEW_CELL_PADDING)
+}
 set wanted [dict create]
 foreach inst $::eco_new_cells {
   dict set wanted [$inst getId] [eco_center $inst]

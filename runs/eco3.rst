@@ -1,0 +1,145 @@
+..
+   ==========================================================================
+   eco3.rst
+   ECO 3 on the layouts of releases 1.1 and 2.0, new run of release 3.0
+   ==========================================================================
+
+===================================
+ECO 3: marker flags of the buffers
+===================================
+
+1 Cause and mend
+================
+
+After ECO 2 a marker still crossed each elastic buffer as a request with the
+index of the marked word, and the core took a new request only after it had
+read the word of the index that it held. After two stops of ``core_clk`` the
+core still held the first marker's index when the lane wrote the next marked
+instant, so the lane saw its request unacknowledged and dropped that instant
+although the buffer had room. The same rule dropped a marked instant launched
+within about 3 ns of a single restart.
+
+ECO 3 (``eco/eco3/rtl.patch``, applied after ECO 2's) removes the request,
+its acknowledge, their synchronizers and the core's held index. ``lane_rx``
+keeps one flag per even buffer index, loaded with each first word, and
+``lane_drain`` reads the flag of the index that it reads, behind the same
+synchronized write pointer as the word (Leery-CATA block specification,
+section 5.3). The configurations list the flags as a qualified crossing, and
+sign-off's ``crossings`` check traced all 128 flag bits to ``read_marked``
+(S49 to S54). Checks D and E of ``runs/eco3_bench.rst``, the proof of
+``eco/eco1/formal`` and rows K1 to K10 of the design review cover the
+function.
+
+Synthesis of release 1.1 at four lanes gives the figures below
+(``make eco3-pre-synth`` and ``make eco1-synth``).
+
+=====================  ==============  ==============
+Figure                 Before ECO 3    ECO 3
+=====================  ==============  ==============
+cells                  37,677          37,502
+registers              8,769           8,821
+netlist md5            8f40da77        d6de9366
+=====================  ==============  ==============
+
+The netlist before ECO 3 is the one that E7 and E8 were laid out from, and
+make rebuilds both unchanged (DEF md5 a13a721d and bb95810b) as the starts of
+the ECO. Release 3.0's netlist synthesized at 813.8 ps has 37,496 cells.
+
+2 Layout runs
+=============
+
+ECO 3 runs ECO 1's layout scripts through the rules of
+``eco/eco2/layout.mk`` with the start's own settings. The whole global route
+takes every signal wire out of the final layout and routes it again with the
+flow's settings. The runs are listed below.
+
+=====  ===============================  ============================================
+Run    Layout                           Result
+=====  ===============================  ============================================
+E9     ECO 3 on E7                      971 cells added; whole route 1 edge over
+                                        (M4, lane 2's new cells)
+E10    ECO 3 on E8, release 2.0         971 added; whole route 1 edge over (M6 at
+                                        lane 1's buffer; E8 has 2)
+F8     fast flow, new run, release 3.0  whole route 2 edges over (M6 at both edges
+                                        of lane 3's buffer)
+F9     F8 with placement density 0.60   whole route 10 edges over, same place
+F10    F8 with a padding of one site    whole route 1 edge over, same place
+       in global placement
+E11    E9, new cells padded by two      whole route clean; clock slew 60.4 ps
+       sites                            against 60 ps (S52)
+E12    E10, the same padding            whole route 8 edges over
+E13    ECO 3 on F7, the same padding    whole route clean, 1,059 added; clock
+                                        slew 76.0 ps (S53)
+E14    E11, at most eight new           968 added; whole route clean; every
+       flip-flops a clock leaf,         sign-off check run passes (S54)
+       release 1.1
+E15    E10, the same leaf limit         whole route 11 edges over
+E16    E13, the same leaf limit         setup -125.4 ps at SS, final report
+E17    ECO 3 on F7, leaf limit alone    setup -52.3 ps, whole route 1 edge over
+E18    ECO 3 on F7, neither             whole route clean; clock slew 73.8 ps
+=====  ===============================  ============================================
+
+F9, F10 and E18 ran in copies of the working tree, and E13, E16 and E17 with
+make rules for an ECO of release 3.0 that were not kept. E14, E10 and F8 are
+the released layouts, and the others were not kept.
+
+E9's edge lies at (93.5, 43.3) um, where 186 of lane 2's new cells filled the
+free rows under the delay-line macros, the nearest free sites to their mean
+location. ECO 1's placement step now takes a padding for the new cells alone
+(``ECO_NEW_CELL_PADDING``), which spread them and cleared the edge (E11). The
+spread put the 30 flags of lane 3 on one clock leaf further from its buffer,
+and their clock pins slewed 60.4 ps at TT. The ECO's clock step therefore
+takes a limit of new flip-flops per leaf (``ECO_LEAF_NEW_SINKS``), and with
+eight E14 has 40.5 ps at worst. Both settings apply to release 1.1 alone.
+On the compact layout they spread the new cells over the buffers' channels
+(E12, E15), so release 2.0 keeps E10.
+
+Release 3.0 is laid out afresh from its own netlist, and F8 and both probes
+overflowed M6 at the west and east edges of lane 3's buffer, where only M6
+runs east and west over the macro and a gcell holds 5 to 7 tracks. F7 met the
+target on the same floor plan, so ECO 3 was tried on F7 (E13, E16 to E18, from
+F7 rebuilt from release 3.0's netlist before ECO 3, DEF md5 be957c7e). Its
+patch maps into 1,027 new cells of the grade's netlist, over the ECO target
+of 1,000. Without a leaf limit the flags broke the clock slew limit, and with
+it the setup repair of the flag multiplexers was taken back for hold, which
+left ``read_binary`` to ``read_marked`` 125 ps short at 813.8 ps. Release 3.0
+therefore ships F8, which meets every sign-off check run (S51), and its
+whole-route miss stays open in ``signoff/pending``.
+
+3 Figures
+=========
+
+The figures of the released layouts are listed below. Setup and hold are
+those of the sign-off runs S54, S50 and S51, which ran only the timing,
+electrical, clock, power, IR, frozen, goal and crossing checks
+(``--only``), at SS and FF over both modes.
+
+==================================  ============  ============  ============
+Figure                              E14 (1.1)     E10 (2.0)     F8 (3.0)
+==================================  ============  ============  ============
+start                               E7            E8            new run
+cells added (flip-flops)            968 (128)     971 (128)     --
+cells removed (flip-flops)          258 (76)      260 (76)      --
+start cells moved                   0             0             --
+nets routed again (sign-off)        1,934         1,953         --
+router violations at the end        0             0             0
+longest scan chain (limit 720)      702           703           704
+setup / hold (ps)                   +40.6 / +4.7  +23.6 / +4.0  +26.0 / +6.3
+worst clock slew, TT (limit 60 ps)  40.5 ps       44.3 ps       31.5 ps
+power, TT workload                  80.62 mW      80.78 mW      87.18 mW
+whole global route                  clean         1 edge        2 edges
+==================================  ============  ============  ============
+
+The own checks (bus and clock reports, scan shift, four-state checks, gating
+and hold reports) passed on E14 and E10 in the working tree. The gating
+report lists the four flag groups as exceptions
+(``eco/eco3/gating_exceptions.txt``): each flag is loaded by its own index,
+and a gate per byte of flags would be the first clock gate on a lane clock,
+which the ECO stage cannot add to a routed tree.
+
+4 Not run
+=========
+
+No new compact floor plan was tried for release 2.0's edge, and no new floor
+plan or placement blockage over lane 3's buffer for release 3.0's. The ECO on
+F7 was not pursued past E18.
