@@ -77,11 +77,23 @@ E15    E10, the same leaf limit         whole route 11 edges over
 E16    E13, the same leaf limit         setup -125.4 ps at SS, final report
 E17    ECO 3 on F7, leaf limit alone    setup -52.3 ps, whole route 1 edge over
 E18    ECO 3 on F7, neither             whole route clean; clock slew 73.8 ps
+E19    E14, a tie cell on each net      1,025 added; whole route clean
+       left undriven
+E20    E10, the same ties               1,003 added; whole route 12 edges over
+E21    E14, one tie cell for each       992 added; whole route 1 edge over (M2,
+       20 um square, release 1.1        lane 2's new cells)
+E22    E10, the same ties, release 2.0  977 added; whole route 13 edges over (M6
+                                        at the buffers of lanes 1 and 2)
+E23    E21 with removed registers'      1,041 added; whole route 3 edges over
+       cones kept out of the patch's
+       match
+E24    E22, the same                    1,005 added; whole route 2 edges over
 =====  ===============================  ============================================
 
-F9, F10 and E18 ran in copies of the working tree, and E13, E16 and E17 with
-make rules for an ECO of release 3.0 that were not kept. E14, E10 and F8 are
-the released layouts, and the others were not kept.
+F9, F10 and E18 ran in copies of the working tree, E13, E16 and E17 with
+make rules for an ECO of release 3.0 that were not kept, and E23 and E24
+with a change of the netlist comparison that was not kept. E21, E22 and F8
+are the released layouts.
 
 E9's edge lies at (93.5, 43.3) um, where 186 of lane 2's new cells filled the
 free rows under the delay-line macros, the nearest free sites to their mean
@@ -92,7 +104,24 @@ and their clock pins slewed 60.4 ps at TT. The ECO's clock step therefore
 takes a limit of new flip-flops per leaf (``ECO_LEAF_NEW_SINKS``), and with
 eight E14 has 40.5 ps at worst. Both settings apply to release 1.1 alone.
 On the compact layout they spread the new cells over the buffers' channels
-(E12, E15), so release 2.0 keeps E10.
+(E12, E15).
+
+The equivalence check of E14's and E10's final netlists refused both for
+undriven nets: 38 in E14 and 33 in E10. Each was the output of a register
+that ECO 3 removes (``marker_req``, ``marker_index``, ``held_index``,
+``index_loaded``, the acknowledge's synchronizer), and still loaded by cells
+of the start. The netlist comparison takes an undriven net at 0 when it
+matches the patched cones against the layout's nets and when it proves the
+result, so it reused nets whose cones read those outputs, and its own check
+passed. ECO 1's placement step now ties each such net low, which is the
+function that the comparison proved, and the final check proves it again
+with the ties in place. A tie cell for each net (E19, E20) took E19 over the
+ECO target of 1,000 added cells, so the nets of each 20 um square share one
+tie cell (E21, E22: eight and seven ties). Keeping such cones out of the
+match (E23, E24) copied larger cones and went over the target in both.
+E21's whole route has 1 edge over among lane 2's new cells, and E22's has 13
+at the buffers of lanes 1 and 2, against 2 in its start E8. Both stay open
+in ``signoff/pending``.
 
 Release 3.0 is laid out afresh from its own netlist, and F8 and both probes
 overflowed M6 at the west and east edges of lane 3's buffer, where only M6
@@ -110,28 +139,29 @@ whole-route miss stays open in ``signoff/pending``.
 =========
 
 The figures of the released layouts are listed below. Setup and hold are
-those of the sign-off runs S54, S50 and S51, which ran only the timing,
-electrical, clock, power, IR, frozen, goal and crossing checks
-(``--only``), at SS and FF over both modes.
+those of the sign-off runs S60, S61 and S51, which ran only some checks
+(``--only``: timing, clocks, power, IR, frozen start and goals, with
+structure on E21 and E22 and crossings on F8), at SS and FF over both modes.
 
 ==================================  ============  ============  ============
-Figure                              E14 (1.1)     E10 (2.0)     F8 (3.0)
+Figure                              E21 (1.1)     E22 (2.0)     F8 (3.0)
 ==================================  ============  ============  ============
 start                               E7            E8            new run
-cells added (flip-flops)            968 (128)     971 (128)     --
+cells added (flip-flops, ties)      992 (128, 8)  977 (128, 7)  --
 cells removed (flip-flops)          258 (76)      260 (76)      --
 start cells moved                   0             0             --
-nets routed again (sign-off)        1,934         1,953         --
+nets routed again (sign-off)        1,977         2,004         --
 router violations at the end        0             0             0
 longest scan chain (limit 720)      702           703           704
-setup / hold (ps)                   +40.6 / +4.7  +23.6 / +4.0  +26.0 / +6.3
-worst clock slew, TT (limit 60 ps)  40.5 ps       44.3 ps       31.5 ps
-power, TT workload                  80.62 mW      80.78 mW      87.18 mW
-whole global route                  clean         1 edge        2 edges
+setup / hold (ps)                   +40.7 / +4.7  +23.6 / +4.1  +26.0 / +6.3
+worst clock slew, TT (limit 60 ps)  39.4 ps       43.9 ps       31.5 ps
+power, TT workload                  80.63 mW      80.78 mW      87.18 mW
+whole global route                  1 edge        13 edges      2 edges
 ==================================  ============  ============  ============
 
 The own checks (bus and clock reports, scan shift, four-state checks, gating
-and hold reports) passed on E14 and E10 in the working tree. The gating
+and hold reports) passed on E14, E10 and F8 in the working tree, and the
+clean sign-off run repeats them on the released layouts. The gating
 report lists the four flag groups as exceptions
 (``eco/eco3/gating_exceptions.txt``): each flag is loaded by its own index,
 and a gate per byte of flags would be the first clock gate on a lane clock,

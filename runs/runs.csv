@@ -165,3 +165,11 @@ S52,timing power and IR checks of E11 (--only; clock slew 60.4 ps over),40.4,0,4
 S53,timing power and IR checks of E13 (--only; clock slew 76.0 ps over),31.7,0,5.7,not checked,not checked,not measured,runs/eco3.rst
 S54,timing power and IR checks of E14 (--only),40.6,0,4.7,not checked,not checked,not measured,runs/eco3.rst
 S55,timing and clock checks of E18 (--only; clock slew 73.8 ps over),31.7,0,5.9,not checked,not checked,not measured,runs/eco3.rst
+E19,ECO GDS (E14 with a tie cell on each undriven net),not measured,not measured,not measured,0 in whole route,0,not measured,runs/eco3.rst
+E20,ECO GDS (E10 with a tie cell on each undriven net),not measured,not measured,not measured,12 in whole route,0,not measured,runs/eco3.rst
+E21,ECO GDS (E14 with one tie cell for each 20 um square; release 1.1),33.8,0,5.5,1 in whole route,0,not measured,runs/eco3.rst
+E22,ECO GDS (E10 with one tie cell for each 20 um square; release 2.0),14.8,0,4.1,13 in whole route,0,not measured,runs/eco3.rst
+E23,ECO GDS (E21 with removed registers' cones kept out of the match),33.8,0,5.5,3 in whole route,0,not measured,runs/eco3.rst
+E24,ECO GDS (E22 with removed registers' cones kept out of the match),14.8,0,4.1,2 in whole route,0,not measured,runs/eco3.rst
+S60,timing power IR and structure checks of E21 (--only),40.7,0,4.7,not checked,not checked,not measured,runs/eco3.rst
+S61,timing power IR and structure checks of E22 (--only),23.6,0,4.1,not checked,not checked,not measured,runs/eco3.rst

@@ -157,6 +157,54 @@ set swept [eco_sweep [lsort -unique $::eco_released]]
 utl::info FLW 1113 "$swept cells left without loads removed"
 
 #------------------------------------------------------------------------------
+# Loads left without a driver
+#------------------------------------------------------------------------------
+# The patch can reuse a layout net whose cone reads the output of a removed
+# register, because it takes an undriven net at 0 in both its match and its
+# proof. Such nets join one tie-low net for each 20 um square of their first
+# load, so that the layout holds the function that the netlist check proves.
+set tie_nets [dict create]
+set undriven {}
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driven 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driven 1
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { !$driven && [llength $loads] > 0 } {
+    lappend undriven [list $net $loads]
+  }
+}
+set square [expr {20 * $dbu}]
+foreach item $undriven {
+  lassign $item net loads
+  lassign [eco_center [[lindex $loads 0] getInst]] x y
+  set key "[expr {$x / $square}]_[expr {$y / $square}]"
+  if { ![dict exists $tie_nets $key] } {
+    set name "eco_tie_lo_$key"
+    eco_create_cell $name TIELOx1_ASAP7_75t_L
+    eco_create_net "${name}_net"
+    [[eco_inst $name] findITerm L] connect [eco_net "${name}_net"]
+    dict set tie_nets $key [eco_net "${name}_net"]
+  }
+  set tie_net [dict get $tie_nets $key]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tie_net
+  }
+  utl::info FLW 1125 "[$net getName] had [llength $loads] loads and no driver, tied low"
+  dict unset ::eco_touched [eco_key [$net getName]]
+  odb::dbNet_destroy $net
+}
+
+#------------------------------------------------------------------------------
 # First locations of the new cells
 #------------------------------------------------------------------------------
 # Each new cell starts at the mean of the cells and ports that it connects
