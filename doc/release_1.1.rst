@@ -11,38 +11,46 @@ Leery-CATA release 1.1
 1 Release
 =========
 
-Release 1.1 of Leery-CATA is release 1.0 with two ECOs. ECO 1 lets any clock
-stop at any moment during a reset (Leery-CATA block specification, section
-15) and removes the integration rule of review row R16: ``rst_core_n`` no
-longer has to be held low until a stopped ``core_clk`` has run again. ECO 2
-mends the elastic buffers after any stop of ``core_clk``: every dropped
-instant reaches ``EB_OVERFLOW``, a marker written soon after a restart keeps
-its request or is dropped and reported, and the first marker after a
-lane-first reopen is marked (specification sections 5.1 and 5.3). The ports,
-registers, data path, outline, pins and placement of release 1.0 stay as
-they are.
+Release 1.1 of Leery-CATA is release 1.0 with three ECOs. ECO 1 lets any
+clock stop at any moment during a reset (Leery-CATA block specification,
+section 15) and removes the integration rule of review row R16:
+``rst_core_n`` no longer has to be held low until a stopped ``core_clk`` has
+run again. With ECO 2, every instant dropped at a full elastic buffer sets
+``EB_OVERFLOW``, also after a stop of ``core_clk`` (section 5.1). ECO 3 carries
+the marker across the elastic buffer as one flag for each even buffer index
+in place of a request and its acknowledge, so a marked instant that finds
+room in the buffer leaves it marked after any sequence of clean stops
+(section 5.3). The ports, registers, data path, outline, pins and placement
+of release 1.0 stay as they are.
 
 The release 1.0 RTL is locked, and release 1.1 is the patches
-``eco/eco1/rtl.patch`` and ``eco/eco2/rtl.patch`` applied in turn to a copy
-of it. The layout is flow run E7, a scripted ECO stage (``make
-eco2_1v1-layout``) on the routed database of flow run E2, which is ECO 1 on
-release 1.0's layout B16 (``make eco1-layout``) and is rebuilt unchanged
-(DEF md5 26b7f32a). The runs are recorded in ``runs/eco1.rst`` and
-``runs/eco2.rst``. The RTL and testbench patches are in ``eco/eco1/`` and
-``eco/eco2/``, with ECO 1's layout scripts, clear handshake proof and
-frozen table in ``eco/eco1/`` and ECO 2's layout make file and frozen table
-in ``eco/eco2/``. The sign-off configuration is
-``signoff/leery_cata_eco1.toml``. From a clean checkout of commit
-``0da9afe`` with an empty build folder, ``make signoff SIGNOFF_FLAGS=--record``
-rebuilt B16, E2 and E7 (DEF md5 a13a721d) and signed off release 1.1 with
-release 1.0's figures unchanged (run S45). In the same build folder,
-``signoff run signoff/leery_cata_eco1.toml --release`` judged the release
-bars (run S46).
+``eco/eco1/rtl.patch``, ``eco/eco2/rtl.patch`` and ``eco/eco3/rtl.patch``
+applied in turn to a copy of it. The layout is flow run E21, a scripted ECO
+stage (``make eco3_1v1-layout``) on the routed database of flow run E7. E7 is
+ECO 2 on E2 (``make eco2_1v1-layout``), and E2 is ECO 1 on release 1.0's
+layout B16 (``make eco1-layout``). E7 is laid out from release 1.1's netlist
+before ECO 3 (``make eco3-pre-synth``), and make rebuilds it unchanged (DEF
+md5 a13a721d). ECO 3's new cells are placed with a padding of two sites a
+side, and a clock leaf takes at most eight of its new flip-flops
+(``ECO_NEW_CELL_PADDING`` and ``ECO_LEAF_NEW_SINKS`` in
+``eco/eco3/layout.mk``). A start net that ECO 3 leaves without a driver,
+because it still reads the output of a removed register, is tied low, with
+one tie cell for the nets of each 20 um square
+(``eco/eco1/layout/eco_edit.tcl``). The ECO's netlist comparison takes such
+a net at 0, so the ties give the layout the function that it proves. The
+runs are recorded in ``runs/eco1.rst``, ``runs/eco2.rst`` and
+``runs/eco3.rst``. Each ECO folder (``eco/eco1/`` to ``eco/eco3/``) holds its
+RTL and testbench patches and its frozen table, with ECO 1's layout scripts
+and clear handshake proof in ``eco/eco1/``. The sign-off configuration is ``signoff/leery_cata_eco1.toml``. From a clean
+checkout of commit ``a4cf37a`` with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--record`` rebuilt B16, E2, E7 and E21 and gave SIGNOFF PASS
+for release 1.1 (run S62). In the same build folder, ``signoff run
+signoff/leery_cata_eco1.toml --release`` judged the release bars (run S63).
 
 2 Changes
 =========
 
-The changes of the two RTL patches are listed below.
+The changes of the three RTL patches are listed below.
 
 =====================================  ==========================================
 Change                                 Units
@@ -63,65 +71,84 @@ ECO 2: overflow toggle acknowledged    ``lane_rx``, ``lane_drain``, the top's
 by the core, a drop that meets an      wiring
 unacknowledged change held for the
 next one
-ECO 2: marker request acknowledged at  ``lane_drain``
-the take; a word read in the take's
-cycle compared with the request's
-index
-ECO 2: a marked instant that meets an  ``lane_rx``
-unacknowledged request dropped and
-reported
+ECO 3: marker request, acknowledge,    ``lane_rx``, ``lane_drain``, the top's
+their synchronizers and the core's     wiring
+held index removed
+ECO 3: 32 marker flags a lane          ``lane_rx``
+(``word_marked``), one loaded with
+each first word at its even index
+ECO 3: flag of an even index read in   ``lane_drain``
+the cycle that reads the word
 =====================================  ==========================================
 
-ECO 1 on B16 (flow run E2) added 663 cells and removed 256, none resized and
-no start cell moved, and routed 1,183 nets again. ECO 2 on E2 (flow run E7)
-added 298 cells and removed 164, none resized and no start cell moved, and
-routed 719 nets again (the ECO's own counts; sign-off's ``nets_rerouted``
-figure of E7 is in section 3). The hand-off views of release 1.1 are in
+ECO 1 on B16 (flow run E2) added 663 cells and removed 256, and routed 1,183
+nets again. ECO 2 on E2 (flow run E7) added 298 cells and removed 164, and
+routed 719 nets again. ECO 3 on E7 (flow run E21) added 992 cells, 128 of
+them flip-flops and 8 of them tie cells, removed 258, 76 of them
+flip-flops, and routed 1,977 nets again (S60). No ECO resized a cell or
+moved a cell of its start. The hand-off views of release 1.1 are in
 ``handoff_eco1/``, and those of release 1.0 stay in ``handoff/``. The
-integration notes (``doc/integration.rst``) give the four rules that
-release 1.1 asks in place of the R16 rule.
+integration notes (``doc/integration.rst``) give the four rules that release
+1.1 asks in place of the R16 rule.
 
 3 Targets
 =========
 
 The targets of the block specification are listed below with the figure of
-this release and the run that gave it. E7 figures come from the project's
-own scripts on the ECO layout, S45 figures from the sign-off command. ECO 1
-met the same ECO targets against B16 in run S10 (663 and 256 cells, 1,572
-nets).
+this release and the run that gave it. E21 figures come from the project's
+own scripts on the ECO layout, and the pointer bus figures from the report
+of its hand-off views. S60 ran sign-off's timing, clock, power, IR, frozen,
+goal and structure checks on E21. Its verdict is FAIL only because the goals
+check finds no throughput or outline figure, which a partial run does not
+measure. S62 is the whole sign-off run. ECO 1 met the same ECO targets
+against B16 in run S10 (663 and 256 cells, 1,572 nets), and ECO 2 against E2
+in S45 (298 and 164 cells, 960 nets).
 
 =================================  ==================  =====================  ==========================================
 Target                             Limit               Measured               Run
 =================================  ==================  =====================  ==========================================
-Output rate, workload              >= 4,369 per 10k    4,370.1 per 10k        S45, bench run ``test=workload``
+Output rate, workload              >= 4,369 per 10k    4,370.1 per 10k        S62, bench run ``test=workload``
                                    core cycles         core cycles
 Grant to output pins               <= 9 cycles         assertion holds in     RTL assertion ``grant_to_pins``, release
                                                        all bench runs         1.1 bench in the four-state simulator
-Setup, SS, 5% OCV, func            >= 0                +38.5 ps               S45
-Hold, FF, func and scan            >= 0                +4.7 ps, +4.7 ps       S45
-Setup, SS, scan (100 MHz)          >= 0                +4,389 ps              S45
-core_clk skew / insertion, SS      80 ps / 350 ps      61.4 ps / 319.0 ps     E7, ``scripts/clock_report.py``
-Lane clock skew / insertion, SS    80 ps / 350 ps      <= 52.6 ps / 197.0 ps  E7, ``scripts/clock_report.py``
-Pointer bus delay / spread         600 ps / 150 ps     <= 124.8 ps / 49.6 ps  E7, ``scripts/bus_report.py``, SS
-                                                       (FF: 60.9 / 22.7)
-SLVT share                         <= 25% of cells     6.29%                  E7, ``scripts/vt_share.py``
-Static IR drop                     3% per rail         0.83% (5.8 mV)         S45, fed at the M7 supply pins
-DRC, LVS, router violations        none                none                   S45
-Global-route overflow              none                none                   E7 and E2, whole global route (``make
-                                                                              eco2_1v1-whole-route``)
+Setup, SS, 5% OCV, func            >= 0                +40.7 ps               S60
+Hold, FF, func and scan            >= 0                +4.7 ps, +4.7 ps       S60
+Setup, SS, scan (100 MHz)          >= 0                +4,365 ps              S60
+core_clk skew / insertion, SS      80 ps / 350 ps      63.0 / 320.7 ps        E21, ``scripts/clock_report.py``
+Lane clock skew / insertion, SS    80 ps / 350 ps      <= 62.4 / 202.6 ps     E21, ``scripts/clock_report.py``
+Pointer bus delay / spread         600 ps / 150 ps     <= 125.0 ps / 47.2 ps  E21, ``scripts/bus_report.py`` in
+                                                       (FF: 60.9 / 21.5)      ``handoff_eco1/``, SS
+SLVT share                         <= 25% of cells     6.17%                  E21, ``scripts/vt_share.py``
+Static IR drop                     3% per rail         0.83% (5.8 mV)         S60, fed at the M7 supply pins
+DRC, LVS, router violations        none                none                   S62; E21 detailed route
+Global-route overflow              none                1 edge, 1 track over,  E21, whole global route (``make
+                                                       in the whole route     eco3_1v1-whole-route``)
+                                                       (open)
 Outline                            1.6:1 from 53%      237.6 x 148.5 um       unchanged from release 1.0
-Scan chains                        16, <= 720, one     16: 198 per lane,      E7 chain list, ``scan_check.tcl``
-                                   domain each         291 ctl, 691 to 702
+Scan chains                        16, <= 720, one     16: 221 per lane,      E21 chain list, ``scan_check.tcl``
+                                   domain each         291 ctl, 686 to 702
                                                        core
-Every flip-flop scanned            all                 8,769 of 8,769         E7, ``scan_check.tcl`` and scan shift
-Clock gating, groups of 8 bits     all that hold       72.0% of flip-flops    E7, ``scripts/gating_report.py``
-                                                       by 161 gates, 5
-                                                       groups listed
-Hold buffers                       a few percent       1,428 (3.3%)           E7, ``scripts/hold_report.py``
-Cells added / removed (ECO 2)      <= 1,000 each       298 / 164              S45, ``goals``
-Start cells moved (ECO 2)          0                   0                      S45, ``goals`` and ``frozen``
-Nets routed again (ECO 2)          <= 2,500            960                    S45, ``goals``
+Every flip-flop scanned            all                 8,821 of 8,821         E21, ``scan_check.tcl`` and scan shift
+Clock gating, groups of 8 bits     all that hold       71.6% of flip-flops    E21, ``scripts/gating_report.py``
+Hold buffers                       a few percent       1,428 (3.2%)           E21, ``scripts/hold_report.py``
+Cells added / removed (ECO 3)      <= 1,000 each       992 / 258              S60, ``goals``
+Start cells moved (ECO 3)          0                   0                      S60, ``goals`` and ``frozen``
+Nets routed again (ECO 3)          <= 2,500            1,977                  S60, ``goals``
 =================================  ==================  =====================  ==========================================
+
+The target of no global-route overflow is held to the whole global route,
+which takes every signal wire out of the final layout and routes it again
+with the flow's settings. E21's edge lies on M2 at (99.2, 42.2) um, among
+lane 2's new cells in the free rows under the delay-line macros, and E7 has
+none. The ECO's incremental routes and the detailed router left no
+violation.
+
+The gating report lists the four groups of marker flags beside the five
+groups of release 1.0 (``eco/eco3/gating_exceptions.txt``). A first word
+loads only the flag of its own index, so no eight flags share an enable, and
+the ECO stage cannot add a clock gate to a routed lane tree. The worst slew
+at a clock pin is 39.4 ps at the typical corner, against sign-off's 60 ps
+(S60). Power is 80.63 mW at the typical corner (S60).
 
 The first-synthesis instance count of release 1.0 (37,719 at four lanes)
 chose the lane count and is not repeated.
@@ -134,8 +161,14 @@ The verification of release 1.1 is listed below.
 =====================================  ==========================================
 Item                                   Result and run
 =====================================  ==========================================
-clear handshake and buffer safety      proved (``make eco1-proof``: abc pdr 37 s,
-                                       z3 k-induction of depth 1, 575 s)
+clear handshake, buffer safety and     proved (``make eco1-proof``: abc pdr 25 s,
+marker flags                           z3 k-induction of depth 1, 473 s); every
+                                       word is read with the marker that the
+                                       lane wrote with it, for any run or stop
+                                       of either clock
+flags that are never cleared           fail ``marker_kept`` in the same proof,
+                                       as they must (``make
+                                       eco1-proof-marker-bad``, in CI)
 bounded reopen                         proved at 22 rounds of both clocks, with
                                        the model's reset synchronizers as built
                                        (review row V1); the specification's 12
@@ -144,37 +177,43 @@ bounded reopen                         proved at 22 rounds of both clocks, with
                                        with first stages that take a change one
                                        edge late at random (``make -f
                                        tools/sim.mk sim-eco1-late-sync``, 128
-                                       runs, and 448 more at seeds 9 to 40)
+                                       runs, and 448 more at seeds 9 to 40, on
+                                       the RTL before ECO 3)
 release 1.0 against the same proof     fails with the R16 case, as it must
                                        (``make eco1-proof-1v0``, in CI)
-bench, every release 1.0 run and the   pass in both simulators; seeds 1 to 80 of
-new stop and reset cases               ``resets_min``, ``stopped_clock`` and
-                                       ``resets_alone``
+bench, the fourteen runs of release    pass in both simulators at four lanes and
+1.1                                    0.8889 ns, and ``workload`` and
+                                       ``stalls`` at two lanes in the
+                                       four-state simulator
+                                       (``runs/eco3_bench.rst``, V2 and P2)
+``stopped_clock`` with checks D and E  passes in both simulators at both lane
+of ECO 3 (marker after two stops,      counts and periods, in the four-state
+marker 1 to 3 ns after a restart)      simulator at seeds 1 to 40 as well
+                                       (V1, P1); fails without ECO 3's RTL
+                                       patch with errors of D and E alone
+                                       (``make eco3-miss``, in CI)
+checks A, B and C of                   fail without the RTL patches of ECO 2
+``stopped_clock`` (overflow after a    and ECO 3 and pass with them
+stop, marker after a restart, marker   (``runs/eco2_bench.rst``,
+after a lane-first reopen)             ``make eco2-miss``, in CI)
 ``core_stop_released``                 passes on release 1.1, stays the known
                                        miss of release 1.0
-mutants of the patched units           30 of 30 and 19 of 20 killed; the
-                                       survivor is listed in the bench notes
-ECO 2's checks A, B and C of           fail on release 1.1 without ECO 2's RTL
-``stopped_clock`` (overflow after a    patch and pass with it, in both
-stop, marker after a restart, marker   simulators at both lane counts and
-after a lane-first reopen)             periods (``runs/eco2_bench.rst``);
-                                       ``make eco2-miss``, in CI, shows the
-                                       failure
-ECO 2 against the review harness       no marked word written without its
-                                       request and no wrong word marked in
-                                       52,665 runs; every marker dropped for a
-                                       pending request reported (design
-                                       review, rows J1 to J8)
-ECO netlists against the RTL           equal, in two steps through the patched
-                                       synthesis netlist, for E2 and E7
-                                       (``runs/eco1.rst``, ``make
-                                       signoff-eco1``)
-own checks on E7                       bus, clock, scan shift, four-state,
-                                       gating and hold reports pass
-hand-off views                         the abstract check passes on E7's views
-                                       with no difference over both modes and
-                                       corners (``make eco1-handoff-check``,
-                                       ``runs/excerpts/eco1/handoff_check.txt``)
+ECO 3 against the review harness       no marker lost and none marked wrongly in
+                                       60,237 runs, and no marked instant
+                                       dropped while its buffer had room
+                                       (design review, rows K1 to K10)
+ECO netlist against the patched        every endpoint of E21 proved equal
+synthesis netlist                      with the tie cells in place
+                                       (``make eco3_1v1-netlist-check``,
+                                       part of ``eco3_1v1-layout``)
+final netlist of E21 against the       equivalence step of
+patched synthesis netlist              ``make signoff-eco1`` (S62);
+                                       sign-off's ``structure`` check finds
+                                       no undriven net (S60)
+own checks on E21                      the bus report of the hand-off views
+                                       passes; the clock, scan shift,
+                                       four-state, gating and hold reports run
+                                       in ``make signoff-eco1`` (S62)
 =====================================  ==========================================
 
 5 Closed and open
@@ -182,18 +221,35 @@ hand-off views                         the abstract check passes on E7's views
 
 Review row R16 is closed by ECO 1: a ``core_clk`` stop during a core reset
 no longer leaves a buffer closed, and the bench run ``core_stop_released``
-passes. ECO 2 closes the three faults of the elastic buffers after a stop
-of ``core_clk`` (design review, rows J1 to J8). Nothing of release 1.1 is
-pending in ``signoff/pending``. These stay open:
+passes. ECO 2 and ECO 3 close the faults of the elastic buffers after a stop
+of ``core_clk`` (design review, rows J1 to J8 and K1 to K10).
 
-* a marker launched within a few nanoseconds after a ``core_clk`` restart
-  can be dropped and reported, and after two stops within about 66 core
-  cycles (specification section 5.3). A W1C clear of ``EB_OVERFLOW`` soon
-  after a restart can be followed by a set from a drop made before it
-  (section 5.1);
+Release 1.1 has two open items in ``signoff/pending``. The first is the
+target of no global-route overflow, which E21 misses by one gcell edge, one
+track over, in its whole global route (section 3), although its start E7
+meets it. The layouts tried against it are recorded in ``runs/eco3.rst``,
+section 2. The second is the bench runs with late synchronizer takes: check
+E of ``stopped_clock`` failed in 13 of their 16 ``stopped_clock`` runs in
+S62, because the late takes are drawn for each lane and its twin lanes 0 and
+1 then see room at different edges. All 22 errors of those runs are check
+E's, every other run passes, and every clear reopens within 10 lane cycles.
+The check has to change, not the design. These also stay open:
+
+* a W1C clear of ``EB_OVERFLOW`` soon after a restart can be followed by a
+  set from a drop made before it (specification section 5.1);
+* the abstract check of the hand-off views (``make eco1-handoff-check``) was
+  last run on E2's views and is not part of ``make signoff-eco1``;
 * check C of ``stopped_clock`` places its stops at the reset phases where
   the lane side opens first; a design that differs at other phases could
   pass it (``runs/eco2_bench.rst``);
+* gate-level simulation, coverage and mutants with checks D and E, and the
+  random-start and late-take runs with them, rest on the sign-off run S62.
+  The simulators give the crossings no wire delay and no late first-stage
+  take, and check E runs only stops 2.0 to 2.7 ns after a word 0
+  (``runs/eco3_bench.rst``, section 5);
+* the proof follows the marker to ``read_marked`` only, not through the
+  delay line to ``out_marker``, and ``flag_settled`` rests on the 600 ps
+  bound of the constraints for the flag paths (``eco/eco1/formal``);
 * the reopen bound of 12 lane cycles is checked by simulation, with first
   stages that take a change one edge late at random, not by proof; the proof
   holds a bound of 22 rounds of both clocks (review row V1);
@@ -213,14 +269,13 @@ pending in ``signoff/pending``. These stay open:
 6 Release bars
 ==============
 
-Run S46 (commit ``0da9afe``) ran the whole sign-off command with its release
-bars on the build of the clean run S45: SIGNOFF PASS, 31 checks passed and
-none open. The hand-off views that S45 built were equal to the committed ones
-in ``handoff_eco1/`` (``rebuilt``, 14 views), and every recorded figure
-equalled the record that S45 wrote (``record``, 16 figures). ``antenna``,
-``levels`` and ``faults`` had nothing to judge. The report's lines are in
-``runs/excerpts/eco1/signoff_46_release.txt``. The earlier layout E2 of
-ECO 1 alone was signed off in runs S09 to S11 (``runs/eco1.rst``).
+Run S63 (commit ``a4cf37a``) ran the whole sign-off command with its release
+bars on the build of the clean run S62: SIGNOFF PASS. It compares the
+hand-off views that S62 built with the committed ones in ``handoff_eco1/``
+(``rebuilt``) and every recorded figure with the record that S62 wrote
+(``record``). The earlier layout E2 of ECO 1 alone was signed off in runs
+S09 to S11 (``runs/eco1.rst``), and E7 of ECO 2 in S45 and S46
+(``runs/eco2.rst``).
 
 7 Make targets
 ==============
@@ -232,22 +287,26 @@ The targets of release 1.1 are listed below. ``make signoff`` runs
 Target                          What it does
 ==============================  ==============================================
 ``make eco1-layout``            ECO 1 on release 1.0's routed database (E2)
-``make eco2_1v1-layout``        ECO 2 on E2 (E7), the layout of release 1.1
-``make signoff-eco1``           both ECO layouts, their frozen tables,
+``make eco2_1v1-layout``        ECO 2 on E2 (E7)
+``make eco3_1v1-layout``        ECO 3 on E7 (E21), the layout of release 1.1
+``make signoff-eco1``           the three ECO layouts, their frozen tables,
                                 hand-off views, equivalence, own checks,
-                                whole global routes, proof, late-take runs
+                                whole global route, proof, late-take runs
                                 and sign-off run
 ``make eco1-bench``             the sign-off command's lock, design and bench
                                 checks on the patched copy
-``make eco2-miss``              ``stopped_clock`` without ECO 2's RTL patch,
-                                which must fail with checks A, B and C
-``make eco1-proof``             the clear handshake proof (about 12 minutes);
+``make eco2-miss``,             ``stopped_clock`` without the RTL patches of
+``make eco3-miss``              ECO 2 and ECO 3, which must fail with checks
+                                A, B and C, or without ECO 3's, which must
+                                fail with checks D and E
+``make eco1-proof``             the clear handshake proof (about 8 minutes);
                                 ``eco1-proof-1v0`` shows release 1.0 failing
-                                it
-``make eco1-checks``            the own checks on E7; ``eco1-whole-route``
-                                and ``eco2_1v1-whole-route`` route B16, E2
-                                and E7 globally in whole, which must end with
-                                no overflow
+                                it and ``eco1-proof-marker-bad`` a copy whose
+                                flags are never cleared
+``make eco1-checks``            the own checks on E21;
+                                ``eco3_1v1-whole-route`` routes E7 and E21
+                                globally in whole, and E21 must end with no
+                                overflow
 ``make eco1-handoff``           the hand-off views into ``build/handoff_eco1``
                                 (``-update`` copies them into
                                 ``handoff_eco1/``, ``-check`` times them

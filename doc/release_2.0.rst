@@ -18,14 +18,23 @@ the outline that the modem's next floorplan leaves each aligner: 211.25 by
 modes, constraints and every other target of the specification are those of
 release 1.1.
 
-The RTL is release 1.1's, the locked release 1.0 RTL with the ECO 1 and
-ECO 2 patches. The layout is flow run E8, ECO 2 (``make eco2_2v0-layout``)
-on the routed database of flow run C43. C43 is flow variant ``compact``
+The RTL is release 1.1's, the locked release 1.0 RTL with the patches of
+ECO 1, ECO 2 and ECO 3. The layout is flow run E22, ECO 3 (``make
+eco3_2v0-layout``) on the routed database of flow run E8, which is ECO 2
+(``make eco2_2v0-layout``) on flow run C43. C43 is flow variant ``compact``
 (``flow/compact/``) from release 1.1's netlist before ECO 2 through
 floorplan, placement, scan, clock trees, routing, repair and GDS, and make
-rebuilds it unchanged (DEF md5 0af9fcf7). ECO 2 adds 210 cells and removes
-106, moves no start cell and routes 588 nets again (``runs/eco2.rst``). C43's
-floorplan trials and the attempts that went to GDS are recorded in
+rebuilds it unchanged (DEF md5 0af9fcf7). E8 is laid out from release 1.1's
+netlist before ECO 3 and rebuilt unchanged (DEF md5 bb95810b). ECO 2 added
+210 cells and removed 106 (``runs/eco2.rst``). ECO 3 adds 977 cells, 128 of
+them flip-flops and 7 of them tie cells, removes 260, 76 of them
+flip-flops, moves no start cell and routes 2,004 nets again (S61,
+``runs/eco3.rst``). It keeps the start's own settings, without the new-cell
+padding and leaf limit of release 1.1, which spread the new cells over the
+buffers' channels of this outline and left more global-route overflow. As
+in release 1.1, a start net that ECO 3 leaves without a driver is tied low,
+with one tie cell for the nets of each 20 um square. C43's floorplan trials
+and the attempts that went to GDS are recorded in
 ``runs/compact_01_floorplan.rst``, and its reviews in the design review
 table (rows C1 to C6 and D1 to D11).
 
@@ -45,7 +54,8 @@ stand on the core's south edge, which leaves 7.8 um of every layer between
 their tops and the banks' halos, and the M6 supply straps are 0.160 um wide
 in place of 0.288 um (specification sections 16.2 and 16.4): over the
 buffers M6 is the only layer that runs east and west, and these two changes
-are what took the whole global route to no overflow (flow runs C34 to C43).
+are what took the whole global route of C43 to no overflow (flow runs C34 to
+C43).
 The timing repair after the clock trees keeps the reset stages' scan
 multiplexers (``KEEP_SCAN_MUXES = cts``), which it rebuilt in C7, the same
 floorplan without the setting, so that the chains could no longer be
@@ -58,8 +68,8 @@ netlist in C39.
 
 The picture below shows the routed layout of C43 in its smaller outline,
 with the loops in the channels, a thin north band and the elastic buffers
-on the core's south edge. ECO 2's cells lie in the lane clusters
-(``doc/eco2_2v0_changed.png``).
+on the core's south edge. ECO 3's cells lie in the lane clusters beside the
+elastic buffers (``doc/eco3_2v0_changed.png``).
 
 .. image:: compact_routed.png
    :width: 540
@@ -69,62 +79,64 @@ on the core's south edge. ECO 2's cells lie in the lane clusters
 =========
 
 The targets of the block specification are listed below with the figure of
-this release and the run that gave it. E8 figures come from the project's
-own scripts on the ECO layout, S45 figures from the sign-off command. The ECO
-targets are those of release 1.1's ECOs, about 2% of the layout each.
+this release and the run that gave it. E22 figures come from the project's
+own scripts on the ECO layout, and the pointer bus figures from the report
+of its hand-off views. S61 ran sign-off's timing, clock, power, IR, frozen,
+goal and structure checks on E22. Its verdict is FAIL only because the goals
+check finds no throughput or outline figure, which a partial run does not
+measure. S62 is the whole sign-off run. The ECO targets are those of
+release 1.1's ECOs, about 2% of the layout each.
 
 =================================  ==================  =====================  ==========================================
 Target                             Limit               Measured               Run
 =================================  ==================  =====================  ==========================================
-Outline                            <= 28,000 um2,      211.25 x 132.03 um,    S45, ``goals``
+Outline                            <= 28,000 um2,      211.25 x 132.03 um,    S62, ``goals``
                                    1.6:1               27,891 um2
-Utilization                        62 to 74%           71.3% placed, 72.1%    C43 floorplan check; S45
-                                                       final
-Output rate, workload              >= 4,369 per 10k    4,370.1 per 10k        S45, bench run ``test=workload``
+Utilization                        62 to 74%           71.3% placed           C43 floorplan check
+Output rate, workload              >= 4,369 per 10k    4,370.1 per 10k        S62, bench run ``test=workload``
                                    core cycles         core cycles
-Setup, SS, 5% OCV, func            >= 0                +23.6 ps               S45
-Hold, FF, func and scan            >= 0                +4.4 ps, +4.4 ps       S45
-Setup, SS, scan (100 MHz)          >= 0                +4,368 ps              S45
-core_clk skew / insertion, SS      80 ps / 350 ps      66.4 ps / 291.3 ps     E8, ``scripts/clock_report.py``
-Lane clock skew / insertion, SS    80 ps / 350 ps      <= 34.7 ps / 104.7 ps  E8, ``scripts/clock_report.py``
-Pointer bus delay / spread         600 ps / 150 ps     <= 98.3 ps / 25.7 ps   E8, ``scripts/bus_report.py``, SS
-                                                       (FF: 49.0 / 12.0)
-SLVT share                         <= 25% of cells     6.93%                  E8, ``scripts/vt_share.py``
-Static IR drop                     3% per rail         1.25% (8.75 mV)        S45, fed at the M7 supply pins
-DRC, LVS, router violations        none                none                   S45; E8 detailed route
-Global-route overflow              none                2 edges, 1 track       E8, whole global route (``make
-                                                       over each, in the      eco2_2v0-whole-route``, which routes C43
-                                                       whole route (open)     with none)
-Scan chains                        16, <= 720, one     16: 198 per lane,      E8 chain list, ``scan_check.tcl``
-                                   domain each         291 ctl, 694 to 713
+Setup, SS, 5% OCV, func            >= 0                +23.6 ps               S61
+Hold, FF, func and scan            >= 0                +4.1 ps, +4.1 ps       S61
+Setup, SS, scan (100 MHz)          >= 0                +4,338 ps              S61
+core_clk skew / insertion, SS      80 ps / 350 ps      66.5 / 291.4 ps        E22, ``scripts/clock_report.py``
+Lane clock skew / insertion, SS    80 ps / 350 ps      <= 45.6 / 118.0 ps     E22, ``scripts/clock_report.py``
+Pointer bus delay / spread         600 ps / 150 ps     <= 109.0 ps / 37.0 ps  E22, ``scripts/bus_report.py`` in
+                                                       (FF: 53.6 / 17.1)      ``handoff_compact/``, SS
+SLVT share                         <= 25% of cells     6.82%                  E22, ``scripts/vt_share.py``
+Static IR drop                     3% per rail         1.25% (8.75 mV)        S61, fed at the M7 supply pins
+DRC, LVS, router violations        none                none                   S62; E22 detailed route
+Global-route overflow              none                13 edges, 1 track      E22, whole global route (``make
+                                                       over each, in the      eco3_2v0-whole-route``)
+                                                       whole route (open)
+Scan chains                        16, <= 720, one     16: 221 per lane,      E22 chain list, ``scan_check.tcl``
+                                   domain each         291 ctl, 690 to 703
                                                        core
-Every flip-flop scanned            all                 8,769 of 8,769         E8, ``scan_check.tcl`` and scan shift
-Clock gating, groups of 8 bits     all that hold       72.0% of flip-flops    E8, ``scripts/gating_report.py``
-                                                       by 161 gates, 5
-                                                       groups listed
-Hold buffers                       a few percent       1,076 (2.5%)           E8, ``scripts/hold_report.py``
-Cells added / removed (ECO 2)      <= 1,000 each       210 / 106              S45, ``goals``
-Start cells moved (ECO 2)          0                   0                      S45, ``goals`` and ``frozen``
-Nets routed again (ECO 2)          <= 2,500            751                    S45, ``goals``
-Final netlist against the RTL      equal               equal, in two steps    E8 against the patched synthesis netlist,
-                                                                              which is proved equal to the RTL
+Every flip-flop scanned            all                 8,821 of 8,821         E22, ``scan_check.tcl`` and scan shift
+Clock gating, groups of 8 bits     all that hold       71.6% of flip-flops    E22, ``scripts/gating_report.py``
+Hold buffers                       a few percent       1,077 (2.4%)           E22, ``scripts/hold_report.py``
+Cells added / removed (ECO 3)      <= 1,000 each       977 / 260              S61, ``goals``
+Start cells moved (ECO 3)          0                   0                      S61, ``goals`` and ``frozen``
+Nets routed again (ECO 3)          <= 2,500            2,004                  S61, ``goals``
 =================================  ==================  =====================  ==========================================
 
 The target of no global-route overflow is held to the whole global route,
 which takes every signal wire out of the final layout and routes it again
-with the flow's settings. E8's two edges lie on M6 over the elastic buffers
-of lanes 1 and 3, where M6 has 6 tracks, and 13 of the 14 nets through them
-are unchanged from C43 (``runs/eco2.rst``, section 3). The ECO's incremental
-routes and the detailed router left no violation.
+with the flow's settings. E22's edges lie on M6 at the edges of the elastic
+buffers of lanes 1 and 2 (``runs/eco3.rst``, section 2), where a gcell holds
+6 or 7 tracks. The ECO's incremental routes and the detailed router left no
+violation. As in release 1.1, the gating report
+lists the four groups of marker flags (``eco/eco3/gating_exceptions.txt``),
+and the worst slew at a clock pin is 43.9 ps at the typical corner, against
+sign-off's 60 ps (S61).
 
-Power is 80.75 mW at the typical corner (S45), of which 69.4 mW are the
+Power is 80.78 mW at the typical corner (S61), of which 69.4 mW are the
 macros' assumed power. Paths through the SRAM macros, power and IR drop rest
 on the macros' typical-only views and the specification's macro powers.
 
 4 Hand-off views
 ================
 
-The views of E8 are in ``handoff_compact/``, built by ``make
+The views of E22 are in ``handoff_compact/``, built by ``make
 compact-handoff`` and listed under ``[[rebuilt]]`` in
 ``signoff/leery_cata_compact.toml``: the LEF, the Liberty models of both modes
 at SS, FF and TT, the self-contained constraints, the pointer-bus report and
@@ -137,20 +149,29 @@ the manifest. The scan-mode models leave ``scan_en`` free and carry its checks
 =================
 
 Release 2.0 has one open item in ``signoff/pending``: the target of no
-global-route overflow, which E8 misses by two gcell edges, one track over
-each, in its whole global route. C43 meets it. The edges of the earlier
-compact layouts all stood beside the elastic buffers, over which M6 is the
-only layer that runs east and west, and the buffers on the core's south
-edge with M6 straps of 0.160 um took the whole route to none (C37, C39,
-C43). The margin is thin: one cell more or less moved it between none and
-one or two edges (C42 against C43), and ECO 2's 210 cells move it to two,
-on nets that the ECO does not touch (``runs/compact_01_floorplan.rst``,
-``runs/eco2.rst``). More room over the buffers needs a new floorplan of the
-outline, which an ECO does not change.
+global-route overflow, which E22 misses by 13 gcell edges, one track over
+each, in its whole global route. C43 meets it, and E8 has two such edges.
+The edges of the earlier compact layouts all stood beside the elastic
+buffers, over which M6 is the only layer that runs east and west, and the
+buffers on the core's south edge with M6 straps of 0.160 um took the whole
+route to none (C37, C39, C43). The margin is thin: one cell more or less
+moved it between none and one or two edges (C42 against C43), and the cells
+of ECO 2 and ECO 3 take it to 2 edges in E8 and 13 in E22
+(``runs/compact_01_floorplan.rst``, ``runs/eco2.rst``, ``runs/eco3.rst``).
+More room over the buffers needs a new floorplan of the outline, which an
+ECO does not change, and none was tried.
+
+The ECO stage's check of every endpoint of E22 against the patched
+synthesis netlist passes with the tie cells in place (``make
+eco3_2v0-netlist-check``), and sign-off's ``structure`` check finds no
+undriven net in E22 (S61). The equivalence of E22's final netlist with
+that netlist is a step of ``make signoff-compact`` (S62).
 
 The abstract check of the views (``make compact-handoff-check``, part of
-``make signoff-compact``, ``runs/excerpts/compact/handoff_check.txt``) passes
-on the views of E8 with no difference over both modes and both corners.
+``make signoff-compact``) was last run on the views of E10, with no
+difference over both modes and both corners
+(``runs/excerpts/compact/handoff_check.txt``), and runs on the views of E22
+in S62.
 Release 2.0's scan models are written with ``scan_en`` left free, because
 the flow's model writer departs from the flat figure only while
 ``scan_en`` is held at 1 (``runs/compact_02_signoff.rst``, section 3);
@@ -159,11 +180,8 @@ constraints do. Release 2.0's constraints are made in sign-off's timer on
 the hand-off netlist (``scripts/handoff_constraints_netlist.tcl``, set in
 ``flow/compact/compact.mk``), and the timing models by the flow's timer.
 
-Sign-off's ``rtl`` check passes but is not a full proof, as in releases 1.0 and
-1.1: 1,044 of 28,168 compare points, in the derotator, rest on 20,000 random
-cycles (S45; 1,045 for release 1.1). The final netlist of E8 was proved equal
-to the patched synthesis netlist register by register, and that netlist to the
-patched RTL, as for release 1.1, by ``make signoff-compact``.
+Sign-off's ``rtl`` check is not a full proof, as in releases 1.0 and 1.1:
+the compare points in the derotator rest on 20,000 random cycles.
 
 The open items of release 1.1 carry over, since release 2.0 ships the same
 function (``doc/release_1.1.rst``, section 5).
@@ -171,21 +189,18 @@ function (``doc/release_1.1.rst``, section 5).
 6 Sign-off runs
 ===============
 
-From a clean checkout of commit ``0da9afe`` with an empty build folder and the
-locked files beside it, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt C43
-unchanged (DEF md5 0af9fcf7) and E8 (md5 bb95810b) and gave SIGNOFF PASS for
-release 2.0 with 30 checks, ``rebuilt`` 14 of 14 on E8's views, and wrote
-2.0's new rows to ``runs/signoff.csv`` (run S45). Its whole-route step passed
-for C43 and failed for E8 with the two edges of section 5, so ``make
-signoff`` ended with that failure, which sign-off's bars leave out as the
-project's own check. On the build of S45, ``signoff run
-signoff/leery_cata_compact.toml --release`` gave SIGNOFF PASS with 31
-checks and ``record`` 16 of 16 (run S47,
-``runs/excerpts/compact/signoff_47_release.txt``). The timing, power and IR
-figures equal those of the partial run S43 on the same layout.
+From a clean checkout of commit ``a4cf37a`` with an empty build folder and
+the locked files beside it, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt
+C43, E8 and E22 and gave SIGNOFF PASS for release 2.0 (run S62). Its
+whole-route step fails for E22 with the edges of section 5, so ``make
+signoff`` ends with that failure, which sign-off's bars leave out as the
+project's own check. On the build of S62, ``signoff run
+signoff/leery_cata_compact.toml --release`` gave SIGNOFF PASS (run S64).
 
 The earlier layouts of release 2.0 (C1, C9 and C43 before ECO 2) and their
-sign-off runs S12 to S27 are recorded in ``runs/compact_02_signoff.rst``.
+sign-off runs S12 to S27 are recorded in ``runs/compact_02_signoff.rst``,
+and E8, the layout of ECO 2, with its runs S43, S45 and S47 in
+``runs/eco2.rst``.
 
 7 Make targets
 ==============
@@ -200,10 +215,11 @@ Target                          What it does
                                 before ECO 2 to GDS (C43);
                                 ``compact-whole-route`` routes it globally in
                                 whole
-``make eco2_2v0-layout``        ECO 2 on C43 (E8), the layout of release 2.0;
-                                ``eco2_2v0-whole-route`` routes C43 and E8
+``make eco2_2v0-layout``        ECO 2 on C43 (E8)
+``make eco3_2v0-layout``        ECO 3 on E8 (E22), the layout of release 2.0;
+                                ``eco3_2v0-whole-route`` routes E8 and E22
                                 globally in whole
-``make signoff-compact``        the layouts, floorplan check, frozen table,
+``make signoff-compact``        the layouts, floorplan check, frozen tables,
                                 hand-off views and their abstract check,
                                 equivalence, own checks, whole global route
                                 and sign-off run

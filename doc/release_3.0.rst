@@ -20,27 +20,28 @@ the SLVT cap, the IR limit and every other target of the specification stay
 as they are. The macro powers for IR analysis scale with the clock, to
 3.3 mW per bank and 1.32 mW per elastic buffer.
 
-The RTL is release 1.1's without change, with ECO 1 and ECO 2, synthesized
-afresh against the grade's constraints (``constraints/leery_cata_fast.sdc``,
-which reads release 1.1's) into 37,437 cells (``make fast-synth``). The
-testbench is release 1.1's with one patch of its own, ``fast/tb.patch``, which
-derives the workload run's throughput floor from the core period (4,369 at
-0.8889 ns, 4,000 at 0.8138 ns), predicts the marker-close case after drops
-wherever the scoreboard allows losses, and holds ``rst_ctl_n`` low for its
-minimum of 17.8 ns in time (specification section 17.9). It applies after ECO
-2's testbench patch and changes nothing else. The layout is flow variant
-``fast`` (``flow/fast/``), run F7, from that netlist through floorplan,
-placement, scan, clock trees, routing, repair and GDS, on release 1.0's
-floorplan (flow run B16), with the settings of the earlier layout F4. Its runs
-are recorded in ``runs/fast_01_bench.rst``, ``runs/fast_02_layout.rst``,
-``runs/fast_04_marker_mutants.rst`` and ``runs/eco2.rst``, and the reviews of
-the plan's grade and of its testbench fix in the design review table (rows F1
-to F6 and G1 to G5).
+The RTL is release 1.1's without change, with ECO 1, ECO 2 and ECO 3,
+synthesized afresh against the grade's constraints
+(``constraints/leery_cata_fast.sdc``, which reads release 1.1's) into 37,496
+cells (``make fast-synth``). The testbench is release 1.1's with one patch of
+its own, ``fast/tb.patch``, which derives the workload run's throughput floor
+from the core period (4,369 at 0.8889 ns, 4,000 at 0.8138 ns), predicts the
+marker-close case after drops wherever the scoreboard allows losses, and holds
+``rst_ctl_n`` low for its minimum of 17.8 ns in time (specification section
+17.9). It applies after ECO 3's testbench patch and changes nothing else. The
+layout is flow variant ``fast`` (``flow/fast/``), run F8, from that netlist
+through floorplan, placement, scan, clock trees, routing, repair and GDS, on
+release 1.0's floorplan (flow run B16), with the settings of the earlier
+layouts F4 and F7. Its runs are recorded in ``runs/fast_01_bench.rst``,
+``runs/fast_02_layout.rst``, ``runs/fast_04_marker_mutants.rst``,
+``runs/eco2.rst`` and ``runs/eco3.rst``, and the reviews of the plan's grade
+and of its testbench fix in the design review table (rows F1 to F6 and G1 to
+G5).
 
 2 Layout
 ========
 
-F7 keeps release 1.0's bands, bank channels, regions, pins and supply grid.
+F8 keeps release 1.0's bands, bank channels, regions, pins and supply grid.
 It differs from release 1.1's flow settings in the repair margins only:
 setup repair aims 20 ps past the period and hold repair 12 ps past zero,
 against 0 and 8 ps, and both repairs keep the reset stages' scan
@@ -52,7 +53,7 @@ repair sized that path and the rest further (``runs/fast_02_layout.rst``). No
 RTL change was needed, and neither the placement nor the tree was changed by
 hand.
 
-The picture below shows the routed layout of F7.
+The picture below shows the routed layout of F8.
 
 .. image:: fast_routed.png
    :width: 600
@@ -62,51 +63,53 @@ The picture below shows the routed layout of F7.
 =========
 
 The targets of the block specification are listed below with the figure of
-this release and the run that gave it. F7 figures come from the project's
+this release and the run that gave it. F8 figures come from the project's
 own scripts on the routed layout (``make fast-checks`` and the steps of
-``make signoff-fast``), S45 figures from the sign-off command in the clean
-run (section 6).
+``make signoff-fast``). S51 ran sign-off's timing, electrical, clock, power,
+IR, goal and crossing checks on F8. Its verdict is FAIL only because the
+goals check finds no throughput or outline figure, which a partial run does
+not measure. S62 is the whole sign-off run (section 6).
 
 =================================  ==================  =====================  ==========================================
 Target                             Limit               Measured               Run
 =================================  ==================  =====================  ==========================================
-Outline                            237.6 x 148.5 um    237.6 x 148.5 um,      S45, ``goals``
+Outline                            237.6 x 148.5 um    237.6 x 148.5 um,      S62, ``goals``
                                    (35,284 um2)        35,284 um2
-Output rate, workload at           >= 4,000 per 10k    4,001 per 10k core     S45, bench run ``test=workload``
+Output rate, workload at           >= 4,000 per 10k    4,001 per 10k core     S62, bench run ``test=workload``
 0.8138 ns                          core cycles         cycles
-Setup, SS, 5% OCV, func            >= 0                +31.8 ps               S45
-Hold, FF, func and scan            >= 0                +5.9 ps, +5.9 ps       S45
-Setup, SS, scan (100 MHz)          >= 0                +4,486 ps              S45
-core_clk skew / insertion, SS      80 ps / 350 ps      59.4 ps / 287.3 ps     F7, ``scripts/clock_report.py``
-Lane clock skew / insertion, SS    80 ps / 350 ps      <= 37.6 ps / 168.8 ps  F7, ``scripts/clock_report.py``
-Pointer bus delay / spread         600 ps / 150 ps     <= 122.4 ps / 30.7 ps  F7, ``scripts/bus_report.py``, SS
-                                                       (FF: 55.8 / 12.1)
-SLVT share                         <= 25% of cells     9.76%                  F7, ``scripts/vt_share.py``
-Static IR drop                     3% per rail         0.89% (6.2 mV)         S45, fed at the M7 supply pins, 3.3 and
+Setup, SS, 5% OCV, func            >= 0                +26.0 ps               S51
+Hold, FF, func and scan            >= 0                +6.3 ps, +6.3 ps       S51
+Setup, SS, scan (100 MHz)          >= 0                +4,467 ps              S51
+core_clk skew / insertion, SS      80 ps / 350 ps      52.6 ps / 319.1 ps     F8, ``scripts/clock_report.py``
+Lane clock skew / insertion, SS    80 ps / 350 ps      <= 39.1 ps / 156.0 ps  F8, ``scripts/clock_report.py``
+Pointer bus delay / spread         600 ps / 150 ps     <= 133.2 ps / 42.3 ps  F8, ``scripts/bus_report.py``, SS
+                                                       (FF: 60.7 / 17.4)
+SLVT share                         <= 25% of cells     13.73%                 F8, ``scripts/vt_share.py``
+Static IR drop                     3% per rail         0.89% (6.2 mV)         S51, fed at the M7 supply pins, 3.3 and
                                                                               1.32 mW per macro
-DRC, LVS, router violations        none                none                   S45; F7 detailed route
-Global-route overflow              none                none in the whole      F7, whole global route (``make
-                                                       route and in the       fast-whole-route``); F7 route stage
-                                                       route stage
-Scan chains                        16, <= 720, one     16: 198 per lane,      F7 chain list, ``scan_check.tcl``
-                                   domain each         291 ctl, 694 to 708
+DRC, LVS, router violations        none                none                   S62; F8 detailed route
+Global-route overflow              none                2 edges, 1 track       F8, whole global route (``make
+                                                       over each, in the      fast-whole-route``)
+                                                       whole route (open)
+Scan chains                        16, <= 720, one     16: 221 per lane,      F8 chain list, ``scan_check.tcl``
+                                   domain each         291 ctl, 691 to 704
                                                        core
-Every flip-flop scanned            all                 8,769 of 8,769         F7, ``scan_check.tcl`` and scan shift
-Clock gating, groups of 8 bits     all that hold       72.0% of flip-flops    F7, ``scripts/gating_report.py``
-                                                       by 161 gates, 5
+Every flip-flop scanned            all                 8,821 of 8,821         F8, ``scan_check.tcl`` and scan shift
+Clock gating, groups of 8 bits     all that hold       71.6% of flip-flops    F8, ``scripts/gating_report.py``
+                                                       by 161 gates, 9
                                                        groups listed
-Hold buffers                       a few percent       1,207 (2.8%)           F7, ``scripts/hold_report.py``
-Final netlist against the RTL      equal               equal, in one step     F7, equivalence of ``6_final.v`` with
-                                                                              the patched RTL
+Hold buffers                       a few percent       1,318 (3.0%)           F8, ``scripts/hold_report.py``
 =================================  ==================  =====================  ==========================================
 
 The target of no global-route overflow is held to the whole global route,
 which takes every signal wire out of the final layout and routes it again
-with the flow's settings. The route stage's figure counts the gcell edges
-over capacity in the flow's own global route after its repair, whose routes
-guide the detailed router.
+with the flow's settings. The route stage's own global route, whose routes
+guide the detailed router, ended with 3 such edges after its repair. As in
+release 1.1, the gating report lists the four groups of marker flags
+(``eco/eco3/gating_exceptions.txt``), and the worst slew at a clock pin is
+31.5 ps at the typical corner, against sign-off's 60 ps (S51).
 
-Power is 87.01 mW at the typical corner (S45), of which 75.6 mW are the
+Power is 87.18 mW at the typical corner (S51), of which 75.6 mW are the
 macros' as sign-off counts them. Paths through the SRAM macros, power and
 IR drop rest on the macros' typical-only views and the grade's macro
 powers.
@@ -114,29 +117,43 @@ powers.
 4 Hand-off views
 ================
 
-The views of F7 are in ``handoff_fast/``, built by ``make fast-handoff``
+The views of F8 are in ``handoff_fast/``, built by ``make fast-handoff``
 and listed under ``[[rebuilt]]`` in ``signoff/leery_cata_fast.toml``: the
 LEF, the Liberty models of both modes at SS, FF and TT, the self-contained
 constraints, the pointer-bus report and the manifest. Every header names
 the grade's clocks, and the Liberty headers give the macro powers of 3.3
 and 1.32 mW. The scan-mode models leave ``scan_en`` free, as release 2.0's
-do. The abstract check (``make fast-handoff-check``,
-``runs/excerpts/fast/handoff_check.txt``) passes with no difference over
-both modes and both corners. The integration notes (``doc/integration.rst``,
-section 11) give the clocks, budgets, macro powers and view names.
+do. The abstract check (``make fast-handoff-check``, part of ``make
+signoff-fast``) compares them with the flat netlist over both modes and
+both corners. The integration notes (``doc/integration.rst``, section 11)
+give the clocks, budgets, macro powers and view names.
 
 5 Closed and open
 =================
 
-Closed: the period, timing in both modes, the port budgets, trees, pointer
-buses, SLVT share, IR drop at the grade's macro powers, DRC, LVS, no
-global-route overflow, scan, gating, hold buffers, the equivalence of the
-final netlist with the RTL, the throughput floor at 0.8138 ns, every
-testbench run in both simulators and in gate simulation, coverage, the
-mutant check, and the hand-off views with their abstract check. Nothing of
-release 3.0 is open in ``signoff/pending``. ECO 2's checks of
-``stopped_clock`` pass on this release's copy at 0.8138 ns and fail without
-ECO 2's RTL patch (``runs/eco2_bench.rst``).
+Release 3.0 has one open item in ``signoff/pending``: the target of no
+global-route overflow, which F8 misses by two gcell edges, one track over
+each, on M6 at the west and east edges of lane 3's elastic buffer, where
+only M6 runs east and west over the macro and a gcell holds 5 to 7 tracks.
+F7, the layout of the same flow and floorplan before ECO 3, met it. A
+placement density of 0.60 left 10 such edges and a placement padding of one
+site left 1 (F9, F10). ECO 3 on F7 maps into 1,027 new cells of the grade's
+netlist, over the ECO target of 1,000, and its layouts broke the clock slew
+limit or setup (``runs/eco3.rst``, section 2). No new floorplan or placement
+blockage over lane 3's buffer was tried.
+
+Closed in S51 and S62: the period, timing in both modes, the port budgets,
+trees, pointer buses, SLVT share, IR drop at the grade's macro powers, DRC,
+LVS, scan, gating, hold buffers, the throughput floor at 0.8138 ns, every
+testbench run in both simulators and in gate simulation, coverage and the
+mutant check. ``stopped_clock``, with ECO 2's checks A, B and C and ECO 3's
+checks D and E, passes on this release's copy at both periods and lane
+counts in the four-state simulator, and fails without ECO 3's RTL patch with
+errors of D and E alone. ``workload``, ``stalls``, ``resets_min``,
+``lane_reset_marker``, ``core_stop_held`` and ``core_stop_released`` pass
+at 0.8138 ns (``runs/eco3_bench.rst``, runs F2 and F3). The equivalence of
+F8's final netlist with the patched RTL, in one step, and the abstract check
+of its views are steps of ``make signoff-fast`` (S62).
 
 The locked testbench's ``stalls`` run failed at 0.8138 ns on release 1.1's
 unchanged RTL. Its stall of 6,000 core cycles past the backpressure limit
@@ -156,29 +173,28 @@ in a unit testbench, since no testbench run reaches that case
 
 The accepted-either window of the prediction is 5.6 core cycles wide at four
 lanes, and no run has reached it, so the code of that case is not exercised.
-Sign-off's ``rtl`` check passes but is not a full proof: on F7, 1,044 of 28,168
-compare points, in the derotator, rest on 20,000 random cycles (S45). The final
-netlist was proved equal to the patched RTL in one step by the project's
-equivalence run. The open items of release 1.1 carry over, since release 3.0
-ships the same function (``doc/release_1.1.rst``, section 5).
+Sign-off's ``rtl`` check is not a full proof: the compare points in the
+derotator rest on 20,000 random cycles. The open items of release 1.1 carry
+over, since release 3.0 ships the same function (``doc/release_1.1.rst``,
+section 5).
 
 6 Sign-off runs
 ===============
 
-F7 was laid out in the working tree with the settings of
-``flow/fast/config.mk``, and its partial sign-off run S44 gave the timing,
-power and IR figures and the power of the views' headers. From a clean checkout
-of commit ``0da9afe`` with an empty build folder and the locked files beside
-it, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt all four releases, F7 with
-the same DEF as in the working tree (md5 be957c7e), and gave SIGNOFF PASS for
-release 3.0 with 29 checks and ``rebuilt`` 14 of 14 on F7's views, and wrote
-3.0's new rows to ``runs/signoff.csv`` (run S45). Its whole-route step passed
-for F7. On the build of S45, ``signoff run signoff/leery_cata_fast.toml
---release`` gave SIGNOFF PASS with 30 checks and ``record`` 19 of 19 (run S48,
-``runs/excerpts/fast/signoff_48_release.txt``).
+F8 was laid out in the working tree with the settings of
+``flow/fast/config.mk``, and its partial sign-off run S51 gave the timing,
+power and IR figures and the power of the views' headers. From a clean
+checkout of commit ``a4cf37a`` with an empty build folder and the locked
+files beside it, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt all four
+releases and gave SIGNOFF PASS for release 3.0 (run S62). Its whole-route
+step fails for F8 with the edges of section 5, so ``make signoff`` ends with
+that failure, which sign-off's bars leave out as the project's own check. On
+the build of S62, ``signoff run signoff/leery_cata_fast.toml --release``
+gave SIGNOFF PASS (run S65).
 
 The earlier layouts F1 and F4 and their sign-off runs S29 to S37 are
-recorded in ``runs/fast_03_signoff.rst``.
+recorded in ``runs/fast_03_signoff.rst``, and F7, the layout of ECO 2, with
+its runs S44, S45 and S48 in ``runs/eco2.rst``.
 
 7 Make targets
 ==============

@@ -167,7 +167,42 @@ report lists the four flag groups as exceptions
 and a gate per byte of flags would be the first clock gate on a lane clock,
 which the ECO stage cannot add to a routed tree.
 
-4 Not run
+4 Whole sign-off runs
+=====================
+
+The whole sign-off runs are listed below.
+
+=====  ===========  ===========================================================
+Run    Commit       Result
+=====  ===========  ===========================================================
+S56    ``9b86f28``  clean checkout, ``make signoff SIGNOFF_FLAGS=--record``;
+                    stopped after release 1.0's SIGNOFF PASS, once the
+                    undriven nets of E14 and E10 were found
+S62    ``a4cf37a``  clean checkout, empty build folder, ``make signoff
+                    SIGNOFF_FLAGS=--record``: B16, E2, E7, C43, E8 and F8
+                    rebuilt with their DEFs (F8 md5 ebb27b65), E21 and E22
+                    with those of the working tree (md5 fc771491, 72f1969c);
+                    SIGNOFF PASS for 1.0 (29 checks), 1.1 (30), 2.0 (30) and
+                    3.0 (29); every equivalence run proved its netlist;
+                    ``make signoff`` exited 2 on the whole global routes of
+                    E21, E22 and F8 and on the late-take runs of release 1.1,
+                    where check E failed in 13 of 16 ``stopped_clock`` runs
+                    (``signoff/pending``)
+S63    ``a4cf37a``  ``--release`` of 1.1 on the build of S62: SIGNOFF PASS, 31
+                    checks (``runs/excerpts/eco1/signoff_63_release.txt``)
+S64    ``a4cf37a``  ``--release`` of 2.0 on the build of S62: SIGNOFF PASS, 31
+                    checks (``runs/excerpts/compact/signoff_64_release.txt``)
+S65    ``a4cf37a``  ``--release`` of 3.0 on the build of S62: S65_RESULT
+=====  ===========  ===========================================================
+
+Check E runs lanes 0 and 1 as twins and takes lane 1's copy of a marked
+instant as proof that lane 0's buffer had room. The late-take models draw a
+late take for each synchronizer of each lane, so the twins part by an edge,
+and all 22 errors of those runs are check E's. ECO 3 drops a marked instant
+only at a full buffer, which the proof of ``eco/eco1/formal`` and rows K1 to
+K10 of the design review support.
+
+5 Not run
 =========
 
 No new compact floor plan was tried for release 2.0's edge, and no new floor

@@ -173,3 +173,6 @@ E23,ECO GDS (E21 with removed registers' cones kept out of the match),33.8,0,5.5
 E24,ECO GDS (E22 with removed registers' cones kept out of the match),14.8,0,4.1,2 in whole route,0,not measured,runs/eco3.rst
 S60,timing power IR and structure checks of E21 (--only),40.7,0,4.7,not checked,not checked,not measured,runs/eco3.rst
 S61,timing power IR and structure checks of E22 (--only),23.6,0,4.1,not checked,not checked,not measured,runs/eco3.rst
+S62,clean recorded sign-off of all four releases with ECO 3 (figures of release 1.1; 2.0 and 3.0 in their excerpts),40.7,0,4.7,1 in whole route,0,6857.5,runs/excerpts/eco1/signoff_62.txt
+S63,release bars of release 1.1 (build of S62),40.7,0,4.7,1 in whole route,0,6857.5,runs/excerpts/eco1/signoff_63_release.txt
+S64,release bars of release 2.0 (build of S62),23.6,0,4.1,13 in whole route,0,6837.9,runs/excerpts/compact/signoff_64_release.txt
