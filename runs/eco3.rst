@@ -192,7 +192,8 @@ S63    ``a4cf37a``  ``--release`` of 1.1 on the build of S62: SIGNOFF PASS, 31
                     checks (``runs/excerpts/eco1/signoff_63_release.txt``)
 S64    ``a4cf37a``  ``--release`` of 2.0 on the build of S62: SIGNOFF PASS, 31
                     checks (``runs/excerpts/compact/signoff_64_release.txt``)
-S65    ``a4cf37a``  ``--release`` of 3.0 on the build of S62: S65_RESULT
+S65    ``a4cf37a``  ``--release`` of 3.0 on the build of S62: SIGNOFF PASS, 30
+                    checks (``runs/excerpts/fast/signoff_65_release.txt``)
 =====  ===========  ===========================================================
 
 Check E runs lanes 0 and 1 as twins and takes lane 1's copy of a marked

@@ -176,3 +176,4 @@ S61,timing power IR and structure checks of E22 (--only),23.6,0,4.1,not checked,
 S62,clean recorded sign-off of all four releases with ECO 3 (figures of release 1.1; 2.0 and 3.0 in their excerpts),40.7,0,4.7,1 in whole route,0,6857.5,runs/excerpts/eco1/signoff_62.txt
 S63,release bars of release 1.1 (build of S62),40.7,0,4.7,1 in whole route,0,6857.5,runs/excerpts/eco1/signoff_63_release.txt
 S64,release bars of release 2.0 (build of S62),23.6,0,4.1,13 in whole route,0,6837.9,runs/excerpts/compact/signoff_64_release.txt
+S65,release bars of release 3.0 (build of S62),26.0,0,6.3,2 in whole route,0,6895.4,runs/excerpts/fast/signoff_65_release.txt
