@@ -190,13 +190,133 @@ the same for the four-state simulator. In M2 it reported the second.
 * The simulators give the crossings no wire delay and no late first-stage
   take. Without the mend, M in check E was lost only up to 1.6 or 1.7 ns
   after the restart, and the 0.6 ns of wire that the crossing constraints
-  allow would widen that window. The trials at 2.2 and 2.9 ns show only
-  that the mended RTL writes M there.
+  allow widens that window (L4 of section 6 at 2.2 ns). The trial at 2.9 ns
+  shows only that the mended RTL writes M there.
 * Check E stops only 2.0 to 2.7 ns after a word 0. An early M also finds
   room after stops up to 3.2 ns (0.8138 ns) or 3.5 ns (0.8889 ns) after a
   word 0 (Q1), and those phases are not run.
 * Check D's last trial (first stop 24 instants before M1, first run 34 ns)
   passes on the unmended RTL at 0.8138 ns, because M1 lies too shallow at
   the second stop. The other five fail there.
-* Verilator ran only the default seed. The random-start runs and the
-  late-take bench (``sim-eco1-late-sync``) were not run with the new checks.
+* Verilator ran only the default seed, and the random-start runs were not
+  run with the new checks. The late-take runs are those of section 6.
+* After the change of section 6, no gate-level run, coverage, mutant or
+  sign-off run was made, and the model ``literal`` was not run. Release
+  3.0's copy ran only ``stopped_clock`` in the four-state simulator and the
+  late-take runs of F5.
+* The twinned models give lanes 0 and 1 the same takes, so no late-take run
+  shows check E with takes that differ between the two lanes, as a layout
+  can give them. Their error for a change in flight was seen only on the
+  probe copy of L5.
+
+6 Check E with late takes
+=========================
+
+Sign-off run S62 was the first to run checks D and E in the late-take bench
+of release 1.1 (``sim-eco1-late-sync``), and ``stopped_clock`` failed there.
+The models drew the wire delay of each synchronizer once from its instance
+path, and its late choices from a stream of its own, whose state depends on
+every earlier draw of that instance. Lanes 0 and 1 of check E therefore took
+the same pointer step at different edges, and lane 1's copy of M no longer
+showed whether lane 0's buffer had room. L1 repeated the runs on the working
+tree before the change, with these errors among others:
+
+.. code-block:: text
+
+   ERROR 152388.478 ns [stopped_clock] M (carrier 0 instant 16861) left while lane 1 dropped its copy, so the lanes did not keep step, last core edge 2.05 ns after lane 0 launched a word 0, 2 instants before M1, M launched 1.00 ns after the restart (check E, marker launched 1 to 3 ns after a restart)
+   ERROR 159018.710 ns [stopped_clock] M (carrier 0 instant 17601) was lost, last core edge 2.12 ns after lane 0 launched a word 0, 3 instants before M1, M launched 1.10 ns after the restart, and lane 1's copy of M left, so the buffer had room (check E, marker launched 1 to 3 ns after a restart)
+
+Check E keeps its stimulus and its judgement, and the models now give the
+two lanes the same crossings. The bench sets ``lanes_twinned`` for the
+length of the check, raising and lowering it only after both lanes have
+been idle for 200 ns, and ``late_sync_top`` passes it to the models. While
+it is set, each synchronizer of lanes 0 and 1 draws its wire delay from the
+seed and its place in the lane, and each late choice from the seed, the
+place and the time of the edge. A pointer bus takes each step as a whole,
+because the two lanes' pointers hold different values and the same step
+changes a different bit in each. A model that is twinned or parted with a
+change still on its wire prints an error. The plain and gate-level runs
+never read the flag.
+
+Outside ``stopped_clock`` the other late-take runs draw exactly as before.
+Their 112 logs in each simulator were the same line for line as in L1,
+apart from the simulator's closing report and the new line of twinned
+takes, which reads 0 there. In
+``stopped_clock``, lanes 0 and 1 lose their own draws for the length of
+check E. Their pointer buses then have no spread between bits, and a bit
+that changed twice since the last edge can be taken late, at its value
+before the last step, where the per-bit choice takes it at once. The
+instance streams are not drawn from during the check, so the draws after it
+differ from those of L1.
+
+The runs are listed below. Their copies were made by ``make -f
+eco/eco1/eco1.mk eco1-src`` from the working tree (with ``ECO3_RTL=`` for
+the unmended RTL) and hold the testbench of ``eco/eco3/tb.patch`` in its
+final form.
+
+=====  ==========================================  ===========================================
+Run    Runs                                        Result
+=====  ==========================================  ===========================================
+L1     both late-take targets, all eight runs,     Verilator: 115 of 128 pass, and 13 of 16
+       seeds 1 to 8, models ``first`` and          ``stopped_clock`` runs fail with 22 errors,
+       ``wire``, before the change                 all of check E; four-state: 115 of 128,
+                                                   30 errors, all of check E, 11 of them that
+                                                   the lanes did not keep step
+L2     ``sim-eco1-late-sync``, as L1               128 of 128 pass, about 2 min 30 s of runs
+                                                   at four jobs
+L3     ``sim-eco1-late-sync-fourstate``, as L1     128 of 128 pass, 47 s at three jobs
+L4     four-state late-take ``stopped_clock`` on   16 of 16 fail, each with 6 errors of check
+       the unmended RTL, seeds 1 to 8, both        D and 2 to 6 of check E (57), none that
+       models                                      the lanes did not keep step and no other
+L5     as L4 on the mended RTL, on a probe copy    4 of 4 fail on the models' error that a
+       that sets the flag while the lanes still    pointer change was in flight
+       send (seeds 1 and 2, not kept)
+V3     Verilator, the fourteen runs of release     14 of 14 pass, ``workload`` 4,370.1;
+       1.1 at four lanes and 0.8889 ns;            ``stopped_clock`` passes in the other
+       ``stopped_clock`` at four lanes and         three, room in 8 of 8 trials
+       0.8138 ns, and at two lanes and both
+       periods
+P3     four-state simulator, the fourteen runs     14 of 14 pass; 164 of 164 pass, room in 8
+       as V3; ``stopped_clock`` at the default     of 8 trials in every run
+       seed and seeds 1 to 40, both lane counts
+       and both periods
+M4     ``make -f tools/sim.mk sim-eco3-miss`` at   MISS in both simulators at both periods,
+       0.8889 ns and with ``CORE_PERIOD=0.8138``   6 and 5 errors of check D and 6 of check
+                                                   E (111 s with the build, and 52 s)
+M5     four-state simulator, unmended RTL,         164 of 164 fail with errors of checks D and
+       ``stopped_clock`` as in P3                  E alone
+F4     release 3.0 copy by ``make fast-src``,      applies (18 of 21 hunks of
+       four-state ``stopped_clock``, both RTL,     ``fast/tb.patch`` at an offset, none with
+       both lane counts, both periods              fuzz); mended 4 of 4 pass, unmended 4 of 4
+                                                   fail with errors of checks D and E alone
+F5     release 3.0 copy, the late-take runs of     Verilator and four-state: 128 of 128 pass
+       L2 and L3 at 0.8138 ns, with ``LATE_SRC``   in each, reopen within 10 lane cycles
+       set to the copy as ``fast-sim-late-sync``   (37.176 ns ``first``, 37.123 ns ``wire``);
+       sets it                                     room for M in 3 to 7 of 8 trials in each
+                                                   run
+R1     ``tests/reopen_bound_bad.sh`` with the      passes: every run fails the bound of 9
+       binary of L2                                lane cycles while the bench passes; in L1
+                                                   the bench failed two of its runs
+                                                   (``stopped_clock``, ``first``, seeds 1
+                                                   and 2)
+=====  ==========================================  ===========================================
+
+The figures of the late-take runs are listed below. The reopen figures are
+those of L1, and the worst clear is in ``resets_min`` at seed 1 in each
+model.
+
+===============================================  ===================  ===================
+Figure                                           ``first``            ``wire``
+===============================================  ===================  ===================
+``FIGURE reopen_lane_cycles_max``, L2 and L3     10 (37.201 ns)       10 (37.264 ns)
+late takes of all 64 runs, L2                    724,935              105,638
+late takes of all 64 runs, L3                    725,492              108,409
+late bus bit takes of the twinned lanes, L2      17,010 of 72,973     2,537 of 74,426
+late bit takes of the twinned lanes, L2          44 of 512            6 of 512
+trials with room for M, L2 (of 8, by seed)       3 to 6               3 to 6
+trials with room for M, L3 (of 8, by seed)       3 to 6               4 to 7
+===============================================  ===================  ===================
+
+On the unmended RTL the plain runs lose M only where it is launched up to
+1.7 ns after the restart at 0.8889 ns. In L4, M was also lost at 2.2 ns in
+10 of the 16 runs, never at 2.9 ns.

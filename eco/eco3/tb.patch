@@ -12,7 +12,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``word_phase``
       - each lane reset released before word 0 and before word 1; each lane
         clock stopped inside and between instants; 30% gaps in
-@@ -319,6 +319,38 @@
+@@ -319,6 +319,43 @@
         the clocks returned 40 or more instants after it, so that the full
         buffer dropped instants, and 0 where they returned within 26 instants
         or M was dropped
@@ -42,16 +42,21 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +Before check E, ``rx_clk1`` is stopped and restarted on the edges of
 +``rx_clk0``, and it keeps them for the rest of the run. The buffers of lanes 0
 +and 1 then hold the same words and see the same reads, so lane 1's copy of M
-+shows at the ports whether lane 0's M found room. Each trial of check E first
-+places the core clock's edges against lane 0's by a short joint stop while
-+the lanes are idle, so that the stop and the restart fall at the stated
-+times to within 0.06 ns. The restarts of checks D and E fall at exactly the
++shows at the ports whether lane 0's M found room. For the length of the
++check the bench also sets ``lanes_twinned``, which it raises and lowers
++only after both lanes have been idle for 200 ns. The bench does not read
++it. The late-take models of ``tb/late_sync`` read it and then draw the wire
++delays and late takes of lanes 0 and 1 alike, so that the two lanes keep
++step in those runs too. Each trial of check E first places the core
++clock's edges against lane 0's by a short joint stop while the lanes are
++idle, so that the stop and the restart fall at the stated times to within
++0.06 ns. The restarts of checks D and E fall at exactly the
 +stated time before the lane edge that launches the marked word, because the
 +stopped clock's grid is moved there by one longer low slot.
  
  4 Running
  =========
-@@ -343,7 +375,13 @@
+@@ -343,7 +380,13 @@
  C of ``stopped_clock``. ``sim-eco2-miss`` builds that copy and runs
  ``stopped_clock`` on it in both simulators, and it passes only when the run
  ends with ``BENCH FAIL``, exit status 0, errors of each of the three checks
@@ -66,7 +71,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The release 1.1 bench was run on the patched copy with review row H7's fix
  as listed below. The default seed is 518507130.
-@@ -387,8 +425,10 @@
+@@ -387,8 +430,12 @@
  and ``stopped_clock`` passes at seeds 1 to 80 in both simulators at four
  lanes and 0.8889 ns, and at the default seed and seeds 1 to 20 in the
  four-state simulator at both lane counts and at 0.8889 and 0.8138 ns
@@ -75,11 +80,13 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +(``runs/eco2_bench.rst``). With checks D and E, ``stopped_clock`` passes
 +at the default seed in both simulators at both lane counts and at 0.8889
 +and 0.8138 ns, and the other runs listed in ``runs/eco3_bench.rst`` pass
-+again. The random-start and sign-off rows were not run again.
++again. With lanes 0 and 1 twinned during check E, it also passes in the
++late-take runs at seeds 1 to 8 in both crossing models and both simulators.
++The random-start and sign-off rows were not run again.
  
  Before the marked words at lane edge 1 were driven on purpose,
  ``stopped_clock`` failed its own count of them at ``+seed=65``, because the
-@@ -471,10 +511,28 @@
+@@ -471,10 +518,33 @@
    records no marker for M2, as the close rule of the delay line specifies.
    The check does not predict that case.
  * In check B the clocks return when M2 is still one or four instants away,
@@ -90,20 +97,25 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +  so M2's word 0 leaves the driver at least 11 ns after the restart. Check
 +  E covers marked words launched 1 to 3 ns after a restart.
 +* Check E judges room for M only through lane 1's copy, which holds only
-+  while both lanes see the same edges and the same reads. A netlist
-+  simulation with wire and cell delays could give the two lanes different
-+  pointer crossings near an edge, and the check would then report that the
-+  lanes did not keep step. A trial without room judges nothing, and the
-+  check fails only if no trial has room.
++  while both lanes take every crossing change at the same edge. The
++  late-take runs keep that by twinning the models of the two lanes, so they
++  run M against late takes and wire delays that both lanes share, never
++  against takes that differ between them. A netlist simulation with wire and
++  cell delays could give the two lanes different pointer crossings near an
++  edge, and the check would then report that the lanes did not keep step. A
++  trial without room judges nothing, and the check fails only if no trial
++  has room.
 +* With M launched 1.0 ns after the restart, the buffers had room for it
 +  only where the stop's last core edge fell 1.64 to 3.24 ns after lane 0
 +  launched a word 0 at 0.8138 ns, and 1.85 to 3.52 ns after it at
 +  0.8889 ns, and never where it fell after a word 1 (``runs/eco3_bench.rst``).
 +  Check E therefore stops at 2.0 to 2.7 ns after a word 0.
-+* Without ECO 3's RTL patch, M is lost in these runs only where its word 0
-+  is launched up to about 1.6 ns (0.8138 ns) or 1.7 ns (0.8889 ns) after the
-+  restart. The simulators give the crossings no wire delay, which would
-+  widen that window. The trials at 2.2 and 2.9 ns pass on that RTL as well.
++* Without ECO 3's RTL patch, M is lost in the plain runs only where its
++  word 0 is launched up to about 1.6 ns (0.8138 ns) or 1.7 ns (0.8889 ns)
++  after the restart, and the trials at 2.2 and 2.9 ns pass on that RTL. The
++  wire delays and late takes of the late-take runs widen the window. There,
++  at 0.8889 ns, M was also lost at 2.2 ns in 10 of 16 runs on that RTL, and
++  never at 2.9 ns.
 +* In check D, M3 is at risk until the core has read M1 and returned the
 +  acknowledge of M2's request, so the window depends on how deep M1 still
 +  lies at the second stop. Without ECO 3's RTL patch the last trial, with
@@ -115,7 +127,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/leery_cata_tb.sv b/tb/leery_cata_tb.sv
 --- a/tb/leery_cata_tb.sv
 +++ b/tb/leery_cata_tb.sv
-@@ -2893,10 +2893,353 @@
+@@ -2893,10 +2893,365 @@
        next_marker[c] = lane_n[c] + RESTART_GAP;
    endtask
  
@@ -448,16 +460,28 @@ diff -ruN a/tb/leery_cata_tb.sv b/tb/leery_cata_tb.sv
 +    end
 +  endtask
 +
++  // Set while lanes 0 and 1 run as twins. Synchronizer models that draw
++  // their late takes for each lane read it and then draw alike for both
++  // lanes. It changes only while both lanes are idle and their crossings
++  // at rest.
++  bit lanes_twinned = 1'b0;
++
 +  task automatic markers_after_restart();
 +    check_name  = CHECK_E;
 +    room_trials = 0;
 +    stop_lanes();
 +    align_lane_clock(1, 0);
++    wait_ns(200.0);
++    lanes_twinned = 1'b1;
 +    for (int k = 0; k < 8; k++)
 +      marker_after_restart(2 + (k % 3), 2.0 + 0.1 * k, k < 6 ? 1.0 + 0.1 * k : 2.2 + 0.7 * (k - 6));
 +    note($sformatf("check E: lane 1's buffer had room for M in %0d of 8 trials", room_trials));
 +    if (room_trials == 0)
 +      fail("no trial had room for M, so no marker launched just after a restart was judged");
++    stop_lanes();
++    wait_ns(200.0);
++    lanes_twinned = 1'b0;
++    wait_ns(20.0);
 +    check_name = "";
 +    resume_lanes();
 +  endtask
@@ -470,7 +494,7 @@ diff -ruN a/tb/leery_cata_tb.sv b/tb/leery_cata_tb.sv
      power_up();
      load_freq_words(24'h0F0000, 24'h00F000, 24'h000F00, 24'h0000F0);
      start_lanes(60, 70, 80, 90);
-@@ -3052,6 +3395,12 @@
+@@ -3052,6 +3407,12 @@
      markers_during_drain();
      lane_first_reopens();
      wait_instants(0, RESTART_GAP + 60);

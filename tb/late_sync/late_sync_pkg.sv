@@ -24,6 +24,15 @@ package late_sync_pkg;
   longint      releases      = 0;
   longint      late_releases = 0;
 
+  // Twinned lanes, set by the bench through late_sync_top
+  bit          twin_lanes         = 1'b0;
+  longint      twin_changes_bit   = 0;
+  longint      twin_late_bit      = 0;
+  longint      twin_changes_bus   = 0;
+  longint      twin_late_bus      = 0;
+  longint      twin_releases      = 0;
+  longint      twin_late_releases = 0;
+
   function automatic void load_settings();
     if (loaded)
       return;
@@ -75,6 +84,36 @@ package late_sync_pkg;
   // A level wire takes 0 to wire_ns
   function automatic real choose_wire(ref int unsigned state);
     return choose_delay(state, wire_ns);
+  endfunction
+
+  // Place of a synchronizer of lane 0 or 1, with the lane number replaced by
+  // N, or an empty string for any other synchronizer
+  function automatic string twin_place(string path);
+    string prefixes [4] = '{".u_lane_rx", ".u_lane_drain", ".u_rst_rx", ".u_rst_core_rx"};
+    int    digit;
+    foreach (prefixes[k])
+      for (int i = 0; i + prefixes[k].len() < path.len(); i++)
+        if (path.substr(i, i + prefixes[k].len() - 1) == prefixes[k]) begin
+          digit = i + prefixes[k].len();
+          if (path[digit] != "0" && path[digit] != "1")
+            return "";
+          return {path.substr(0, digit - 1), "N", path.substr(digit + 1, path.len() - 1)};
+        end
+    return "";
+  endfunction
+
+  // While the lanes are twinned, a late choice is a function of the seed,
+  // the place and the time of the edge, so that lanes 0 and 1 choose alike
+  // at the same edge whatever each drew before.
+  function automatic bit choose_late_at(int unsigned place_seed, input realtime edge_ns, input real age_ns);
+    longint unsigned mix;
+    if (late_edges <= 0 || age_ns >= window_ns)
+      return 1'b0;
+    mix = {place_seed, base_seed} + longint'(edge_ns * 1.0e6) * 64'h9E37_79B9_7F4A_7C15;
+    mix = (mix ^ (mix >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    mix = (mix ^ (mix >> 27)) * 64'h94D0_49BB_1331_11EB;
+    mix = mix ^ (mix >> 31);
+    return (mix % 100) < 64'(late_percent);
   endfunction
 
 endpackage

@@ -22,4 +22,20 @@ module late_sync_top;
                       bench.dut.u_lane_drain1.open, bench.dut.u_lane_drain0.open})
   );
 
+  // Lanes 0 and 1 run as twins in check E of stopped_clock, and their
+  // synchronizers then draw alike.
+  int twin_spells = 0;
+
+  always @(bench.lanes_twinned) begin
+    late_sync_pkg::twin_lanes = bench.lanes_twinned;
+    if (bench.lanes_twinned)
+      twin_spells++;
+  end
+
+  final
+    $display("LATE_SYNC twinned lanes: %0d spells, late takes bit %0d of %0d changes, bus %0d of %0d bit changes, reset release %0d of %0d",
+             twin_spells, late_sync_pkg::twin_late_bit, late_sync_pkg::twin_changes_bit,
+             late_sync_pkg::twin_late_bus, late_sync_pkg::twin_changes_bus,
+             late_sync_pkg::twin_late_releases, late_sync_pkg::twin_releases);
+
 endmodule

@@ -28,9 +28,22 @@ module DFFASRHQNx1_ASAP7_75t_R (
   int unsigned random_state;
   real         wire_delay;
 
+  // Twinned lanes
+  string       place;
+  int unsigned place_seed;
+  int unsigned place_state;
+  real         place_wire;
+  bit          twinned = 1'b0;
+
   initial begin
     random_state = late_sync_pkg::instance_seed($sformatf("%m"));
     wire_delay   = late_sync_pkg::choose_wire(random_state);
+    place        = late_sync_pkg::twin_place($sformatf("%m"));
+    if (place != "") begin
+      place_seed  = late_sync_pkg::instance_seed(place);
+      place_state = place_seed;
+      place_wire  = late_sync_pkg::choose_wire(place_state);
+    end
     #0;
     set_n   = SETN;
     reset_n = RESETN;
@@ -41,7 +54,7 @@ module DFFASRHQNx1_ASAP7_75t_R (
     if (SETN !== 1'b1)
       set_n = SETN;
     else begin
-      #(wire_delay);
+      #(twinned ? place_wire : wire_delay);
       if (SETN === 1'b1) begin
         set_n       = 1'b1;
         released_at = $realtime;
@@ -53,11 +66,21 @@ module DFFASRHQNx1_ASAP7_75t_R (
     if (RESETN !== 1'b1)
       reset_n = RESETN;
     else begin
-      #(wire_delay);
+      #(twinned ? place_wire : wire_delay);
       if (RESETN === 1'b1) begin
         reset_n     = 1'b1;
         released_at = $realtime;
       end
+    end
+  end
+
+  // Twinned or parted only at rest
+  always @(posedge CLK) begin
+    if (place != "" && late_sync_pkg::twin_lanes != twinned) begin
+      if (released || set_n !== SETN || reset_n !== RESETN)
+        $display("ERROR %0.3f ns [late_sync] %m had a release in flight when lanes 0 and 1 were %s",
+                 $realtime, late_sync_pkg::twin_lanes ? "twinned" : "parted");
+      twinned = late_sync_pkg::twin_lanes;
     end
   end
 
@@ -71,9 +94,14 @@ module DFFASRHQNx1_ASAP7_75t_R (
     end else begin
       if (released && stored_qn !== !D) begin
         late_sync_pkg::releases++;
-        if (late_sync_pkg::choose_late(random_state, $realtime - released_at))
+        if (twinned)
+          late_sync_pkg::twin_releases++;
+        if (twinned ? late_sync_pkg::choose_late_at(place_seed, $realtime, $realtime - released_at)
+                    : late_sync_pkg::choose_late(random_state, $realtime - released_at)) begin
           late_sync_pkg::late_releases++;
-        else
+          if (twinned)
+            late_sync_pkg::twin_late_releases++;
+        end else
           stored_qn <= !D;
       end else
         stored_qn <= !D;
