@@ -45,8 +45,8 @@ ECO1_HANDOFF_VARS = FLOW_VARIANT=eco3_1v1 HANDOFF_DIR=$(CURDIR)/build/handoff_ec
   HANDOFF_SIGNOFF_RUN=$(ECO1_SIGNOFF_RUN)
 
 # The layout run and the sign-off run that the 1.1 views name
-ECO1_RUN         ?= E21
-ECO1_SIGNOFF_RUN ?= S60
+ECO1_RUN         ?= E30
+ECO1_SIGNOFF_RUN ?= S67
 
 # The crossing test drives release 1.0's lane ports, so it is left to the
 # 1.0 checks; the 1.1 crossings are proved in eco/eco1/formal.
@@ -90,7 +90,7 @@ eco1-checks:
 # register by register. The ECO netlist against the RTL in one step ended
 # with no answer (runs/eco1.rst). The reopen bound is checked by the bench
 # runs with late synchronizer takes. Each ECO layout of the chain (E2, E7,
-# E21) is held to its start by its frozen table, and the whole global route
+# E30) is held to its start by its frozen table, and the whole global route
 # is judged on the released layout.
 signoff-eco1: eco1-layout eco2_1v1-layout eco3_1v1-layout
 	status=0; \

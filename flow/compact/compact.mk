@@ -35,8 +35,8 @@ COMPACT_HANDOVER = $(COMPACT_RESULTS)/1_2_yosys.v $(COMPACT_RESULTS)/1_2_yosys.s
 # The project's checks run on ECO 3's flow variant eco3_2v0 (the layout of
 # release 2.0, eco/eco3/layout.mk) with these settings and write their
 # excerpts in runs/excerpts/compact.
-COMPACT_RUN         ?= E22
-COMPACT_SIGNOFF_RUN ?= S61
+COMPACT_RUN         ?= E33
+COMPACT_SIGNOFF_RUN ?= S68
 COMPACT_CHECK_VARS   = FLOW_RESULTS=$(eco3_2v0_RESULTS) CHECKS_DIR=build/compact/checks \
   EXCERPTS=runs/excerpts/compact SYNTH_NETLIST=$(ECO1_NETLIST) RTL_DIR=$(ECO1_SRC)/rtl \
   GATING_EXTRA=$(ECO3_DIR)/gating_exceptions.txt
@@ -58,7 +58,7 @@ $(eval $(call VARIANT_RULES,compact,COMPACT,COMPACT_DIR))
 # Every step runs, and the target fails if any of them failed. The ECO
 # netlist is proved equal to the patched RTL in two steps, as release 1.1's
 # is: the patched synthesis netlist against the RTL, and the ECO netlist
-# against that netlist register by register. Each ECO layout (E8, E22) is
+# against that netlist register by register. Each ECO layout (E8, E33) is
 # held to its start by its frozen table.
 signoff-compact: eco2_2v0-layout eco3_2v0-layout
 	status=0; \

@@ -9,6 +9,17 @@ FAST_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(FAST_FLOW_DIR)/../config.mk
 
 #------------------------------------------------------------------------------
+# Floorplan
+#------------------------------------------------------------------------------
+# Carriers 0 to 2's read buses and lane 2's write bus pass lane 3's buffer,
+# over which M6 is the only horizontal layer. With the marker flags the lane
+# clusters take a larger share of the south band's cells, and at release 1.0's
+# room of 4 um the whole global route of flow run F8 overflowed M6 there by one
+# track on two gcell edges. One more micron of band gives those buses about
+# twenty more horizontal tracks past the buffer (flow run F14).
+export SOUTH_BAND_ROOM          = 5
+
+#------------------------------------------------------------------------------
 # Timing repair
 #------------------------------------------------------------------------------
 # Repair aims 20 ps past setup and 12 ps past hold. With release 1.1's

@@ -51,8 +51,8 @@ fast-path-classes:
 #------------------------------------------------------------------------------
 # The project's checks run on the fast variant with these settings and write
 # their excerpts in runs/excerpts/fast.
-FAST_RUN            ?= F8
-FAST_SIGNOFF_RUN    ?= S51
+FAST_RUN            ?= F14
+FAST_SIGNOFF_RUN    ?= S69
 FAST_CHECK_VARS      = FLOW_RESULTS=$(FAST_RESULTS) CHECKS_DIR=build/fast/checks \
   EXCERPTS=runs/excerpts/fast SYNTH_NETLIST=$(FAST_NETLIST) RTL_DIR=$(FAST_SRC)/rtl CHECKS_SDC=$(FAST_SDC) \
   GATING_EXTRA=$(ECO3_DIR)/gating_exceptions.txt

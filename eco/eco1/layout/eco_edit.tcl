@@ -157,54 +157,6 @@ set swept [eco_sweep [lsort -unique $::eco_released]]
 utl::info FLW 1113 "$swept cells left without loads removed"
 
 #------------------------------------------------------------------------------
-# Loads left without a driver
-#------------------------------------------------------------------------------
-# The patch can reuse a layout net whose cone reads the output of a removed
-# register, because it takes an undriven net at 0 in both its match and its
-# proof. Such nets join one tie-low net for each 20 um square of their first
-# load, so that the layout holds the function that the netlist check proves.
-set tie_nets [dict create]
-set undriven {}
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0 } {
-    continue
-  }
-  set driven 0
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driven 1
-    } else {
-      lappend loads $iterm
-    }
-  }
-  if { !$driven && [llength $loads] > 0 } {
-    lappend undriven [list $net $loads]
-  }
-}
-set square [expr {20 * $dbu}]
-foreach item $undriven {
-  lassign $item net loads
-  lassign [eco_center [[lindex $loads 0] getInst]] x y
-  set key "[expr {$x / $square}]_[expr {$y / $square}]"
-  if { ![dict exists $tie_nets $key] } {
-    set name "eco_tie_lo_$key"
-    eco_create_cell $name TIELOx1_ASAP7_75t_L
-    eco_create_net "${name}_net"
-    [[eco_inst $name] findITerm L] connect [eco_net "${name}_net"]
-    dict set tie_nets $key [eco_net "${name}_net"]
-  }
-  set tie_net [dict get $tie_nets $key]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $tie_net
-  }
-  utl::info FLW 1125 "[$net getName] had [llength $loads] loads and no driver, tied low"
-  dict unset ::eco_touched [eco_key [$net getName]]
-  odb::dbNet_destroy $net
-}
-
-#------------------------------------------------------------------------------
 # First locations of the new cells
 #------------------------------------------------------------------------------
 # Each new cell starts at the mean of the cells and ports that it connects
@@ -455,8 +407,29 @@ foreach unit $units {
 #------------------------------------------------------------------------------
 # Legal places for the new cells alone
 #------------------------------------------------------------------------------
-# The placement regions are inclusive, so new cells need not join them and
-# may take free sites on either side of a region's edge.
+# The legalizer keeps cells that are not members out of a placement region,
+# so a unit's new cells went to the nearest sites outside its lane cluster:
+# the channel mouth above it, or the far side of its buffer. With
+# ECO_JOIN_REGIONS set, a new cell whose mean location lies in a region
+# joins that region's group.
+proc eco_join_region { inst } {
+  if { ![info exists ::env(ECO_JOIN_REGIONS)] || $::env(ECO_JOIN_REGIONS) == "" } {
+    return
+  }
+  lassign [eco_center $inst] x y
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+        [[ord::get_db_block] findGroup [$region getName]] addInst $inst
+        return
+      }
+    }
+  }
+}
+
+foreach inst $::eco_new_cells {
+  eco_join_region $inst
+}
 set status [dict create]
 foreach inst [$block getInsts] {
   if { ![dict exists $is_new [$inst getId]] && [$inst getPlacementStatus] == "PLACED" } {
@@ -480,6 +453,91 @@ foreach inst $::eco_new_cells {
   dict set wanted [$inst getId] [eco_center $inst]
 }
 detailed_placement
+
+#------------------------------------------------------------------------------
+# Loads left without a driver
+#------------------------------------------------------------------------------
+# The patch can reuse a layout net whose cone reads the output of a removed
+# register, because it takes an undriven net at 0 in both its match and its
+# proof. Such nets join one tie-low net for each 20 um square of their first
+# load, so that the layout holds the function that the netlist check proves.
+# The ties are placed after the patch's cells, at the mean of their loads,
+# so that they take no site that a patch cell would have had.
+set tie_nets [dict create]
+set undriven {}
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driven 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driven 1
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { !$driven && [llength $loads] > 0 } {
+    lappend undriven [list $net $loads]
+  }
+}
+set square [expr {20 * $dbu}]
+set ties {}
+foreach item $undriven {
+  lassign $item net loads
+  lassign [eco_center [[lindex $loads 0] getInst]] x y
+  set key "[expr {$x / $square}]_[expr {$y / $square}]"
+  if { ![dict exists $tie_nets $key] } {
+    set name "eco_tie_lo_$key"
+    eco_create_cell $name TIELOx1_ASAP7_75t_L
+    eco_create_net "${name}_net"
+    [[eco_inst $name] findITerm L] connect [eco_net "${name}_net"]
+    dict set tie_nets $key [eco_net "${name}_net"]
+    lappend ties [eco_inst $name]
+  }
+  set tie_net [dict get $tie_nets $key]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tie_net
+  }
+  utl::info FLW 1125 "[$net getName] had [llength $loads] loads and no driver, tied low"
+  dict unset ::eco_touched [eco_key [$net getName]]
+  odb::dbNet_destroy $net
+}
+
+if { [llength $ties] > 0 } {
+  foreach inst $::eco_new_cells {
+    if { $inst ni $ties } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach tie $ties {
+    set sum_x 0
+    set sum_y 0
+    set loads [lsearch -all -inline -not [[[$tie findITerm L] getNet] getITerms] [$tie findITerm L]]
+    foreach iterm $loads {
+      lassign [eco_center [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    $tie setLocation [expr {$x - [[$tie getMaster] getWidth] / 2}] [expr {$y - [[$tie getMaster] getHeight] / 2}]
+    $tie setPlacementStatus PLACED
+    eco_join_region $tie
+    dict set wanted [$tie getId] [list $x $y]
+  }
+  if { [info exists ::env(ECO_NEW_CELL_PADDING)] && $::env(ECO_NEW_CELL_PADDING) != "" } {
+    set_placement_padding -instances $ties \
+      -left $::env(ECO_NEW_CELL_PADDING) -right $::env(ECO_NEW_CELL_PADDING)
+  }
+  detailed_placement
+  foreach inst $::eco_new_cells {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 foreach inst [$block getInsts] {
   if { [dict exists $status [$inst getId]] } {
     $inst setPlacementStatus PLACED
