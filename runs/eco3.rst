@@ -209,3 +209,6 @@ K10 of the design review support.
 No new compact floor plan was tried for release 2.0's edge, and no new floor
 plan or placement blockage over lane 3's buffer for release 3.0's. The ECO on
 F7 was not pursued past E18.
+
+The whole-route misses of E21, E22 and F8 are taken up in
+``runs/eco3_route.rst``, where the layouts E30, E33 and F14 replace them.

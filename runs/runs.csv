@@ -177,3 +177,17 @@ S62,clean recorded sign-off of all four releases with ECO 3 (figures of release 
 S63,release bars of release 1.1 (build of S62),40.7,0,4.7,1 in whole route,0,6857.5,runs/excerpts/eco1/signoff_63_release.txt
 S64,release bars of release 2.0 (build of S62),23.6,0,4.1,13 in whole route,0,6837.9,runs/excerpts/compact/signoff_64_release.txt
 S65,release bars of release 3.0 (build of S62),26.0,0,6.3,2 in whole route,0,6895.4,runs/excerpts/fast/signoff_65_release.txt
+E25,ECO edit (ECO 3 on E8 with cells across a macro placed again and hard channel mouths; stopped),not measured,not measured,not measured,not run,not run,not measured,runs/eco3_route.rst
+E26,ECO GDS (E21 with the rules of E25),not measured,not measured,not measured,13 in whole route,0,not measured,runs/eco3_route.rst
+E27,ECO GDS (E25 run to the end),not measured,not measured,not measured,39 in whole route,0,not measured,runs/eco3_route.rst
+E28,ECO GDS (E21 with the ties placed last),not measured,not measured,not measured,1 in whole route,0,not measured,runs/eco3_route.rst
+E29,ECO GDS (E22 with the ties placed last),not measured,not measured,not measured,7 in whole route,0,not measured,runs/eco3_route.rst
+E30,ECO GDS (E28 with the new cells in their regions; release 1.1),34.2,0,5.5,0 in whole route,0,not measured,runs/eco3_route.rst
+E31,ECO GDS (E29 with the new cells in their regions),not measured,not measured,not measured,5 in whole route,0,not measured,runs/eco3_route.rst
+E32,ECO GDS (E31 with padding 2 and eight new flip-flops a clock leaf),not measured,not measured,not measured,3 in whole route,0,not measured,runs/eco3_route.rst
+E33,ECO GDS (E32 with padding 3; release 2.0),14.8,0,5.1,2 in whole route,0,not measured,runs/eco3_route.rst
+F14,GDS (fast flow with a south band room of 5 um; release 3.0),5.9,0,not measured,0 in whole route,0,not measured,runs/eco3_route.rst
+S66,timing and clock checks of F14 in a copy of the tree (--only),18.2,0,9.9,not checked,not checked,not measured,runs/eco3_route.rst
+S67,timing power IR structure frozen and goals checks of E30 (--only),40.1,0,4.7,not checked,not checked,not measured,runs/eco3_route.rst
+S68,timing power IR structure frozen and goals checks of E33 (--only),23.6,0,4.4,not checked,not checked,not measured,runs/eco3_route.rst
+S69,timing power IR structure and crossings checks of F14 (--only),18.2,0,9.9,not checked,not checked,not measured,runs/eco3_route.rst
