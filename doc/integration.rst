@@ -837,8 +837,8 @@ differences for the top are listed below.
      - ``handoff_eco1/``
      - ``handoff_compact/``
    * - layout run
-     - E7 (ECO 2 on E2, ECO 1 on B16)
-     - E8 (ECO 2 on C43, which is laid out afresh)
+     - E30 (ECO 3 on E7, ECO 2 on E2, ECO 1 on B16)
+     - E33 (ECO 3 on E8, ECO 2 on C43, which is laid out afresh)
    * - scan-mode models
      - ``scan_en`` held at 1
      - ``scan_en`` left free, with its checks; the top holds it
@@ -850,17 +850,17 @@ edge. Inside the block, the elastic buffers of lanes 1 to 3 are mirrored
 and all four stand on the core's south edge, and the M6 straps are 0.160 um
 wide (specification section 16.4); the top sees only the M7 straps.
 
-The figures of release 2.0 are those of flow run E8 and sign-off run S45
+The figures of release 2.0 are those of flow run E33 and sign-off run S68
 (``runs/excerpts/compact``): setup +23.6 ps at SS and hold +4.4 ps at FF
-over both modes, core clock skew 66.4 ps and insertion 291.3 ps at SS,
-pointer buses at most 98.3 ps with 25.7 ps of spread, static drop 1.25%,
-and 80.75 mW at the typical corner with the macro assumptions of section
+over both modes, core clock skew 66.4 ps and insertion 291.4 ps at SS,
+pointer buses at most 109.2 ps with 36.8 ps of spread, static drop 1.25%,
+and 80.77 mW at the typical corner with the macro assumptions of section
 6.2. A top that times the block flat keeps its own hold margin on the
 block's inputs, as for release 1.1 (+4.7 ps). The whole global route of
-E8 leaves two gcell edges one track over on M6 over two elastic buffers,
-and the detailed route has no violation.
+E33 leaves two gcell edges one track over, and the detailed route has no
+violation.
 
-``make compact-handoff-check`` holds the views of E8 to the flat netlist with
+``make compact-handoff-check`` holds the views of E33 to the flat netlist with
 no difference over both modes at SS and FF (the bound is 5 ps). The scan-mode
 models of release 2.0 leave ``scan_en`` free, because the model writer gave one
 port's hold check 6.2 ps over the flat netlist's while the port was held at 1;
@@ -1057,11 +1057,13 @@ The models and constraints of release 3.0 carry the periods of section 11.1
 and must not be mixed with those of the other releases, which carry
 888.9 and 1,777.8 ps.
 
-The views come from flow run F7 in release 1.0's outline, with release 1.0's
-pin positions, bands and supply grid (sections 5 and 6), and their headers name
-the grade's clocks. The abstract check of the views passes with no difference
-over both modes and corners, against a bound of 5 ps
-(``runs/excerpts/fast/handoff_check.txt``). The views were built from sign-off
-run S44 and rebuilt unchanged by the clean run S45 at commit ``0da9afe``, whose
-sign-off of release 3.0 passed, as did its release bars (S48). The block's own
+The views come from flow run F14 in release 1.0's outline, with release 1.0's
+pin positions and supply grid (sections 5 and 6) and a south band 1 um
+taller inside the block, and their headers name the grade's clocks. The
+abstract check of the views compares them with the flat netlist over both
+modes and corners, against a bound of 5 ps
+(``runs/excerpts/fast/handoff_check.txt``). The views were built with the
+power of sign-off run S69 and rebuilt unchanged by the clean run S71 at
+commit ``5786e4e``, whose sign-off of release 3.0 passed, as did its release
+bars (S74). The block's own
 figures of the layout are in the release 3.0 document, section 3.

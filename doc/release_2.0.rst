@@ -19,21 +19,22 @@ modes, constraints and every other target of the specification are those of
 release 1.1.
 
 The RTL is release 1.1's, the locked release 1.0 RTL with the patches of
-ECO 1, ECO 2 and ECO 3. The layout is flow run E22, ECO 3 (``make
+ECO 1, ECO 2 and ECO 3. The layout is flow run E33, ECO 3 (``make
 eco3_2v0-layout``) on the routed database of flow run E8, which is ECO 2
 (``make eco2_2v0-layout``) on flow run C43. C43 is flow variant ``compact``
 (``flow/compact/``) from release 1.1's netlist before ECO 2 through
 floorplan, placement, scan, clock trees, routing, repair and GDS, and make
 rebuilds it unchanged (DEF md5 0af9fcf7). E8 is laid out from release 1.1's
 netlist before ECO 3 and rebuilt unchanged (DEF md5 bb95810b). ECO 2 added
-210 cells and removed 106 (``runs/eco2.rst``). ECO 3 adds 977 cells, 128 of
+210 cells and removed 106 (``runs/eco2.rst``). ECO 3 adds 964 cells, 128 of
 them flip-flops and 7 of them tie cells, removes 260, 76 of them
-flip-flops, moves no start cell and routes 2,004 nets again (S61,
-``runs/eco3.rst``). It keeps the start's own settings, without the new-cell
-padding and leaf limit of release 1.1, which spread the new cells over the
-buffers' channels of this outline and left more global-route overflow. As
-in release 1.1, a start net that ECO 3 leaves without a driver is tied low,
-with one tie cell for the nets of each 20 um square. C43's floorplan trials
+flip-flops, moves no start cell and routes 1,850 nets again (S68,
+``runs/eco3.rst`` and ``runs/eco3_route.rst``). As in release 1.1, the new
+cells join the placement region of their lane's cluster and a clock leaf
+takes at most eight new flip-flops, but with a padding of three sites a
+side, because the compact clusters are narrower. A start net that ECO 3
+leaves without a driver is tied low, with one tie cell for the nets of each
+20 um square, placed after the patch's cells. C43's floorplan trials
 and the attempts that went to GDS are recorded in
 ``runs/compact_01_floorplan.rst``, and its reviews in the design review
 table (rows C1 to C6 and D1 to D11).
@@ -79,64 +80,65 @@ elastic buffers (``doc/eco3_2v0_changed.png``).
 =========
 
 The targets of the block specification are listed below with the figure of
-this release and the run that gave it. E22 figures come from the project's
+this release and the run that gave it. E33 figures come from the project's
 own scripts on the ECO layout, and the pointer bus figures from the report
-of its hand-off views. S61 ran sign-off's timing, clock, power, IR, frozen,
-goal and structure checks on E22. Its verdict is FAIL only because the goals
+of its hand-off views. S68 ran sign-off's timing, clock, power, IR, frozen,
+goal and structure checks on E33. Its verdict is FAIL only because the goals
 check finds no throughput or outline figure, which a partial run does not
-measure. S62 is the whole sign-off run. The ECO targets are those of
+measure. S71 is the whole sign-off run. The ECO targets are those of
 release 1.1's ECOs, about 2% of the layout each.
 
 =================================  ==================  =====================  ==========================================
 Target                             Limit               Measured               Run
 =================================  ==================  =====================  ==========================================
-Outline                            <= 28,000 um2,      211.25 x 132.03 um,    S62, ``goals``
+Outline                            <= 28,000 um2,      211.25 x 132.03 um,    S71, ``goals``
                                    1.6:1               27,891 um2
 Utilization                        62 to 74%           71.3% placed           C43 floorplan check
-Output rate, workload              >= 4,369 per 10k    4,370.1 per 10k        S62, bench run ``test=workload``
+Output rate, workload              >= 4,369 per 10k    4,370.1 per 10k        S71, bench run ``test=workload``
                                    core cycles         core cycles
-Setup, SS, 5% OCV, func            >= 0                +23.6 ps               S61
-Hold, FF, func and scan            >= 0                +4.1 ps, +4.1 ps       S61
-Setup, SS, scan (100 MHz)          >= 0                +4,338 ps              S61
-core_clk skew / insertion, SS      80 ps / 350 ps      66.5 / 291.4 ps        E22, ``scripts/clock_report.py``
-Lane clock skew / insertion, SS    80 ps / 350 ps      <= 45.6 / 118.0 ps     E22, ``scripts/clock_report.py``
-Pointer bus delay / spread         600 ps / 150 ps     <= 109.0 ps / 37.0 ps  E22, ``scripts/bus_report.py`` in
-                                                       (FF: 53.6 / 17.1)      ``handoff_compact/``, SS
-SLVT share                         <= 25% of cells     6.82%                  E22, ``scripts/vt_share.py``
-Static IR drop                     3% per rail         1.25% (8.75 mV)        S61, fed at the M7 supply pins
-DRC, LVS, router violations        none                none                   S62; E22 detailed route
-Global-route overflow              none                13 edges, 1 track      E22, whole global route (``make
+Setup, SS, 5% OCV, func            >= 0                +23.6 ps               S68
+Hold, FF, func and scan            >= 0                +4.4 ps, +4.4 ps       S68
+Setup, SS, scan (100 MHz)          >= 0                +4,367 ps              S68
+core_clk skew / insertion, SS      80 ps / 350 ps      66.4 / 291.4 ps        E33, ``scripts/clock_report.py``
+Lane clock skew / insertion, SS    80 ps / 350 ps      <= 37.5 / 109.4 ps     E33, ``scripts/clock_report.py``
+Pointer bus delay / spread         600 ps / 150 ps     <= 109.2 ps / 36.8 ps  E33, ``scripts/bus_report.py`` in
+                                                       (FF: 53.7 / 17.0)      ``handoff_compact/``, SS
+SLVT share                         <= 25% of cells     6.80%                  E33, ``scripts/vt_share.py``
+Static IR drop                     3% per rail         1.25% (8.75 mV)        S68, fed at the M7 supply pins
+DRC, LVS, router violations        none                none                   S71; E33 detailed route
+Global-route overflow              none                2 edges, 1 track       E33, whole global route (``make
                                                        over each, in the      eco3_2v0-whole-route``)
                                                        whole route (open)
-Scan chains                        16, <= 720, one     16: 221 per lane,      E22 chain list, ``scan_check.tcl``
+Scan chains                        16, <= 720, one     16: 221 per lane,      E33 chain list, ``scan_check.tcl``
                                    domain each         291 ctl, 690 to 703
                                                        core
-Every flip-flop scanned            all                 8,821 of 8,821         E22, ``scan_check.tcl`` and scan shift
-Clock gating, groups of 8 bits     all that hold       71.6% of flip-flops    E22, ``scripts/gating_report.py``
-Hold buffers                       a few percent       1,077 (2.4%)           E22, ``scripts/hold_report.py``
-Cells added / removed (ECO 3)      <= 1,000 each       977 / 260              S61, ``goals``
-Start cells moved (ECO 3)          0                   0                      S61, ``goals`` and ``frozen``
-Nets routed again (ECO 3)          <= 2,500            2,004                  S61, ``goals``
+Every flip-flop scanned            all                 8,821 of 8,821         E33, ``scan_check.tcl`` and scan shift
+Clock gating, groups of 8 bits     all that hold       71.6% of flip-flops    E33, ``scripts/gating_report.py``
+Hold buffers                       a few percent       1,076 (2.4%)           E33, ``scripts/hold_report.py``
+Cells added / removed (ECO 3)      <= 1,000 each       964 / 260              S68, ``goals``
+Start cells moved (ECO 3)          0                   0                      S68, ``goals`` and ``frozen``
+Nets routed again (ECO 3)          <= 2,500            1,850                  S68, ``goals``
 =================================  ==================  =====================  ==========================================
 
 The target of no global-route overflow is held to the whole global route,
 which takes every signal wire out of the final layout and routes it again
-with the flow's settings. E22's edges lie on M6 at the edges of the elastic
-buffers of lanes 1 and 2 (``runs/eco3.rst``, section 2), where a gcell holds
-6 or 7 tracks. The ECO's incremental routes and the detailed router left no
+with the flow's settings. One of E33's two edges lies on M6 at the west edge
+of lane 2's elastic buffer, among start nets alone, where a gcell holds 7
+tracks, and the other on M4 among lane 0's new cells
+(``runs/eco3_route.rst``). The ECO's incremental routes and the detailed router left no
 violation. As in release 1.1, the gating report
 lists the four groups of marker flags (``eco/eco3/gating_exceptions.txt``),
-and the worst slew at a clock pin is 43.9 ps at the typical corner, against
-sign-off's 60 ps (S61).
+and the worst slew at a clock pin is 28.0 ps at the typical corner, against
+sign-off's 60 ps (S68).
 
-Power is 80.78 mW at the typical corner (S61), of which 69.4 mW are the
+Power is 80.77 mW at the typical corner (S68), of which 69.4 mW are the
 macros' assumed power. Paths through the SRAM macros, power and IR drop rest
 on the macros' typical-only views and the specification's macro powers.
 
 4 Hand-off views
 ================
 
-The views of E22 are in ``handoff_compact/``, built by ``make
+The views of E33 are in ``handoff_compact/``, built by ``make
 compact-handoff`` and listed under ``[[rebuilt]]`` in
 ``signoff/leery_cata_compact.toml``: the LEF, the Liberty models of both modes
 at SS, FF and TT, the self-contained constraints, the pointer-bus report and
@@ -149,29 +151,30 @@ the manifest. The scan-mode models leave ``scan_en`` free and carry its checks
 =================
 
 Release 2.0 has one open item in ``signoff/pending``: the target of no
-global-route overflow, which E22 misses by 13 gcell edges, one track over
-each, in its whole global route. C43 meets it, and E8 has two such edges.
+global-route overflow, which E33 misses by 2 gcell edges, one track over
+each, in its whole global route, as many as its start E8. C43 meets it.
 The edges of the earlier compact layouts all stood beside the elastic
 buffers, over which M6 is the only layer that runs east and west, and the
 buffers on the core's south edge with M6 straps of 0.160 um took the whole
 route to none (C37, C39, C43). The margin is thin: one cell more or less
 moved it between none and one or two edges (C42 against C43), and the cells
-of ECO 2 and ECO 3 take it to 2 edges in E8 and 13 in E22
-(``runs/compact_01_floorplan.rst``, ``runs/eco2.rst``, ``runs/eco3.rst``).
-More room over the buffers needs a new floorplan of the outline, which an
-ECO does not change, and none was tried.
+of ECO 2 take it to 2 edges in E8, on M6 at the buffers of lanes 1 and 3,
+among start nets that an ECO moving no start cell cannot reroute
+(``runs/compact_01_floorplan.rst``, ``runs/eco2.rst``,
+``runs/eco3_route.rst``). More room over the buffers needs a new floorplan
+of the outline, which an ECO does not change, and none was tried.
 
-The ECO stage's check of every endpoint of E22 against the patched
+The ECO stage's check of every endpoint of E33 against the patched
 synthesis netlist passes with the tie cells in place (``make
 eco3_2v0-netlist-check``), and sign-off's ``structure`` check finds no
-undriven net in E22 (S61). The equivalence of E22's final netlist with
-that netlist is a step of ``make signoff-compact`` (S62).
+undriven net in E33 (S68). The equivalence of E33's final netlist with
+that netlist is a step of ``make signoff-compact`` (S71).
 
 The abstract check of the views (``make compact-handoff-check``, part of
 ``make signoff-compact``) was last run on the views of E10, with no
 difference over both modes and both corners
-(``runs/excerpts/compact/handoff_check.txt``), and runs on the views of E22
-in S62.
+(``runs/excerpts/compact/handoff_check.txt``), and runs on the views of E33
+in S71.
 Release 2.0's scan models are written with ``scan_en`` left free, because
 the flow's model writer departs from the flat figure only while
 ``scan_en`` is held at 1 (``runs/compact_02_signoff.rst``, section 3);
@@ -189,13 +192,13 @@ function (``doc/release_1.1.rst``, section 5).
 6 Sign-off runs
 ===============
 
-From a clean checkout of commit ``a4cf37a`` with an empty build folder and
+From a clean checkout of commit ``5786e4e`` with an empty build folder and
 the locked files beside it, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt
-C43, E8 and E22 and gave SIGNOFF PASS for release 2.0 (run S62). Its
-whole-route step fails for E22 with the edges of section 5, so ``make
+C43, E8 and E33 and gave SIGNOFF PASS for release 2.0 (run S71). Its
+whole-route step fails for E33 with the edges of section 5, so ``make
 signoff`` ends with that failure, which sign-off's bars leave out as the
-project's own check. On the build of S62, ``signoff run
-signoff/leery_cata_compact.toml --release`` gave SIGNOFF PASS (run S64).
+project's own check. On the build of S71, ``signoff run
+signoff/leery_cata_compact.toml --release`` gave SIGNOFF PASS (run S73).
 
 The earlier layouts of release 2.0 (C1, C9 and C43 before ECO 2) and their
 sign-off runs S12 to S27 are recorded in ``runs/compact_02_signoff.rst``,
@@ -216,8 +219,8 @@ Target                          What it does
                                 ``compact-whole-route`` routes it globally in
                                 whole
 ``make eco2_2v0-layout``        ECO 2 on C43 (E8)
-``make eco3_2v0-layout``        ECO 3 on E8 (E22), the layout of release 2.0;
-                                ``eco3_2v0-whole-route`` routes E8 and E22
+``make eco3_2v0-layout``        ECO 3 on E8 (E33), the layout of release 2.0;
+                                ``eco3_2v0-whole-route`` routes E8 and E33
                                 globally in whole
 ``make signoff-compact``        the layouts, floorplan check, frozen tables,
                                 hand-off views and their abstract check,

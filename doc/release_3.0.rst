@@ -29,20 +29,27 @@ from the core period (4,369 at 0.8889 ns, 4,000 at 0.8138 ns), predicts the
 marker-close case after drops wherever the scoreboard allows losses, and holds
 ``rst_ctl_n`` low for its minimum of 17.8 ns in time (specification section
 17.9). It applies after ECO 3's testbench patch and changes nothing else. The
-layout is flow variant ``fast`` (``flow/fast/``), run F8, from that netlist
+layout is flow variant ``fast`` (``flow/fast/``), run F14, from that netlist
 through floorplan, placement, scan, clock trees, routing, repair and GDS, on
-release 1.0's floorplan (flow run B16), with the settings of the earlier
-layouts F4 and F7. Its runs are recorded in ``runs/fast_01_bench.rst``,
-``runs/fast_02_layout.rst``, ``runs/fast_04_marker_mutants.rst``,
-``runs/eco2.rst`` and ``runs/eco3.rst``, and the reviews of the plan's grade
-and of its testbench fix in the design review table (rows F1 to F6 and G1 to
+release 1.0's floorplan (flow run B16) with a south band 1 um taller, and
+with the settings of the earlier layouts F4 and F7. Its runs are recorded in
+``runs/fast_01_bench.rst``, ``runs/fast_02_layout.rst``,
+``runs/fast_04_marker_mutants.rst``, ``runs/eco2.rst``, ``runs/eco3.rst`` and
+``runs/eco3_route.rst``, and the reviews of the plan's grade and of its
+testbench fix in the design review table (rows F1 to F6 and G1 to
 G5).
 
 2 Layout
 ========
 
-F8 keeps release 1.0's bands, bank channels, regions, pins and supply grid.
-It differs from release 1.1's flow settings in the repair margins only:
+F14 keeps release 1.0's outline, bank channels, regions, pins and supply
+grid. The south band gets 5 um of room for the buses that cross it, against
+release 1.0's 4 um (``SOUTH_BAND_ROOM`` in ``flow/fast/config.mk``), so it
+is 44.88 um high and the north band 15.30 um. The read buses of carriers 0
+to 2 and lane 2's write bus pass lane 3's buffer, over which only M6 runs
+east and west, and the extra micron gives them about twenty more tracks
+beside it (``runs/eco3_route.rst``). Otherwise F14 differs from release
+1.1's flow settings in the repair margins only:
 setup repair aims 20 ps past the period and hold repair 12 ps past zero,
 against 0 and 8 ps, and both repairs keep the reset stages' scan
 multiplexers, as release 2.0's tree repair does. The first layout, F1, with
@@ -53,7 +60,7 @@ repair sized that path and the rest further (``runs/fast_02_layout.rst``). No
 RTL change was needed, and neither the placement nor the tree was changed by
 hand.
 
-The picture below shows the routed layout of F8.
+The picture below shows the routed layout of F14.
 
 .. image:: fast_routed.png
    :width: 600
@@ -63,53 +70,51 @@ The picture below shows the routed layout of F8.
 =========
 
 The targets of the block specification are listed below with the figure of
-this release and the run that gave it. F8 figures come from the project's
+this release and the run that gave it. F14 figures come from the project's
 own scripts on the routed layout (``make fast-checks`` and the steps of
-``make signoff-fast``). S51 ran sign-off's timing, electrical, clock, power,
-IR, goal and crossing checks on F8. Its verdict is FAIL only because the
+``make signoff-fast``). S69 ran sign-off's timing, electrical, clock, power,
+IR, structure and crossing checks on F14. Its verdict is FAIL only because the
 goals check finds no throughput or outline figure, which a partial run does
-not measure. S62 is the whole sign-off run (section 6).
+not measure. S71 is the whole sign-off run (section 6).
 
 =================================  ==================  =====================  ==========================================
 Target                             Limit               Measured               Run
 =================================  ==================  =====================  ==========================================
-Outline                            237.6 x 148.5 um    237.6 x 148.5 um,      S62, ``goals``
+Outline                            237.6 x 148.5 um    237.6 x 148.5 um,      S71, ``goals``
                                    (35,284 um2)        35,284 um2
-Output rate, workload at           >= 4,000 per 10k    4,001 per 10k core     S62, bench run ``test=workload``
+Output rate, workload at           >= 4,000 per 10k    4,001 per 10k core     S71, bench run ``test=workload``
 0.8138 ns                          core cycles         cycles
-Setup, SS, 5% OCV, func            >= 0                +26.0 ps               S51
-Hold, FF, func and scan            >= 0                +6.3 ps, +6.3 ps       S51
-Setup, SS, scan (100 MHz)          >= 0                +4,467 ps              S51
-core_clk skew / insertion, SS      80 ps / 350 ps      52.6 ps / 319.1 ps     F8, ``scripts/clock_report.py``
-Lane clock skew / insertion, SS    80 ps / 350 ps      <= 39.1 ps / 156.0 ps  F8, ``scripts/clock_report.py``
-Pointer bus delay / spread         600 ps / 150 ps     <= 133.2 ps / 42.3 ps  F8, ``scripts/bus_report.py``, SS
-                                                       (FF: 60.7 / 17.4)
-SLVT share                         <= 25% of cells     13.73%                 F8, ``scripts/vt_share.py``
-Static IR drop                     3% per rail         0.89% (6.2 mV)         S51, fed at the M7 supply pins, 3.3 and
+Setup, SS, 5% OCV, func            >= 0                +18.2 ps               S69
+Hold, FF, func and scan            >= 0                +9.9 ps, +9.9 ps       S69
+Setup, SS, scan (100 MHz)          >= 0                +4,468 ps              S69
+core_clk skew / insertion, SS      80 ps / 350 ps      68.1 ps / 307.0 ps     F14, ``scripts/clock_report.py``
+Lane clock skew / insertion, SS    80 ps / 350 ps      <= 41.7 ps / 143.2 ps  F14, ``scripts/clock_report.py``
+Pointer bus delay / spread         600 ps / 150 ps     <= 131.5 ps / 41.1 ps  F14, ``scripts/bus_report.py``, SS
+                                                       (FF: 60.0 / 16.7)
+SLVT share                         <= 25% of cells     12.35%                 F14, ``scripts/vt_share.py``
+Static IR drop                     3% per rail         0.91% (6.4 mV)         S69, fed at the M7 supply pins, 3.3 and
                                                                               1.32 mW per macro
-DRC, LVS, router violations        none                none                   S62; F8 detailed route
-Global-route overflow              none                2 edges, 1 track       F8, whole global route (``make
-                                                       over each, in the      fast-whole-route``)
-                                                       whole route (open)
-Scan chains                        16, <= 720, one     16: 221 per lane,      F8 chain list, ``scan_check.tcl``
-                                   domain each         291 ctl, 691 to 704
+DRC, LVS, router violations        none                none                   S71; F14 detailed route
+Global-route overflow              none                none in the whole      F14, whole global route (``make
+                                                       route                  fast-whole-route``)
+Scan chains                        16, <= 720, one     16: 221 per lane,      F14 chain list, ``scan_check.tcl``
+                                   domain each         291 ctl, 691 to 703
                                                        core
-Every flip-flop scanned            all                 8,821 of 8,821         F8, ``scan_check.tcl`` and scan shift
-Clock gating, groups of 8 bits     all that hold       71.6% of flip-flops    F8, ``scripts/gating_report.py``
+Every flip-flop scanned            all                 8,821 of 8,821         F14, ``scan_check.tcl`` and scan shift
+Clock gating, groups of 8 bits     all that hold       71.6% of flip-flops    F14, ``scripts/gating_report.py``
                                                        by 161 gates, 9
                                                        groups listed
-Hold buffers                       a few percent       1,318 (3.0%)           F8, ``scripts/hold_report.py``
+Hold buffers                       a few percent       1,010 (2.3%)           F14, ``scripts/hold_report.py``
 =================================  ==================  =====================  ==========================================
 
 The target of no global-route overflow is held to the whole global route,
 which takes every signal wire out of the final layout and routes it again
-with the flow's settings. The route stage's own global route, whose routes
-guide the detailed router, ended with 3 such edges after its repair. As in
+with the flow's settings, and F14's has no overflow. As in
 release 1.1, the gating report lists the four groups of marker flags
 (``eco/eco3/gating_exceptions.txt``), and the worst slew at a clock pin is
-31.5 ps at the typical corner, against sign-off's 60 ps (S51).
+33.2 ps at the typical corner, against sign-off's 60 ps (S69).
 
-Power is 87.18 mW at the typical corner (S51), of which 75.6 mW are the
+Power is 86.97 mW at the typical corner (S69), of which 75.6 mW are the
 macros' as sign-off counts them. Paths through the SRAM macros, power and
 IR drop rest on the macros' typical-only views and the grade's macro
 powers.
@@ -117,7 +122,7 @@ powers.
 4 Hand-off views
 ================
 
-The views of F8 are in ``handoff_fast/``, built by ``make fast-handoff``
+The views of F14 are in ``handoff_fast/``, built by ``make fast-handoff``
 and listed under ``[[rebuilt]]`` in ``signoff/leery_cata_fast.toml``: the
 LEF, the Liberty models of both modes at SS, FF and TT, the self-contained
 constraints, the pointer-bus report and the manifest. Every header names
@@ -131,18 +136,9 @@ give the clocks, budgets, macro powers and view names.
 5 Closed and open
 =================
 
-Release 3.0 has one open item in ``signoff/pending``: the target of no
-global-route overflow, which F8 misses by two gcell edges, one track over
-each, on M6 at the west and east edges of lane 3's elastic buffer, where
-only M6 runs east and west over the macro and a gcell holds 5 to 7 tracks.
-F7, the layout of the same flow and floorplan before ECO 3, met it. A
-placement density of 0.60 left 10 such edges and a placement padding of one
-site left 1 (F9, F10). ECO 3 on F7 maps into 1,027 new cells of the grade's
-netlist, over the ECO target of 1,000, and its layouts broke the clock slew
-limit or setup (``runs/eco3.rst``, section 2). No new floorplan or placement
-blockage over lane 3's buffer was tried.
+Release 3.0 has no open item in ``signoff/pending``.
 
-Closed in S51 and S62: the period, timing in both modes, the port budgets,
+Closed in S69 and S71: the period, timing in both modes, the port budgets,
 trees, pointer buses, SLVT share, IR drop at the grade's macro powers, DRC,
 LVS, scan, gating, hold buffers, the throughput floor at 0.8138 ns, every
 testbench run in both simulators and in gate simulation, coverage and the
@@ -152,8 +148,8 @@ counts in the four-state simulator, and fails without ECO 3's RTL patch with
 errors of D and E alone. ``workload``, ``stalls``, ``resets_min``,
 ``lane_reset_marker``, ``core_stop_held`` and ``core_stop_released`` pass
 at 0.8138 ns (``runs/eco3_bench.rst``, runs F2 and F3). The equivalence of
-F8's final netlist with the patched RTL, in one step, and the abstract check
-of its views are steps of ``make signoff-fast`` (S62).
+F14's final netlist with the patched RTL, in one step, and the abstract check
+of its views are steps of ``make signoff-fast`` (S71).
 
 The locked testbench's ``stalls`` run failed at 0.8138 ns on release 1.1's
 unchanged RTL. Its stall of 6,000 core cycles past the backpressure limit
@@ -181,20 +177,19 @@ section 5).
 6 Sign-off runs
 ===============
 
-F8 was laid out in the working tree with the settings of
-``flow/fast/config.mk``, and its partial sign-off run S51 gave the timing,
+F14 was laid out in the working tree with the settings of
+``flow/fast/config.mk``, and its partial sign-off run S69 gave the timing,
 power and IR figures and the power of the views' headers. From a clean
-checkout of commit ``a4cf37a`` with an empty build folder and the locked
+checkout of commit ``5786e4e`` with an empty build folder and the locked
 files beside it, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt all four
-releases and gave SIGNOFF PASS for release 3.0 (run S62). Its whole-route
-step fails for F8 with the edges of section 5, so ``make signoff`` ends with
-that failure, which sign-off's bars leave out as the project's own check. On
-the build of S62, ``signoff run signoff/leery_cata_fast.toml --release``
-gave SIGNOFF PASS (run S65).
+releases and gave SIGNOFF PASS for release 3.0 (run S71), and its
+whole-route step passed for F14. On the build of S71, ``signoff run
+signoff/leery_cata_fast.toml --release`` gave SIGNOFF PASS (run S74).
 
 The earlier layouts F1 and F4 and their sign-off runs S29 to S37 are
-recorded in ``runs/fast_03_signoff.rst``, and F7, the layout of ECO 2, with
-its runs S44, S45 and S48 in ``runs/eco2.rst``.
+recorded in ``runs/fast_03_signoff.rst``, F7, the layout of ECO 2, with
+its runs S44, S45 and S48 in ``runs/eco2.rst``, and F8, the first layout of
+ECO 3's netlist, with S51 and S62 to S65 in ``runs/eco3.rst``.
 
 7 Make targets
 ==============

@@ -135,7 +135,36 @@ setup slack of +5.9 ps at the slow corner against +33.8 ps for F8, and
 sign-off read +18.2 ps (S66, timing and clocks of F14 in a copy of the tree,
 and S69).
 
-5 Not run
+5 Whole sign-off runs
+=====================
+
+The whole sign-off runs are listed below.
+
+=====  ===========  ===========================================================
+Run    Commit       Result
+=====  ===========  ===========================================================
+S70    ``8698738``  clean checkout, empty build folder, ``make signoff
+                    SIGNOFF_FLAGS=--record``: B16, E2, E7 and E30 rebuilt with
+                    their DEFs (E30 md5 a22de86e), SIGNOFF PASS for 1.0,
+                    E30's whole route passed and all 128 late-take runs
+                    passed; release 1.1 failed only ``rebuilt``, because the
+                    committed hand-off views were still E21's (their renewal
+                    had stopped on a full disk); stopped after release 1.1
+S71    ``5786e4e``  the same with the renewed views: every layout rebuilt
+                    with its DEF (E33 5503dadd, F14 b203f338), SIGNOFF PASS
+                    for 1.0 (29 checks), 1.1 (30), 2.0 (30) and 3.0 (29);
+                    whole routes of E30 and F14 passed, E33's ended with 2
+                    edges, and the 128 late-take runs passed; ``make
+                    signoff`` exited 2 on E33's whole route alone
+S72    ``5786e4e``  ``--release`` of 1.1 on the build of S71: SIGNOFF PASS, 31
+                    checks (``runs/excerpts/eco1/signoff_72_release.txt``)
+S73    ``5786e4e``  ``--release`` of 2.0 on the build of S71: SIGNOFF PASS, 31
+                    checks (``runs/excerpts/compact/signoff_73_release.txt``)
+S74    ``5786e4e``  ``--release`` of 3.0 on the build of S71: SIGNOFF PASS, 30
+                    checks (``runs/excerpts/fast/signoff_74_release.txt``)
+=====  ===========  ===========================================================
+
+6 Not run
 =========
 
 No other placement of the flags was tried for release 2.0's last two edges.

@@ -191,3 +191,8 @@ S66,timing and clock checks of F14 in a copy of the tree (--only),18.2,0,9.9,not
 S67,timing power IR structure frozen and goals checks of E30 (--only),40.1,0,4.7,not checked,not checked,not measured,runs/eco3_route.rst
 S68,timing power IR structure frozen and goals checks of E33 (--only),23.6,0,4.4,not checked,not checked,not measured,runs/eco3_route.rst
 S69,timing power IR structure and crossings checks of F14 (--only),18.2,0,9.9,not checked,not checked,not measured,runs/eco3_route.rst
+S70,clean recorded sign-off at 8698738; stopped after release 1.1 (rebuilt failed on the stale committed views),40.1,0,4.7,0 in whole route,0,not measured,runs/eco3_route.rst
+S71,clean recorded sign-off of all four releases with E30 E33 and F14 (figures of release 1.1; 2.0 and 3.0 in their excerpts),40.1,0,4.7,0 in whole route,0,6856.3,runs/excerpts/eco1/signoff_71.txt
+S72,release bars of release 1.1 (build of S71),40.1,0,4.7,0 in whole route,0,6856.3,runs/excerpts/eco1/signoff_72_release.txt
+S73,release bars of release 2.0 (build of S71),23.6,0,4.4,2 in whole route,0,6836.8,runs/excerpts/compact/signoff_73_release.txt
+S74,release bars of release 3.0 (build of S71),18.2,0,9.9,0 in whole route,0,6922.7,runs/excerpts/fast/signoff_74_release.txt
